@@ -1,0 +1,581 @@
+===============================
+Kelvin-ARU block specification
+===============================
+
+Kelvin-ARU is a checksum-verified all-reduce unit. One unit sits at each
+scale-up link port of the accelerator. It adds an upstream partial sum to the
+local contribution, sixteen BF16 elements a beat, and sends the sum
+downstream at one beat per cycle of a 1.0 GHz core clock. Three checksum
+trees watch the upstream input, the local input and the output. At the end of
+each chunk the verdict unit compares the output checksum with the sum of the
+two input checksums. It passes the chunk or asks for a retry, in which case
+the sum is computed again from the held inputs and sent once more.
+
+The block is one flat ASAP7 level, ``kelvin_aru``, of about 50,000 standard
+cells and fourteen SRAM macros. The ports, registers and event rules are
+given in doc/interface.rst. The lane arithmetic, the checksum and tolerance
+formats and the proof that a clean chunk never flags are given in Checksum
+and tolerance (doc/checksum.rst).
+
+Units and data flow
+===================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 22 54
+
+   * - Unit
+     - Modules
+     - Function
+   * - Upstream input
+     - ``aru_up_input``
+     - Input register, two-entry skid buffer, order and framing checks
+   * - DMA input
+     - ``aru_dma_input``
+     - DMA input register, skid buffer, four-beat local FIFO, staging writes
+   * - Staging
+     - ``aru_staging``
+     - Two banks of local beats, read only by replays
+   * - Hold
+     - ``aru_hold``
+     - Two slots of received upstream beats, read only by replays
+   * - Lane array
+     - ``aru_lane_array``, ``aru_bf16_add``
+     - ``LANES`` BF16 adders in three stages
+   * - Checker
+     - ``aru_checker``, ``aru_checksum_tree``, ``aru_accumulator``,
+       ``aru_ext_add``, ``aru_tolerance``
+     - Three checksum trees, accumulators, tolerance, verdict arithmetic
+   * - Output buffer
+     - ``aru_out_buffer``
+     - Eight entries with parity, the only place that ``dn_ready`` reaches
+   * - Verdict
+     - ``aru_verdict``
+     - Event codes, event queue, replay counts, signature writes, counter
+       pulses
+   * - Sequencer
+     - ``aru_sequencer``
+     - Ring order, slots and banks, credits, replay queue
+   * - Signature store
+     - ``aru_sig_store``
+     - 128 entries of checksums and tags, read over APB
+   * - Registers and crossing
+     - ``aru_apb_slave``, ``aru_apb_bridge``, ``aru_regfile``
+     - APB4 slave on ``pclk``, handshake into ``clk``, registers, counters,
+       error injection
+   * - Infrastructure
+     - ``aru_reset_sync``, ``aru_sync``, ``aru_clock_gate``,
+       ``aru_sram_128x64``, ``aru_sram_256x64``, ``aru_pkg``
+     - Reset synchronizers, bit synchronizers, clock gates, SRAM wrappers,
+       shared constants
+
+An upstream beat enters the input register at the west edge. At the same edge
+the matching local beat is taken from the head of the local FIFO, and the two
+enter the lane array together. This is called admission, and it happens only
+when an output buffer entry is free for the sum. The sums flow east into the
+output buffer, which drives the downstream port.
+
+Staging is write-through. Each local beat goes from the DMA input register
+both into its staging bank and into the local FIFO, and the lanes take their
+local operand from the FIFO. Each upstream beat goes from the input register
+into its hold slot. The upstream tree reads the admitted upstream operand, the
+local tree reads the DMA input register as each local beat arrives, and the
+output tree reads each sum as it is written into the output buffer, which
+never waits for ``dn_ready``. A fault in the lanes, the pipeline or the SRAMs
+therefore changes the output checksum alone. A fault in the output buffer is
+caught by its parity, checked as each beat leaves. No input port reaches an
+SRAM pin in the cycle in which it arrives.
+
+Pipeline
+========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Cycle
+     - Stage
+   * - 0
+     - Upstream beat into the input register, local beat at the FIFO head,
+       admission
+   * - 1 to 3
+     - Lane adders: align, exact add, normalize and round to nearest even
+   * - 4
+     - Sum written into the output buffer and read by the output tree
+   * - 5
+     - First downstream transfer
+   * - 5 to 7
+     - Output tree, three stages
+   * - 8 and 9
+     - Accumulator drain
+   * - 10 and 11
+     - Even and odd partial sums added
+   * - 12 and 13
+     - Input checksums added and subtracted from the output checksum
+   * - 14
+     - Difference compared with the tolerance, checker result
+   * - 15
+     - Verdict event on ``evt_valid``
+
+The port latency is the input register, three adder stages and the buffer
+write, 5 cycles against the bound of 8. This leaves 3 cycles, which the design
+keeps in reserve for timing repair. At ``LANES`` 8 each beat takes two
+admission slots (lower eight elements, then upper eight), the upper half is
+written one cycle later, and the latency becomes 6.
+
+The verdict budget counts from the admission of the last beat: 4 cycles to the
+output buffer, 3 in the output tree, 2 to drain the accumulator, 2 to add the
+even and odd partial sums, 2 to subtract the input checksums and 1 to
+compare. That is 14 cycles to the checker result, and the event register puts
+the event on ``evt_valid`` at cycle 15, against the bound of 24. The 9 cycles
+left over cover the event queue (at most 3 cycles, see Buffer sizes) and
+leave 6 cycles for timing repair. The budget does not depend on
+``dn_ready``, because the output tree reads the buffer write.
+
+Every accumulator is a two-stage extended-format adder, because a one-cycle
+floating-point add cannot be closed safely at 1 GHz. Beat k of a chunk goes to
+partial sum k mod 2, which gives each partial two cycles per add, and the two
+partials are added when the chunk ends. The formats are given in Checksum and
+tolerance.
+
+Buffer sizes
+============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 14 50
+
+   * - Buffer
+     - Depth
+     - Set by
+   * - Output buffer and credits
+     - 8
+     - Credit loop at one beat per cycle
+   * - Upstream and DMA skid buffers
+     - 2
+     - Registered ready outputs
+   * - Local FIFO
+     - 4
+     - Registered ``dma_ready`` and the local lead over upstream
+   * - Event queue
+     - 4
+     - Two slots, two events per pass
+   * - Replay queue
+     - 2
+     - One per slot
+
+Output buffer and credits
+-------------------------
+
+A beat reserves an output buffer entry when it is admitted in cycle 0. It is
+written in cycle 4 and leaves in cycle 5 at the earliest. The freed credit is
+registered and can serve an admission in cycle 6. Because ``up_ready`` is a
+registered output, the decision to accept a beat is taken one cycle before
+the transfer, and one more beat can arrive into the skid buffer after
+``up_ready`` falls. To admit one beat per cycle with ``dn_ready`` high, the
+buffer must therefore hold 5 beats in flight, 1 beat for the credit return,
+1 for the registered ready and 1 for the late beat, which is 8 entries. The
+same count makes ``up_ready`` fall while an entry is still free for the beat
+that can follow. An accepted upstream beat then never waits for a credit,
+and the verdict bound holds whatever ``dn_ready`` does. Each entry holds 256 data
+bits, the 8-bit chunk id, the last flag, the slot and parity.
+
+Skid buffers
+------------
+
+``up_ready`` and ``dma_ready`` come from flops, and a sender sees a change one
+cycle late. When admission stops, the input register holds its beat and one
+more beat can already be on its way. Two skid entries hold these two beats
+without a bubble when admission resumes.
+
+Local FIFO
+----------
+
+The FIFO space loop is three cycles long. A pop in cycle t frees a place,
+``dma_ready`` rises in cycle t + 1, and the beat that then transfers is
+written from the DMA input register into the FIFO in cycle t + 2. Three beats
+cover this loop at one beat per cycle. The fourth lets the local beat reach
+the FIFO head one cycle before the upstream beat that it pairs with, which the
+registered ``up_ready`` needs. The DMA can then run up to four beats ahead of
+the lanes.
+
+Chunk length for full rate
+--------------------------
+
+A chunk gives back its slot when its final verdict is out and its last beat
+has left the buffer with ``PARITY_WINDOW`` cycles after it. If the last beat
+of chunk N is admitted in cycle L, its verdict comes in cycle L + 15 and the
+parity window ends in cycle L + 13 at the earliest. The slot is free in
+cycle L + 16. The first local beat of chunk N + 2 can then be accepted,
+written into the FIFO in cycle L + 17 and admitted in cycle L + 18. In the
+meantime chunk N + 1, of C beats, fills the lanes from cycle L + 1 to
+cycle L + C. No bubble appears when L + C + 1 is at least L + 18, that is
+C of 17 or more if every step takes its earliest cycle. The specification
+promises one beat per cycle for chunks of 32 beats or more, which leaves 15
+cycles of margin for back pressure and for a verdict that waits in the event
+queue. Because the two slots alternate, the rule is the same whether
+``RING_SIZE`` is 2 or 8.
+
+Event queue
+-----------
+
+A chunk holds its slot for at least 17 cycles a pass (one cycle into the
+FIFO, 15 to the verdict and one to give the slot back), and each pass raises
+at most two events, the verdict and one parity event. After a slot has
+raised its events, its next verdict is at least 15 cycles away. The two slots
+can therefore raise at most four events before the queue drains one per
+cycle, and a queue of four entries never overflows. An event waits at most
+three cycles, which puts the latest verdict event at cycle 18.
+
+Replay queue
+------------
+
+At most two chunks are open, one in each slot, and each can wait for one
+replay. Two entries are enough.
+
+Memories
+========
+
+Every macro is single-ported and stands behind a wrapper (``aru_sram_128x64``
+or ``aru_sram_256x64``). Read data appears one cycle after the edge at which
+chip enable is high. The macro sizes are taken from the kit's abstracts
+(16.72 by 21.6 um for ``fakeram7_128x64``, 16.72 by 42.0 um for
+``fakeram_256x64``), and every figure that rests on them is an estimate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 32 18 18
+
+   * - Buffer
+     - Macros
+     - Organization
+     - Written by
+     - Read by
+   * - Staging
+     - 8 x ``fakeram7_128x64``
+     - Two banks of four macros side by side, 256 bits by 128 beats each, one
+       bank a chunk, address = beat
+     - DMA input register
+     - Replays only
+   * - Hold
+     - 4 x ``fakeram_256x64``
+     - Four macros side by side, 256 bits by 256 words, address =
+       ``{slot, beat[6:0]}``
+     - Input register
+     - Replays only
+   * - Signature store
+     - 2 x ``fakeram7_128x64``
+     - 128 entries of 128 bits, indexed by a 7-bit count of chunks opened
+     - Verdict unit, once a pass
+     - APB
+
+Staging and hold are written only in normal traffic and read only in a
+replay, and a replay stops both inputs. No macro therefore sees a read and a
+write in one cycle. The signature store is written once a verdict, and an APB
+read that meets the write waits one cycle. The store is indexed by the count
+of chunks opened rather than by the chunk id. Every entry is then used whatever
+``RING_SIZE`` is, and a replay rewrites its own chunk's entry.
+
+Sequencer, ring order and replay
+================================
+
+The sequencer owns the two slots. A slot is a staging bank and a hold slot of
+the same number, taken together by a chunk when the DMA opens it with its
+first local beat. Its tables hold, per slot, the chunk id, the signature
+index, the copied ``CHUNK_SIZE``, ``RING_SIZE``, ``RING_POS`` and
+``RETRY_LIMIT``, the replay count, the verdict state and the parity window
+counter. The replay queue holds slot numbers in order of their retry
+verdicts. The ring order, the rules for opening a chunk, the replay order and
+the release of a slot are the observable rules in doc/interface.rst, and are
+not repeated here.
+
+Three of those rules keep a ring of units from deadlocking or passing a bad
+sum:
+
+* After a retry verdict no newer chunk opens until the flagged chunk has
+  given back its slot. Without it, a chunk retried twice at ``RETRY_LIMIT`` 2
+  can be overtaken by two newer chunks that fill the link's two-chunk buffer.
+  Waiting for the final verdict alone is not enough: the ring model found a
+  parity error in the window of a clean replay that asks for one more replay
+  after a newer chunk has already opened.
+* A queued replay goes ahead of an opened chunk that has not yet admitted a
+  beat. Without it, two units that retry their step-0 chunks at the same time
+  each wait for the other's replay.
+* A slot is kept for ``PARITY_WINDOW`` (8) cycles after the chunk's last beat
+  leaves. A parity event always falls within that window, and a link that
+  holds the chunk that long never passes a bad sum on.
+
+A FAILED or PARITY_FAILED verdict sets ``STATUS.HALTED``, which stops new
+chunks until software restarts the ring. The link rules that go with these
+are given in doc/integration.rst. The ring and the sequencer are model-checked
+by ``make model`` (``model/murphi/ring.m`` and ``model/murphi/sequencer.m``).
+
+Clocks, modes and resets
+========================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 18 18 50
+
+   * - Clock
+     - ``func``
+     - ``shift``
+     - Use
+   * - ``clk``
+     - 1.0 ns
+     - 10 ns
+     - Core, enters at the southwest corner
+   * - ``pclk``
+     - 10 ns
+     - 10 ns
+     - APB slave and chain 15, asynchronous to ``clk``
+
+The clock uncertainty is 30 ps for setup and 10 ps for hold in both modes.
+The only crossing between the clocks is the APB handshake. The request and
+the acknowledge each pass a two-flop synchronizer, the address, data and
+strobe holding registers are stable while the request is high, and the read
+data and error are stable while the acknowledge is high. These paths are
+constrained with a maximum delay of 1.0 ns without clock latency and have no
+hold check.
+
+Each reset passes a three-flop synchronizer of plain flops in each domain
+that uses it (``aru_reset_sync``). Assertion and release are both
+synchronous. The synchronizers are therefore scan flops like every other, and no
+asynchronous clear reaches the input of a synchronously reset flop. The
+outputs are ``core_rst`` (``rst_n`` into ``clk``), ``apb_rst`` (``presetn``
+into ``pclk``) and ``bridge_rst`` (``presetn`` into ``clk``, for the core side
+of the handshake). Every other flop has a synchronous reset from these, or
+none in the datapath. The ready and valid outputs are ANDed with the inverted
+synchronized reset and fall in the same cycle as the logic behind them
+enters reset. Every clock gate is enabled while its domain is in reset,
+because its flops must capture the reset.
+
+Reset lengths
+-------------
+
+A reset is held low until its synchronized version is asserted in every
+domain it drives, and then long enough for the logic to clear. An
+asynchronous edge can fall just after a clock edge and lose one cycle in
+sampling, and the synchronizer adds three. Four cycles of a domain are
+therefore needed before its reset is sure to be asserted.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 46 40
+
+   * - Reset
+     - Derivation
+     - Minimum
+   * - ``rst_n``
+     - 4 ``clk`` cycles to assert ``core_rst``, then 4 cycles in reset. One
+       of these is needed by every synchronously reset flop and clock gate,
+       and three are margin.
+     - 8 ``clk`` cycles
+   * - ``presetn``
+     - 4 ``pclk`` cycles to assert ``apb_rst``. This lowers the request on
+       the ``pclk`` side before ``presetn`` rises, and hence before
+       ``bridge_rst`` is released. The core side then never sees a request
+       from before the reset. In ``clk``, 4 cycles to assert ``bridge_rst``
+       and 4 in reset as for ``rst_n``, which also lets a core-side register
+       write that had started finish in its single cycle.
+     - 4 ``pclk`` cycles and 8 ``clk`` cycles
+
+At the nominal clocks the ``presetn`` minimum is 40 ns, set by ``pclk``.
+
+Test
+====
+
+Every flop is on a scan chain. The kit's scan flop (``SDFHx*``) has no reset
+pin and only an inverted output. The RTL therefore uses synchronous resets
+throughout, and the chains invert. There are sixteen chains, each in one clock
+domain, with the ``pclk`` flops on chain 15 and the ``clk`` flops spread over
+chains 0 to 14. No chain ends on the first stage of a synchronizer. The
+chains are stitched by location after placement, and each ``scan_out`` bit is
+gated by ``scan_en`` and is constant in ``func``.
+
+In ``test_mode`` the reset synchronizers are bypassed, and each reset acts
+directly as its domain's synchronous reset under the control of scan capture. Each
+clock gate (``ICGx1_ASAP7_75t_L`` behind ``aru_clock_gate``) takes
+``test_mode`` and ``scan_en`` together on its scan enable and is open
+during shift. There is one gate for each unit or buffer group of at least 32
+flops, about twenty in all, because the tree builder balances many small
+gated branches poorly.
+
+Floorplan
+=========
+
+Outline
+-------
+
+The die is a 3:2 rectangle, long side east to west along the data flow. Its
+core is sized so that the standard cells, with scan flops and taps, and the
+fourteen macros fill 52% of it:
+
+   core area = (cell area + macro area) / 0.52, width = 1.5 x height
+
+The macro area is 10 x 361.15 um2 plus 4 x 702.24 um2, which is 6,420.5 um2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 18 20 22
+
+   * - Basis
+     - Cell area
+     - Core area
+     - Core (W x H)
+     - Status
+   * - Plan estimate
+     - 7,000 um2
+     - 25,809 um2
+     - 196.8 x 131.2 um
+     - Estimate
+   * - First synthesis
+     - see runs/README.rst
+     - see runs/README.rst
+     - see runs/README.rst
+     - Sets the outline
+
+The outline is set from the cell area of the first synthesis at the chosen
+``LANES``, and it is frozen at RTL freeze and never grows. The macro figures
+rest on the kit's abstracts and are estimates.
+
+Regions
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Region
+     - Contents
+   * - West edge, middle
+     - Upstream input register, skid buffer and upstream tree
+   * - Northwest, flush with the north edge
+     - The four hold macros in two mirrored pairs, pin edges facing a shared
+       channel
+   * - South, centre
+     - The eight staging macros, two rows of four in mirrored pairs, above a
+       band of at least 14 um that holds the DMA input register and the
+       local tree, with the DMA pins below it
+   * - Centre toward the east
+     - Lane array and output tree, between staging and hold
+   * - East edge
+     - Output buffer and the downstream pins
+   * - Northeast, flush with the north edge
+     - The two signature macros, the verdict unit and the sequencer
+   * - North, centre
+     - APB slave, register file, event and scan pins
+
+The macro pins are on their west edge, and macros are placed as R0 or MY only.
+A channel of at least 8 um is left between macros whose pin edges face each
+other, and soft blockages keep logic out of the channel mouths. Signals route
+on M1 to M7, and M8 and M9 carry power.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Edge
+     - Pins
+   * - West
+     - ``up_*``
+   * - East
+     - ``dn_*``
+   * - South
+     - ``dma_*``
+   * - North
+     - ``apb_*``, ``pclk``, ``presetn``, ``evt_*``, ``scan_*``, ``test_mode``
+   * - Southwest corner
+     - ``clk``, ``rst_n``
+
+Clock tree
+==========
+
+``clk`` enters at the southwest corner, where the chip's clock spine taps in
+beside the link PHY. The lane array, the trees and the output stage lean
+east, and the farthest sinks (the signature macros) are about 330 um away
+along the routing. The tree is built by the stock tree builder from the pin,
+with clock wires estimated on M5 and BUFx12 buffers. The fourteen SRAM clock
+pins are taken off the net before the tree is built and hung on the register
+tree afterwards, because a separate macro tree spreads their arrivals by more
+than the skew limit. The tree must keep the insertion delay at or below
+350 ps and the skew at or below 80 ps over every register and SRAM clock pin
+at the slow corner, which a project script measures on the routed database
+with extracted parasitics. An own trunk is tried only if the builder misses
+the insertion limit. SLVT clock buffers count toward the 32% SLVT share.
+
+The insertion delay is balanced with the link layer, and the port budgets
+count from the mean clock arrival at the port registers (see
+doc/integration.rst).
+
+Power grid
+==========
+
+There is one supply, VDD and VSS, which enters only through bumps. The bumps
+sit on a 50 um grid whose first bump is VDD, centred at (25 um, 25 um) from
+the southwest corner of the die. The nets alternate in both directions. A
+bump at column i and row j is VDD when i + j is even. Bumps of one net are
+100 um apart along a row and 71 um apart diagonally. A bump is listed when
+its centre lies inside the die. For the estimated outline of 196.8 by
+131.2 um the table below holds twelve bumps, six on each net. It is computed
+again for the outline of the first synthesis.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 14 14 14 14 16
+
+   * - Row
+     - y (um)
+     - x = 25
+     - x = 75
+     - x = 125
+     - x = 175
+     - VDD + VSS
+   * - 0
+     - 25
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+     - 2 + 2
+   * - 1
+     - 75
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+     - 2 + 2
+   * - 2
+     - 125
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+     - 2 + 2
+
+M8 and M9 form a full-width mesh over the whole die, fed at the bumps, with
+straps down to M5 and M2 and the M1 rails. Each IR source is a pad on the M9
+straps under its bump, as wide as the bump, and the bump view and the IR
+sources are written from the same bump table. The worst drop is expected at
+the die corners farthest from a bump of the same net. The straps below M8
+are sized to keep their own share of the drop within 0.5%.
+
+The limit is 3% per rail at 1.25 times the peak-workload power. Static drop
+is linear in the current, so the limit is held as 2.4% at the workload's own
+power, at the slow corner. The peak workload runs every stream at full rate
+with random BF16 data and every macro accessed each cycle, and the macros add
+4 mW for each 256x64 and 2 mW for each 128x64, which is 36 mW in all. The
+logic power comes from the workload run's activity. In a hierarchy the drops
+of the levels add, and the chip shares its limit out between them. This block
+keeps its drop within its own share and takes nothing from the level above.
+
+Size
+====
+
+The estimate is about 50,000 standard cells at ``LANES`` 16, of which roughly
+10,000 are flops. Cells are counted at the first synthesis, and ``LANES`` (8
+to 16) is then set to come nearest to that size. LVT is the base flavour, and
+SLVT is used only where slack needs it, at most 32% of cells.
