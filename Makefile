@@ -1,0 +1,233 @@
+# Kelvin-ARU build
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+
+THREADS ?= 8
+LANES ?= 16
+PYTHON ?= python3
+MUTANTS ?= 0
+BUILD := build
+FLOW_HOME ?= /opt/orfs/flow
+
+include tools/flow.mk
+
+RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+SDC_FUNC := constraints/func.sdc
+SDC_SHIFT := constraints/shift.sdc
+NETLIST := $(BUILD)/synth/kelvin_aru.v
+LAYOUT := $(BUILD)/layout
+
+export FLOW_HOME THREADS LANES SDC_FUNC SDC_SHIFT NETLIST
+
+.PHONY: all synth floorplan place timing picture bench bench-sim unit model-test model ci test \
+        signoff signoff-function early equivalence check-floorplan clean FORCE
+
+all: place
+
+# Record a stage's inputs by content in its stamp file. The stamp changes, and the stage runs
+# again, only when the content of an input or one of the named settings changes.
+define record_inputs
+	@mkdir -p $(@D)
+	@{ echo "$(1)"; sha256sum $(2); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs changed: $@"; fi
+endef
+
+# synthesis
+synth: $(NETLIST)
+
+$(BUILD)/synth/inputs.sha256: FORCE
+	$(call record_inputs,LANES=$(LANES),tools/synth.tcl tools/flow.mk design.json $(RTL_FILES) $(SDC_FUNC))
+
+$(NETLIST): $(BUILD)/synth/inputs.sha256
+	rm -rf $(BUILD)/synth/stages
+	SYNTH_DIR=$(BUILD)/synth RTL_FILES="$(RTL_FILES)" LIBERTY="$(LIBERTY)" \
+	    $(SYNTH_RUN) tools/synth.tcl 2>&1 | tee $(BUILD)/synth/synth.log
+
+# layout
+# Every stage reads the previous database and writes its own, with the DEF beside it.
+FLOORPLAN_TCL := flow/floorplan.tcl
+PDN_TCL := flow/pdn.tcl
+SCAN_SWAP_TCL := flow/scan_swap.tcl
+GLOBAL_PLACE_TCL := flow/global_place.tcl
+SCAN_STITCH_TCL := flow/scan_stitch.tcl
+DETAIL_PLACE_TCL := flow/detail_place.tcl
+TIMING_TCL := flow/report_timing.tcl
+PICTURE_TCL := flow/picture.tcl
+STAGE_TCL := $(FLOORPLAN_TCL) $(PDN_TCL) $(SCAN_SWAP_TCL) $(GLOBAL_PLACE_TCL) $(SCAN_STITCH_TCL) \
+             $(DETAIL_PLACE_TCL) $(TIMING_TCL) $(PICTURE_TCL)
+FLOW_SHARED := $(filter-out $(STAGE_TCL),$(wildcard flow/*.tcl flow/*.csv))
+LAYOUT_INPUTS := $(FLOW_SHARED) $(SDC_FUNC) $(SDC_SHIFT) $(NETLIST)
+
+# Run one stage script from ODB_IN to its target.
+define run_stage
+	BUILD_DIR=$(BUILD) ODB_IN=$(2) ODB_OUT=$(LAYOUT)/$(3).odb \
+	    $(PNR_RUN) $(1) 2>&1 | tee $(LAYOUT)/$(3).log
+	test -s $(LAYOUT)/$(3).odb
+	test -s $(LAYOUT)/$(3).def
+endef
+
+floorplan: $(LAYOUT)/1_floorplan.odb
+
+$(LAYOUT)/1_floorplan.sha256: FORCE $(NETLIST)
+	$(call record_inputs,LANES=$(LANES),$(FLOORPLAN_TCL) $(LAYOUT_INPUTS))
+
+$(LAYOUT)/1_floorplan.odb $(LAYOUT)/1_floorplan.def &: $(LAYOUT)/1_floorplan.sha256
+	$(call run_stage,$(FLOORPLAN_TCL),,1_floorplan)
+
+$(LAYOUT)/2_pdn.sha256: FORCE $(LAYOUT)/1_floorplan.odb
+	$(call record_inputs,,$(PDN_TCL) $(LAYOUT_INPUTS) $(LAYOUT)/1_floorplan.odb)
+
+$(LAYOUT)/2_pdn.odb $(LAYOUT)/2_pdn.def &: $(LAYOUT)/2_pdn.sha256
+	$(call run_stage,$(PDN_TCL),$(LAYOUT)/1_floorplan.odb,2_pdn)
+
+$(LAYOUT)/3_scan.sha256: FORCE $(LAYOUT)/2_pdn.odb
+	$(call record_inputs,,$(SCAN_SWAP_TCL) $(LAYOUT_INPUTS) $(LAYOUT)/2_pdn.odb)
+
+$(LAYOUT)/3_scan.odb $(LAYOUT)/3_scan.def &: $(LAYOUT)/3_scan.sha256
+	$(call run_stage,$(SCAN_SWAP_TCL),$(LAYOUT)/2_pdn.odb,3_scan)
+
+$(LAYOUT)/4_gplace.sha256: FORCE $(LAYOUT)/3_scan.odb
+	$(call record_inputs,,$(GLOBAL_PLACE_TCL) $(LAYOUT_INPUTS) $(LAYOUT)/3_scan.odb)
+
+$(LAYOUT)/4_gplace.odb $(LAYOUT)/4_gplace.def &: $(LAYOUT)/4_gplace.sha256
+	$(call run_stage,$(GLOBAL_PLACE_TCL),$(LAYOUT)/3_scan.odb,4_gplace)
+
+$(LAYOUT)/5_stitch.sha256: FORCE $(LAYOUT)/4_gplace.odb
+	$(call record_inputs,,$(SCAN_STITCH_TCL) $(LAYOUT_INPUTS) $(LAYOUT)/4_gplace.odb)
+
+$(LAYOUT)/5_stitch.odb $(LAYOUT)/5_stitch.def &: $(LAYOUT)/5_stitch.sha256
+	$(call run_stage,$(SCAN_STITCH_TCL),$(LAYOUT)/4_gplace.odb,5_stitch)
+
+$(LAYOUT)/6_dplace.sha256: FORCE $(LAYOUT)/5_stitch.odb
+	$(call record_inputs,,$(DETAIL_PLACE_TCL) $(LAYOUT_INPUTS) $(LAYOUT)/5_stitch.odb)
+
+$(LAYOUT)/6_dplace.odb $(LAYOUT)/6_dplace.def $(LAYOUT)/6_dplace.v &: $(LAYOUT)/6_dplace.sha256
+	$(call run_stage,$(DETAIL_PLACE_TCL),$(LAYOUT)/5_stitch.odb,6_dplace)
+	test -s $(LAYOUT)/6_dplace.v
+
+place: $(LAYOUT)/6_dplace.odb
+
+# placed timing at SS in both modes
+timing: $(BUILD)/timing/done
+
+$(BUILD)/timing/inputs.sha256: FORCE $(LAYOUT)/6_dplace.odb
+	$(call record_inputs,,$(TIMING_TCL) $(LAYOUT_INPUTS) $(LAYOUT)/6_dplace.odb)
+
+$(BUILD)/timing/done: $(BUILD)/timing/inputs.sha256
+	rm -f $@
+	for mode in func shift; do \
+	    BUILD_DIR=$(BUILD) ODB_IN=$(LAYOUT)/6_dplace.odb MODE=$$mode \
+	        $(PNR_RUN) $(TIMING_TCL) 2>&1 | tee $(BUILD)/timing/timing_$$mode.log || exit 1; \
+	done
+	cat $(LAYOUT)/reports/timing_func.summary $(LAYOUT)/reports/timing_shift.summary
+	touch $@
+
+# layout picture, drawn by OpenROAD from the DEF and kept in doc/ for the README
+picture: doc/layout.png
+
+$(BUILD)/picture/inputs.sha256: FORCE $(LAYOUT)/6_dplace.def
+	$(call record_inputs,,$(PICTURE_TCL) $(LAYOUT)/6_dplace.def)
+
+doc/layout.png: $(BUILD)/picture/inputs.sha256
+	BUILD_DIR=$(BUILD) DEF_IN=$(LAYOUT)/6_dplace.def IMAGE=$@ QT_QPA_PLATFORM=offscreen \
+	    openroad -no_init -no_splash -exit $(PICTURE_TCL) 2>&1 | tee $(BUILD)/picture/picture.log
+	test -s $@
+
+# floorplan and scan targets held against the placed design
+check-floorplan: $(LAYOUT)/6_dplace.def
+	$(PYTHON) scripts/check_floorplan.py --def $(LAYOUT)/6_dplace.def --netlist $(LAYOUT)/6_dplace.v
+
+# equivalence of the placed and stitched netlist with the RTL
+EQ_DIR := $(BUILD)/equivalence
+
+equivalence: $(EQ_DIR)/passed
+
+$(EQ_DIR)/inputs.sha256: FORCE $(LAYOUT)/6_dplace.v $(NETLIST)
+	$(call record_inputs,LANES=$(LANES),$(EQ_INPUTS) $(RTL_FILES) $(LAYOUT)/6_dplace.v $(NETLIST))
+
+$(EQ_DIR)/passed: $(EQ_DIR)/inputs.sha256
+	rm -f $@
+	$(call eq_prepare,$(EQ_DIR),$(LAYOUT)/6_dplace.v)
+	$(call eq_prove,$(EQ_DIR))
+	touch $@
+
+# sign-off
+SIGNOFF_CONFIG := signoff/kelvin_aru.toml
+comma := ,
+FUNCTION_CHECKS := lock,design,bench$(if $(filter 1,$(MUTANTS)),$(comma)mutants)
+
+signoff-function:
+	signoff run $(SIGNOFF_CONFIG) --only $(FUNCTION_CHECKS)
+
+early: $(LAYOUT)/6_dplace.def
+	signoff run $(SIGNOFF_CONFIG) --early $(LAYOUT)/6_dplace.def
+
+# The whole run reads the routed DEF and GDS that [files] names in the configuration.
+signoff:
+	signoff run $(SIGNOFF_CONFIG)
+
+# simulation
+BENCH_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+
+bench:
+	bash tests/bench/run.sh
+
+# Run each bench run of design.json in the four-state simulator.
+bench-sim:
+	@mkdir -p $(BUILD)/bench-sim
+	@passed=0; failed=0; \
+	while read -r args; do \
+	    log=$(BUILD)/bench-sim/$$(echo "$$args" | sed 's/^+//; s/ +/,/g' | tr '=+,' '-__').log; \
+	    if $(SIM_BENCH) $(RTL_FILES) rtl/models/*.sv $(BENCH_FILES) $$args +period_ns=1 > $$log 2>&1 \
+	            && [ "$$(tail -n 1 $$log)" = "BENCH PASS" ]; then \
+	        passed=$$((passed + 1)); echo "PASS $$args"; \
+	    else \
+	        failed=$$((failed + 1)); echo "FAIL $$args, see $$log"; \
+	    fi; \
+	done < <($(PYTHON) -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))'); \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+unit:
+	@failed=0; \
+	for script in tests/unit/run*.sh; do \
+	    echo "== unit: $$script"; \
+	    bash $$script || failed=$$((failed + 1)); \
+	done; \
+	test $$failed -eq 0
+
+model-test:
+	$(PYTHON) -m unittest discover -s tests -p 'test_*.py' -v
+
+# protocol models, outside CI
+model:
+	MODEL_BUILD=$(BUILD)/model bash model/murphi/run.sh
+
+# continuous integration
+# The unit testbenches take about eleven minutes and run outside CI, with make unit.
+CI_STEPS := signoff-function bench-sim model-test synth place equivalence early check-floorplan
+
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	    echo "== ci: $$step"; \
+	    start=$$(date +%s); \
+	    if $(MAKE) --no-print-directory $$step; then \
+	        passed=$$((passed + 1)); result=passed; \
+	    else \
+	        failed=$$((failed + 1)); result=FAILED; \
+	    fi; \
+	    echo "== ci: $$step $$result in $$(( $$(date +%s) - start )) s"; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+test: ci
+
+clean:
+	rm -rf $(BUILD)/synth $(BUILD)/layout $(BUILD)/timing $(BUILD)/picture $(BUILD)/equivalence \
+	    $(BUILD)/model $(BUILD)/bench-sim
+
+FORCE:
