@@ -32,6 +32,7 @@ module aru_apb_slave (
 
   state_type state;
   logic      acknowledge_sync;
+  logic      response_ready;
 
   // Synchronize acknowledge
   aru_sync acknowledge_synchronizer (
@@ -41,6 +42,10 @@ module aru_apb_slave (
     .q(acknowledge_sync)
   );
 
+  // Hold pready low from the first cycle of the synchronized reset, so no
+  // transfer completes while the slave is in reset.
+  assign apb_pready = response_ready & ~reset;
+
   // Handshake
   // An access is taken when psel is seen, in its setup or its access phase, so
   // penable carries nothing that the slave needs.
@@ -48,7 +53,7 @@ module aru_apb_slave (
     if (reset) begin
       state <= IDLE;
       request <= 1'b0;
-      apb_pready <= 1'b0;
+      response_ready <= 1'b0;
       apb_pslverr <= 1'b0;
       apb_prdata <= '0;
     end else begin
@@ -62,14 +67,14 @@ module aru_apb_slave (
         WAIT_ACKNOWLEDGE: begin
           if (acknowledge_sync) begin
             request <= 1'b0;
-            apb_pready <= 1'b1;
+            response_ready <= 1'b1;
             apb_prdata <= response_rdata;
             apb_pslverr <= response_error;
             state <= RESPOND;
           end
         end
         RESPOND: begin
-          apb_pready <= 1'b0;
+          response_ready <= 1'b0;
           state <= WAIT_RELEASE;
         end
         WAIT_RELEASE: begin
