@@ -1,0 +1,170 @@
+==========================
+Kelvin-ARU top-level bench
+==========================
+
+The top-level testbench ``kelvin_aru_tb`` (tb/kelvin_aru_tb.sv) holds one
+``kelvin_aru`` at its default ``LANES`` of 16 and reaches it only through its
+ports. It drives the upstream, DMA and APB ports, plays the downstream link,
+and checks every output against its own reference (tb/aru_ref_pkg.sv). The
+reference is written from the interface and checksum specifications
+(doc/interface.rst and doc/checksum.rst), not from the RTL. Its adder, tree,
+ext, tolerance and chunk functions were compared once with every vector in
+tests/cases/ and gave the same bits. The bench does not repeat that
+comparison.
+
+Running the bench
+=================
+
+You build and run every run with::
+
+   tests/bench/run.sh
+
+The script builds with Verilator into build/bench/, prints one line for each
+run with its time and any FIGURE lines, and ends with ``N passed, M failed``.
+It exits with a failure when any run fails. To repeat one run, call the binary
+with the run's plusargs and the clock period::
+
+   build/bench/obj/kelvin_aru_tb +test=inject +seed=3 +period_ns=1
+
+Add ``+trace`` to print every transfer and event. A run passes when its last
+line is ``BENCH PASS``. Each run has a watchdog, and every run prints its
+progress as it goes. All twelve runs take about 2 s together in Verilator,
+and the build takes one to two minutes.
+
+What is checked
+===============
+
+These checks run in every run, except where a run is named.
+
+* Each downstream beat equals the bench's own lane sum bit for bit, with
+  ``dn_chunk`` the expected id and ``dn_last`` on beat ``CHUNK_SIZE`` - 1.
+  First passes leave in the order in which the DMA opened their chunks.
+  A replay may start only after its retry event, and replays follow the
+  order of their retry events.
+* The bench computes ``C_up``, ``C_loc``, ``C_out``, ``D`` and ``TOL`` of
+  every pass as the checksum specification gives them, and predicts each
+  verdict code from them, from ``RETRY_LIMIT`` and from the parity timing
+  rule. The event code, ``evt_chunk`` and ``evt_error`` must match. A pass
+  with correct sums that the reference flags, or an injected error that it
+  does not flag, fails the run as a fault of the test.
+* Each verdict gives the expected content of its signature entry, and every
+  entry that a run reads back must match in all the words it reads.
+* The first beat of a chunk must not be accepted while ``CTRL.ENABLE`` is 0,
+  while ``STATUS.HALTED`` is set, while another chunk waits for its replay,
+  or while both slots are held. An upstream beat must not be accepted before
+  the local beat of the same number.
+* The counters must equal the bench's own tallies of events, flags, opened
+  chunks and bad beats.
+* Port latency is at most 8 cycles in ``+test=workload`` and in the 32-beat
+  chunks of ``+test=ring``, where ``dn_ready`` stays high. Verdict
+  latency is at most 24 cycles from the last upstream beat, and for a step-0
+  chunk from its last local beat when ``dn_ready`` stayed high. Every verdict
+  follows the last beat of its pass within 10 cycles, and a parity event
+  follows its bad beat within 8.
+* From the fourth clk edge that samples ``rst_n`` low until three edges after
+  it rises, ``up_ready``, ``dma_ready``, ``dn_valid`` and ``evt_valid`` are 0.
+  The same holds for ``apb_pready`` around ``presetn`` on ``pclk``.
+* An APB access has at most 8 wait states outside the resets.
+  ``scan_out`` stays 0, and no stream control output is ever unknown.
+
+The stimulus changes on falling edges only. A process that Verilator resumes
+on a rising edge commits its writes before the design's flops sample them,
+so a driver that changed inputs there would race the design.
+
+Runs
+====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 50 24
+
+   * - Run
+     - What it adds
+     - Findings and cases
+   * - ``+test=workload``
+     - Ten 128-beat chunks of random BF16 data at a ring of 8, every stream
+       at full rate. Prints ``beats_per_kilocycle`` (whole chunks after the
+       first), ``port_latency_cycles`` and ``verdict_latency_cycles``, and
+       fails below 1000 beats per 1000 cycles.
+     - R1
+   * - ``+test=backpressure +seed=1``, ``+seed=2``
+     - Random ``dn_ready`` and random gaps on both inputs, chunks of 1, 17,
+       32 and 128 beats, ``CHUNK_SIZE`` changed between groups.
+     - R9
+   * - ``+test=ring``
+     - 32-beat chunks at full rate at a ring of 3, order and framing errors,
+       an order error on a first beat in the cycle of the previous verdict,
+       ``CHUNK_SIZE``, ``RING_SIZE`` and ``RING_POS`` written in mid-chunk,
+       and 130 two-beat chunks with signature entries read back across the
+       wrap of the count.
+     - R1, R2, R5, R8
+   * - ``+test=inject``, ``+seed=3``
+     - Lane error at ``RETRY_LIMIT`` 1, failure, halt and restart at 0,
+       staging and lane errors at 3, two lane errors at 2 behind a link model
+       that holds two chunks, a parity error after the clean verdict with
+       ``dn_ready`` held low, a parity error before the verdict, a replay
+       ahead of an opened chunk without upstream beats, and a local beat
+       offered while halted. Each flipped bit changes its element by more
+       than twice the chunk's tolerance, and the run prints the ratio.
+     - R3, R9, cases 1, 2, 3, 6
+   * - ``+test=special``, ``+seed=4``
+     - Inf and NaN inputs (unchecked), subnormals, rounding ties, cancellation
+       to +0, -0 plus -0, wide exponents, finite sums that overflow to Inf
+       (must be CLEAN), and a lane error in an unchecked chunk (never
+       retried).
+     -
+   * - ``+test=apb``
+     - Every reset value, legal, illegal and reserved values, partial
+       strobes, read-only and unmapped addresses, address bits 1:0, counters
+       and their clearing, ``STATUS`` while busy, a refused restart,
+       ``ENABLE`` cleared in mid-chunk, and signature reads polled while
+       verdicts rewrite the entries after a core reset.
+     -
+   * - ``+test=reset_core``
+     - ``rst_n`` in mid-traffic with APB accesses during it (PSLVERR, no
+       effect), every register at its reset value after it, every port
+       active in the first cycle after it, then ``rst_n`` pulsed at 12 points
+       of an APB write and 12 of a read.
+     - R4, case 5
+   * - ``+test=reset_apb``
+     - ``presetn`` in mid-traffic during a write, a write in the first
+       ``pclk`` cycle after it, traffic and registers unchanged, then
+       ``presetn`` at 12 points of a write, which must land whole or not at
+       all.
+     - case 5
+   * - ``+test=reset_both +verilator+rand+reset+2 +verilator+seed+7``
+     - From a random start, both resets at their minimum length (``rst_n``
+       8 clk cycles, ``presetn`` 40 ns), then each alone and both together
+       in mid-traffic, each followed by reset values and normal traffic.
+     - case 5
+
+Readings the bench takes
+========================
+
+Where the specification leaves a cycle open, the bench takes these readings.
+
+* A new chunk may still open one cycle after a retry or failed verdict
+  event, because ``dma_ready`` comes from a register. A slot counts as free
+  one cycle before its release time.
+* ``START_ROUND`` is written only together with a restart, because the
+  interface specification does not say whether a write after a core reset
+  sets the round of the first chunk.
+* The verdict latency of a step-0 chunk is counted from the DMA transfer of
+  its last beat, and only when ``dn_ready`` stayed high and no retry came in
+  between.
+
+What the bench cannot check
+===========================
+
+* Findings R6 and R7 (the ring and the link), and the ring behaviour behind
+  cases 1, 3 and 6, are covered by the ring models (``make model``). The
+  bench holds one unit, and its link model only applies back pressure.
+* Findings R10 and R11 are covered by the clock tree and IR runs.
+* Case 5 itself is a timing hazard. The bench shows only that resets take
+  effect on clock edges, that ready outputs fall with them and that a write
+  is never done in part.
+* Metastability, clock gating in ``test_mode`` and scan shift, and
+  ``LANES`` 8.
+* The exact cycle of a read that meets a verdict write. The bench sees only
+  that each read returns the entry before or after the write.
+* A counter write that meets its increment, and counter saturation.
