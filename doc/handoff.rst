@@ -1,0 +1,176 @@
+=================================
+Hand-off views and project checks
+=================================
+
+Kelvin-ARU goes to chip integration as a hard block. ``make handoff`` builds its views in
+``build/handoff/`` from the routed layout (``build/layout/final.def`` and ``final.gds``) and from
+the IR data that a whole sign-off run leaves in ``build/signoff/kelvin_aru/ir/``. Every view is
+rebuilt when the layout changes, and none of them is committed.
+
+Views
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - File
+     - Content
+   * - ``kelvin_aru.gds``
+     - Copy of the final GDS. The SRAM macros are black boxes with their LEF pins.
+   * - ``kelvin_aru.lef``
+     - Abstract with the signal pins, the supply pins and every used layer blocked over the die
+   * - ``kelvin_aru_ss.lib``
+     - Timing model at SS (0.63 V, 100 C)
+   * - ``kelvin_aru_ff.lib``
+     - Timing model at FF (0.77 V, 0 C)
+   * - ``kelvin_aru.v``
+     - Netlist of the final layout, without fill and decap cells
+   * - ``kelvin_aru.spef``
+     - Parasitics extracted from the final layout with the kit's rules
+   * - ``kelvin_aru_func.sdc``, ``kelvin_aru_shift.sdc``
+     - Constraints of both modes, as committed in ``constraints/``
+   * - ``kelvin_aru.bumps``
+     - Bump view
+   * - ``kelvin_aru_ir.png``, ``kelvin_aru_ir.csv``
+     - Static IR drop map at 1.25 times the peak-workload power
+
+Timing models
+-------------
+
+Each corner's model is written in a router session that loads only that corner's libraries,
+because with several corners loaded every model takes the slow clock-to-output and hides hold
+misses at the top level. The models are written from the functional constraints with the
+``set_driving_cell`` line removed, because the driver of the clock port would otherwise add its
+delay to every arc. The clock tree is propagated and the parasitics are those of
+``kelvin_aru.spef``.
+
+Path exceptions given with ``-through`` or ``-to`` do not enter the models, so the models can be
+tighter than the block. The SRAM views have one corner only, so the SRAM arcs of the
+FF model are those of SS, and every figure that rests on them is an estimate. The constraints
+take their port budgets from ``at_mean_arrival``, which the sign-off command's ``sdc.tcl`` defines,
+so you need that file to read them at the top level.
+
+Bump view
+---------
+
+``kelvin_aru.bumps`` is written by ``scripts/write_bump_view.py`` from ``flow/bumps.csv``, the
+same table that feeds the power grid and the IR sources. It is plain text with one record a line,
+lengths in um from the southwest corner of the die, and comments after ``#``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Record
+     - Meaning
+   * - ``DESIGN kelvin_aru``
+     - Block name
+   * - ``DIE x1 y1 x2 y2``
+     - Die outline
+   * - ``PITCH 50.000``
+     - Bump pitch in both directions
+   * - ``BUMP name net x y pad``
+     - Bump centre and the side of its square pad on M9. The name is the net and the lattice
+       position, so ``VSS_C1R0`` is column 1, row 0.
+   * - ``END``
+     - Last record
+
+The writer holds the table to the lattice of the specification: the first bump is VDD at
+(25 um, 25 um), the pitch is 50 um, the nets alternate in both directions, every lattice site
+whose centre lies inside the die has a bump, and every pad lies inside the die. It writes nothing
+when a row breaks one of these.
+
+IR map
+------
+
+The IR check of the sign-off run leaves each rail's node voltages in ``ir/VDD.voltage.csv`` and
+``ir/VSS.voltage.csv``, at the workload's own power. Static drop is linear in the current, so
+``scripts/ir_map.py`` multiplies each node's drop by 1.25. It keeps the worst drop in each 2 um
+square and writes:
+
+* the picture, one panel a rail with north up, the rail's bumps outlined in white, and a scale
+  from zero to the limit of 3% of 0.63 V, above which a square is magenta,
+* the CSV, with the columns ``net``, ``x_um`` and ``y_um`` (centre of the square), ``drop_mv``
+  and ``drop_pct`` (of 0.63 V).
+
+The map is a view only. Sign-off judges the drop against its limit.
+
+Project checks
+==============
+
+The checks below cover the targets that the sign-off command does not measure. ``make checks``
+runs all of them on the final layout and ends with a count of passed and failed checks, and each
+one also runs alone by its make target. Each prints its progress and ends with a PASS or FAIL line
+and the matching exit code. A check whose input is missing or cannot be read fails.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 18 18 38
+
+   * - Target
+     - Limit
+     - Make target
+     - Reads
+   * - SLVT share of cells
+     - at most 32%
+     - ``check-slvt``
+     - ``final.def``
+   * - Starting and final utilization
+     - 52% at the start
+     - ``check-utilization``
+     - ``3_scan.def``, ``final.def``
+   * - Clock insertion and skew of ``clk``
+     - 350 ps, 80 ps
+     - ``clock-skew``
+     - ``final.def``
+   * - Control outputs after reset
+     - never unknown
+     - ``xprop``
+     - hand-off netlist
+   * - Scan shift
+     - every chain
+     - ``scan-shift``
+     - hand-off netlist, ``scan_chains.txt``
+
+SLVT share
+   The share of SLVT cells (names ending in ``_SL``) among the standard cells. Taps and endcaps,
+   fill and decap cells carry no logic and are counted out, as are the macros. Clock buffers and
+   clock gates count.
+
+Utilization
+   Cells, taps and macros over the core, which is the box around the rows. Fill and decap cells
+   are not counted. The starting figure is taken after the scan flop swap, when the core holds
+   the synthesized cells with their scan flops and the taps, which is what the floorplan sizes
+   the core for. It must round to 52%. The final figure is reported, and the routed layout must
+   lie on the same outline.
+
+Clock insertion and skew
+   The routed layout is extracted and timed at SS with the clock propagated and the derates
+   removed. The sinks are every register clock pin on ``clk`` (clock gates aside) and the
+   fourteen SRAM clock pins. The insertion is the latest rising arrival and the skew is the
+   latest minus the earliest. A sink that gets no edge of ``clk`` fails the check.
+
+Control outputs after reset
+   ``tests/xprop/`` runs the netlist in four states from an unknown start, with the kit's cell
+   models and the project's own SRAM and clock gate models. Both resets are held low for 100 ns
+   and released. The testbench then writes ``CHUNK_SIZE`` and ``CTRL``, reads ``STATUS`` twice and
+   sends two chunks of four beats, at step 0 and step 1. It samples ``up_ready``, ``dma_ready``,
+   ``dn_valid``, ``dn_last``, ``evt_valid``, ``evt_code``, ``evt_error``, ``apb_pready``,
+   ``apb_pslverr`` and ``scan_out`` at every falling edge of ``clk`` from the release of the
+   resets. It fails if any of them is unknown, and also if the stimulus does not give eight
+   downstream beats, two events and four APB answers.
+
+Scan shift
+   ``tests/scan/`` runs the netlist in four states with ``test_mode`` and ``scan_en`` high and both
+   clocks at 10 ns. Each chain gets its own pseudo-random bits, and each bit must appear at its
+   ``scan_out`` after exactly as many shifts as the chain has flops, inverted once for each flop.
+   The chain lengths come from the stitching stage's ``scan_chains.txt``, whose flops must all be
+   in the netlist. The check shows the length and polarity of every chain, not the order of the
+   flops within it.
+
+The cell models of the kit are RVT-named, so ``scripts/gate_models.py`` writes a wrapper for each
+LVT and SLVT cell name of the netlist into the build folder. The tests in ``tests/`` feed each
+check a bad input (an SLVT share over the limit, a utilization off target, a clock pin without a
+clock, a bump on the wrong net, a voltage above the supply, a ready flop without reset, a chain
+one flop short) and expect it to fail. ``make model-test`` runs them.

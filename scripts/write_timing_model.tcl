@@ -1,0 +1,25 @@
+# Timing model of one corner
+
+source flow/settings.tcl
+
+set design_in $::env(DESIGN_IN)
+set corner $::env(CORNER)
+set model $::env(MODEL)
+
+# Load one corner alone, since with several loaded every view takes the slow clock-to-output.
+read_libraries $corner
+puts "write_timing_model: reading $design_in at $corner"
+if {[file extension $design_in] eq ".odb"} {
+  read_db $design_in
+} else {
+  read_def $design_in
+}
+
+# Time the built tree from constraints without a driving cell
+# A driver on the clock port would add its delay to every arc of the model.
+set ::clock_tree_built 1
+read_sdc $::env(MODEL_SDC)
+read_spef $::env(SPEF_IN)
+
+write_timing_model -library_name ${top}_$corner -cell_name $top $model
+puts "write_timing_model: wrote $model"
