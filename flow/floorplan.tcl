@@ -31,6 +31,15 @@ set height [expr {(5.0 * $m + sqrt(25.0 * $m * $m - 6.0 * (4.0 * $m * $m - $core
 
 # Round the die up to whole row pairs so that both sides stay on the site grid
 set pairs [expr {int(ceil(($height - 2.0 * $m) / (2.0 * $row_height)))}]
+
+# Keep the outline frozen at RTL freeze, and stop if the cells no longer fit at the target
+if {[info exists frozen_row_pairs]} {
+  puts "floorplan: outline frozen at $frozen_row_pairs row pairs, the netlist alone asks for $pairs"
+  if {$pairs > $frozen_row_pairs + 2} {
+    error "floorplan: the netlist needs $pairs row pairs at [expr {$utilization * 100}]%, over the frozen $frozen_row_pairs"
+  }
+  set pairs $frozen_row_pairs
+}
 set die_height [expr {2.0 * $m + $pairs * 2.0 * $row_height}]
 set die_width [expr {$die_aspect * $die_height}]
 set core_width [expr {$die_width - 2.0 * $m}]
@@ -104,6 +113,8 @@ proc snap_up {value grid} {
 }
 
 # Place a row of mirrored pairs, pins facing each pair's channel
+# Pairs stand back to back with a gap, since the macros' M4 pins and obstructions reach their
+# edges and break the spacing rule where two macros abut.
 proc place_pairs {macros x y channel} {
   set width [expr {[[[lindex $macros 0] getMaster] getWidth] / double([[ord::get_db_block] getDbUnitsPerMicron])}]
   set placed {}
@@ -112,13 +123,14 @@ proc place_pairs {macros x y channel} {
     place_macro -macro_name [$left getName] -location [list $x $y] -orientation MY -exact
     set x [snap_up [expr {$x + $width + $channel}] $::site_width]
     place_macro -macro_name [$right getName] -location [list $x $y] -orientation R0 -exact
-    set x [expr {$x + $width}]
+    set east [expr {$x + $width}]
+    set x [expr {$east + $::macro_back_gap}]
     lappend placed $left $right
   }
   foreach inst $placed {
     $inst setPlacementStatus FIRM
   }
-  return $x
+  return $east
 }
 
 proc macro_size {inst} {
@@ -145,13 +157,13 @@ place_pairs $signature $signature_west $signature_y $signature_channel
 
 # Place staging south-centre in two rows above the DMA band
 lassign [macro_size [lindex $staging 0]] staging_width staging_height
-set staging_span [expr {4.0 * $staging_width + 2.0 * $staging_channel}]
+set staging_span [expr {4.0 * $staging_width + 2.0 * $staging_channel + $macro_back_gap}]
 set staging_west [snap_down [expr {($core_left + $core_right - $staging_span) / 2.0}] $site_width]
 set staging_y [snap_up [expr {$core_bottom + $dma_band}] $macro_y_grid]
 set row_y $staging_y
 foreach row [bank_rows $staging] {
   place_pairs $row $staging_west $row_y $staging_channel
-  set row_y [expr {$row_y + $staging_height}]
+  set row_y [expr {$row_y + $staging_height + $macro_row_gap}]
 }
 
 # Report macro placement

@@ -42,22 +42,23 @@ lappend slow_libs $platform/lib/NLDM/fakeram_256x64.lib $platform/lib/NLDM/faker
 # The SRAM views have one corner only, so the fast corner takes the same files.
 set fast_libs [lmap lib $slow_libs {string map {_SS_ _FF_} $lib}]
 
-# Read the slow corner alone, or SS and FF as two corners
+# Read one corner, ss or ff, or both as two corners of one session
 proc read_libraries {{corners ss}} {
   read_lef $::tech_lef
   foreach lef [concat $::cell_lefs $::macro_lefs] {
     read_lef $lef
   }
-  if {$corners eq "ss"} {
-    foreach lib $::slow_libs {
-      read_liberty $lib
-    }
-    return
+  set ::named_corners [expr {[llength $corners] > 1}]
+  if {$::named_corners} {
+    define_corners {*}$corners
   }
-  define_corners {*}$corners
   foreach corner $corners {
     foreach lib [expr {$corner eq "ff" ? $::fast_libs : $::slow_libs}] {
-      read_liberty -corner $corner $lib
+      if {$::named_corners} {
+        read_liberty -corner $corner $lib
+      } else {
+        read_liberty $lib
+      }
     }
   }
 }
@@ -95,6 +96,8 @@ proc read_sdc_strict {file} {
 set utilization 0.52
 set scan_and_tap_allowance 1.12
 set die_aspect 1.5
+# Outline frozen at RTL freeze: die 219.510 x 146.340 um, core 215.190 x 142.020 um
+set frozen_row_pairs 263
 set core_margin 2.16
 set site asap7sc7p5t
 set row_height 0.27
@@ -113,6 +116,8 @@ set hold_west_gap 20.0
 set signature_east_gap 12.0
 set dma_band 16.2
 set macro_halo 1.08
+set macro_back_gap 0.54
+set macro_row_gap 0.96
 set channel_mouth 5.0
 set macro_y_grid 0.048
 
@@ -180,8 +185,9 @@ set sram_clock_lead 20
 
 # Find the arrival of clk at every register and SRAM clock pin, earliest first
 # Each pin counts at the midpoint of its early and late arrival, as sign-off takes it. Each entry
-# holds the arrival, the pin and whether it is an SRAM's.
+# holds the arrival, the pin and whether it is an SRAM's. A session of one corner has no corner names.
 proc clock_arrivals {corner} {
+  set scene [expr {$::named_corners ? [list -scene $corner] : {}}]
   set pins {}
   foreach pin [all_registers -clock_pins] {
     if {![string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]} {
@@ -197,7 +203,7 @@ proc clock_arrivals {corner} {
   set arrivals {}
   dict for {name entry} $pins {
     lassign $entry pin sram
-    tee -variable text -quiet [list report_arrival -scene $corner -digits 3 $pin]
+    tee -variable text -quiet [list report_arrival {*}$scene -digits 3 $pin]
     if {[regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
       lappend arrivals [list [expr {($early + $late) / 2.0}] $name $sram]
     }
@@ -232,11 +238,29 @@ proc report_clock_arrivals {file corners} {
 # Timing repair after the tree, in ps
 # The hold cells are barred by the placement's list, and freed for hold repair alone.
 set hold_margin 5
+
+# The router's extraction gives about 10% more wire capacitance than sign-off's, so short hold
+# paths at FF look 3 to 4 ps better than sign-off finds them. The ECO keeps 5 ps in hand.
+set eco_hold_margin 5
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 
 # Routing
 set routing_adjustment 0.25
-set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+
+# Extraction
+set extraction_rules $platform/rcx_patterns.rules
+
+# Read the SDC and the extracted parasitics of a routed layout
+# The port budgets take the mean clock arrival when the SDC is read, so it is read again once the
+# parasitics are in, and the parasitics again after the SDC's loads.
+proc read_routed_timing {sdc spef} {
+  set ::clock_tree_built 1
+  read_sdc_strict $sdc
+  read_spef $spef
+  read_sdc_strict $sdc
+  read_spef $spef
+}
 
 # Wire estimates, from the platform's fit to extraction
 proc set_parasitic_estimates {} {

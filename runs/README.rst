@@ -1,25 +1,52 @@
 Runs
 ====
 
-Each row is one run in one mode. Slack and hold are in ps at the slow corner (SS, 0.63 V,
-100 C) with 5% OCV and the specification's uncertainty. Synthesis slack is the layout estimate
+Each row is one run in one mode. Slack and hold are in ps with 5% OCV and the specification's
+uncertainty. Setup slack is at the slow corner (SS, 0.63 V, 100 C). Hold is at SS until the
+clock tree is built, and at SS and FF after it (SS / FF). Synthesis slack is the layout estimate
 that synthesis aims at. Placed timing uses wires estimated from placement and ideal clocks,
-since no clock tree is built yet. Area is standard-cell area after synthesis and design area
-(cells and macros) after placement. Overflow and the DRC count need a routed design and are
-not measured yet.
+since no clock tree is built yet. From the clock tree on, the clocks are propagated and the port
+budgets follow the tree. Clock tree and global route rows use estimated wires, and detailed
+route and ECO rows the router's extraction, each mode and corner timed in a session of its own.
+Area is standard-cell area after synthesis and design area (cells and macros, without fillers)
+from placement on. Overflow counts gcell edges over their real capacity at the end of global
+routing. DRC counts the router's violations left after detailed routing.
 
-=========  ===============  =====  ========  ========  ======  ========  =====  ========
-Run        Stage            Mode   WNS       TNS       Hold    Overflow  DRC    Area um2
-=========  ===============  =====  ========  ========  ======  ========  =====  ========
-synth-1    synthesis        func   -1.0      n/a       n/a     n/a       n/a    8,404
-synth-2    synthesis        func   +8.0      0         n/a     n/a       n/a    8,474
-place-1    detailed place   func   met       0         +8.0    n/a       n/a    16,049
-place-1    detailed place   shift  -3633.3   -14129.3  -1.2    n/a       n/a    16,049
-place-2    detailed place   func   +38.3     0         +7.4    n/a       n/a    16,107
-place-2    detailed place   shift  +839.4    0         -6.3    n/a       n/a    16,107
-place-3    detailed place   func   +39.1     0         +9.3    n/a       n/a    16,164
-place-3    detailed place   shift  +827.3    0         +9.3    n/a       n/a    16,164
-=========  ===============  =====  ========  ========  ======  ========  =====  ========
+=======  ==============  =====  =======  ========  =============  ========  ===  ========
+Run      Stage           Mode   WNS      TNS       Hold           Overflow  DRC  Area um2
+=======  ==============  =====  =======  ========  =============  ========  ===  ========
+synth-1  synthesis       func   -1.0     n/a       n/a            n/a       n/a  8,404
+synth-2  synthesis       func   +8.0     0         n/a            n/a       n/a  8,474
+place-1  detailed place  func   met      0         +8.0           n/a       n/a  16,049
+place-1  detailed place  shift  -3633.3  -14129.3  -1.2           n/a       n/a  16,049
+place-2  detailed place  func   +38.3    0         +7.4           n/a       n/a  16,107
+place-2  detailed place  shift  +839.4   0         -6.3           n/a       n/a  16,107
+place-3  detailed place  func   +39.1    0         +9.3           n/a       n/a  16,164
+place-3  detailed place  shift  +827.3   0         +9.3           n/a       n/a  16,164
+cts-1a   clock tree      func   +14.9    0         +15.0          n/a       n/a  n/a
+cts-1b   clock tree      func   +16.8    0         +21.5 / +5.2   n/a       n/a  16,547
+cts-1b   global route    func   +11.1    0         +21.2 / +5.2   0         n/a  16,658
+cts-2    clock tree      func   +28.5    0         +20.4 / +5.4   n/a       n/a  16,474
+cts-2    global route    func   +26.0    0         +19.6 / +5.3   0         n/a  16,579
+cts-3    clock tree      func   +23.0    0         +21.0 / +5.6   n/a       n/a  16,493
+route-1  global route    func   +11.7    0         +21.2 / +5.9   0         n/a  16,629
+route-1  detailed route  func   n/a      n/a       n/a            0         11   16,629
+route-2  clock tree      func   +30.0    0         +19.9 / +5.4   n/a       n/a  16,505
+route-2  global route    func   +32.2    0         +22.5 / +6.3   0         n/a  16,609
+route-2  detailed route  func   +37.4    0         +21.5 / +5.5   0         0    16,609
+route-2  detailed route  shift  +805.9   0         -17.9 / -20.3  0         0    16,609
+eco-1    ECO             func   +37.4    0         +21.5 / +5.5   0         0    16,609
+eco-1    ECO             shift  +805.9   0         +21.5 / +5.5   0         0    16,609
+route-3  clock tree      func   +12.5    0         +17.6 / +4.6   n/a       n/a  16,586
+route-3  global route    func   +13.3    0         +21.3 / +6.1   0         n/a  16,702
+route-3  detailed route  func   +18.4    0         +12.8 / -3.3   0         0    16,702
+eco-2    ECO             func   +18.4    0         +17.5 / +1.9   0         0    16,706
+eco-2    ECO             shift  +818.9   0         +17.5 / +1.9   0         0    16,706
+eco-3    ECO             func   +18.4    0         +20.1 / +4.7   0         0    16,716
+eco-3    ECO             shift  +818.9   0         +20.1 / +4.7   0         0    16,716
+eco-4    ECO             func   +19.5    0         +21.2 / +5.3   0         0    16,685
+eco-4    ECO             shift  +820.3   0         +21.2 / +5.3   0         0    16,685
+=======  ==============  =====  =======  ========  =============  ========  ===  ========
 
 The placed rows come from ``make timing``. place-1 kept only its worst negative slack, so its
 functional setup slack is known to be non-negative but not its value. place-3 is the placement
@@ -34,3 +61,18 @@ Records
   ready outputs, which the 1000 ps bound on the reset input could not meet under a 4000 ps output
   delay. The shift constraints now hold both resets inactive, as the tester does while it
   shifts, and place-2 meets setup in both modes.
+- ``cts-1.rst``: hold margin after the tree (cts-1a, cts-1b) and SLVT clock buffers for the
+  insertion delay (cts-2).
+- ``cts-2.rst``: which net of the register tree feeds each SRAM clock buffer (cts-1b to cts-3).
+- ``route-1.rst``: M4 spacing where macros stood back to back or row on row, fixed in the
+  floorplan, and fillers of both flavours (route-1, route-2).
+- ``eco-1.rst``: hold at the scan inputs in shift mode, repaired by the ECO stage (eco-1), the
+  same flow on a newer netlist (route-3, eco-2), and the ECO's hold margin against sign-off's
+  extraction (eco-3).
+
+The routed rows come from ``make eco final-timing``. Sign-off's own timing (``--only slack,electrical``)
+gave setup +31.6 ps at SS and hold +2.9 ps at FF for eco-3, and +26.6 ps and +4.0 ps for eco-4,
+in both modes, with no slew or capacitance violation. route-2 and route-3 ran the whole flow from
+the floorplan. route-3 and eco-2 are the layout of a newer netlist, synthesized from the RTL as
+it then stood, with 12,066 clock sinks against 11,796. eco-4 is the whole flow once more on the
+netlist of a later state of the RTL, with no change to the layout scripts.
