@@ -21,8 +21,8 @@ LAYOUT := $(BUILD)/layout
 
 export FLOW_HOME THREADS LANES SDC_FUNC SDC_SHIFT NETLIST
 
-.PHONY: all synth floorplan place timing picture bench bench-sim unit model-test model ci test \
-        signoff signoff-function early equivalence check-floorplan clean FORCE
+.PHONY: all synth floorplan place cts route eco final-timing gds timing picture bench bench-sim unit \
+        model-test model ci test signoff signoff-function early equivalence check-floorplan clean FORCE
 
 all: place
 
@@ -53,10 +53,17 @@ SCAN_SWAP_TCL := flow/scan_swap.tcl
 GLOBAL_PLACE_TCL := flow/global_place.tcl
 SCAN_STITCH_TCL := flow/scan_stitch.tcl
 DETAIL_PLACE_TCL := flow/detail_place.tcl
+CTS_TCL := flow/cts.tcl
+GLOBAL_ROUTE_TCL := flow/global_route.tcl
+ROUTE_TCL := flow/route.tcl
+ECO_TCL := flow/eco.tcl
+EXTRACT_TCL := flow/extract.tcl
 TIMING_TCL := flow/report_timing.tcl
+FINAL_TIMING_TCL := flow/report_final.tcl
 PICTURE_TCL := flow/picture.tcl
 STAGE_TCL := $(FLOORPLAN_TCL) $(PDN_TCL) $(SCAN_SWAP_TCL) $(GLOBAL_PLACE_TCL) $(SCAN_STITCH_TCL) \
-             $(DETAIL_PLACE_TCL) $(TIMING_TCL) $(PICTURE_TCL)
+             $(DETAIL_PLACE_TCL) $(CTS_TCL) $(GLOBAL_ROUTE_TCL) $(ROUTE_TCL) $(ECO_TCL) $(EXTRACT_TCL) \
+             $(TIMING_TCL) $(FINAL_TIMING_TCL) $(PICTURE_TCL)
 FLOW_SHARED := $(filter-out $(STAGE_TCL),$(wildcard flow/*.tcl flow/*.csv))
 LAYOUT_INPUTS := $(FLOW_SHARED) $(SDC_FUNC) $(SDC_SHIFT) $(NETLIST)
 
@@ -108,6 +115,86 @@ $(LAYOUT)/6_dplace.odb $(LAYOUT)/6_dplace.def $(LAYOUT)/6_dplace.v &: $(LAYOUT)/
 	test -s $(LAYOUT)/6_dplace.v
 
 place: $(LAYOUT)/6_dplace.odb
+
+$(LAYOUT)/7_cts.sha256: FORCE $(LAYOUT)/6_dplace.odb
+	$(call record_inputs,,$(CTS_TCL) $(LAYOUT_INPUTS) $(LAYOUT)/6_dplace.odb)
+
+$(LAYOUT)/7_cts.odb $(LAYOUT)/7_cts.def &: $(LAYOUT)/7_cts.sha256
+	$(call run_stage,$(CTS_TCL),$(LAYOUT)/6_dplace.odb,7_cts)
+
+cts: $(LAYOUT)/7_cts.odb
+
+$(LAYOUT)/8_groute.sha256: FORCE $(LAYOUT)/7_cts.odb
+	$(call record_inputs,,$(GLOBAL_ROUTE_TCL) $(LAYOUT_INPUTS) $(LAYOUT)/7_cts.odb)
+
+$(LAYOUT)/8_groute.odb $(LAYOUT)/8_groute.def &: $(LAYOUT)/8_groute.sha256
+	$(call run_stage,$(GLOBAL_ROUTE_TCL),$(LAYOUT)/7_cts.odb,8_groute)
+
+$(LAYOUT)/8_route.sha256: FORCE $(LAYOUT)/8_groute.odb
+	$(call record_inputs,,$(ROUTE_TCL) $(LAYOUT_INPUTS) $(LAYOUT)/8_groute.odb)
+
+$(LAYOUT)/8_route.odb $(LAYOUT)/8_route.def &: $(LAYOUT)/8_route.sha256
+	$(call run_stage,$(ROUTE_TCL),$(LAYOUT)/8_groute.odb,8_route)
+
+route: $(LAYOUT)/8_route.odb
+
+# The ECO extracts the routed layout and repairs func, then shift, each in a session of its own.
+$(LAYOUT)/9_eco.sha256: FORCE $(LAYOUT)/8_route.odb
+	$(call record_inputs,,$(ECO_TCL) $(EXTRACT_TCL) $(LAYOUT_INPUTS) $(LAYOUT)/8_route.odb)
+
+$(LAYOUT)/9_eco.odb $(LAYOUT)/9_eco.def &: $(LAYOUT)/9_eco.sha256
+	$(call run_stage,$(ECO_TCL),$(LAYOUT)/8_route.odb,9_eco)
+
+eco: $(LAYOUT)/9_eco.odb
+
+# extraction of the final layout
+$(LAYOUT)/9_eco_spef.sha256: FORCE $(LAYOUT)/9_eco.odb
+	$(call record_inputs,,$(EXTRACT_TCL) $(LAYOUT_INPUTS) $(LAYOUT)/9_eco.odb)
+
+$(LAYOUT)/9_eco.spef: $(LAYOUT)/9_eco_spef.sha256
+	BUILD_DIR=$(BUILD) ODB_IN=$(LAYOUT)/9_eco.odb $(PNR_RUN) $(EXTRACT_TCL) 2>&1 | tee $(LAYOUT)/9_extract.log
+	test -s $@
+
+# routed timing, each mode and corner in a session of its own
+final-timing: $(BUILD)/final_timing/done
+
+$(BUILD)/final_timing/inputs.sha256: FORCE $(LAYOUT)/9_eco.spef
+	$(call record_inputs,,$(FINAL_TIMING_TCL) $(LAYOUT_INPUTS) $(LAYOUT)/9_eco.odb $(LAYOUT)/9_eco.spef)
+
+$(BUILD)/final_timing/done: $(BUILD)/final_timing/inputs.sha256
+	rm -f $@
+	BUILD_DIR=$(BUILD) ODB_IN=$(LAYOUT)/9_eco.odb \
+	    $(PNR_RUN) $(FINAL_TIMING_TCL) 2>&1 | tee $(BUILD)/final_timing/final_timing.log
+	cat $(LAYOUT)/reports/final_*.summary
+	touch $@
+
+# GDS, merged by KLayout from the final DEF and the kit's cell layouts
+# The SRAM macros have no layout in the kit and stay black boxes with their LEF pins.
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+ASAP7 := $(FLOW_HOME)/platforms/asap7
+GDS_LEFS := $(ASAP7)/lef/asap7_tech_1x_201209.lef $(ASAP7)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+            $(ASAP7)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(ASAP7)/lef/fakeram_256x64.lef \
+            $(ASAP7)/lef/fakeram7_128x64.lef
+GDS_CELLS := $(ASAP7)/gds/asap7sc7p5t_28_L_220121a.gds $(ASAP7)/gds/asap7sc7p5t_28_SL_220121a.gds
+
+gds: $(LAYOUT)/final.gds $(LAYOUT)/final.def
+
+$(LAYOUT)/gds.sha256: FORCE $(LAYOUT)/9_eco.def
+	$(call record_inputs,,scripts/stream_gds.py $(LAYOUT)/9_eco.def)
+
+$(LAYOUT)/kelvin_aru.gds: $(LAYOUT)/gds.sha256
+	$(KLAYOUT_PYTHON) scripts/stream_gds.py --def $(LAYOUT)/9_eco.def --lyt $(ASAP7)/KLayout/asap7.lyt \
+	    $(addprefix --lef ,$(GDS_LEFS)) $(addprefix --gds ,$(GDS_CELLS)) \
+	    --black-box fakeram_256x64 --black-box fakeram7_128x64 --top kelvin_aru --out $@ \
+	    2>&1 | tee $(LAYOUT)/gds.log
+
+# Sign-off reads the final layout under these names. They are copies, so that a later run of a
+# stage cannot change them while a sign-off run reads them.
+$(LAYOUT)/final.def: $(LAYOUT)/9_eco.def
+	cp $< $@
+
+$(LAYOUT)/final.gds: $(LAYOUT)/kelvin_aru.gds
+	cp $< $@
 
 # placed timing at SS in both modes
 timing: $(BUILD)/timing/done
@@ -165,7 +252,7 @@ early: $(LAYOUT)/6_dplace.def
 	signoff run $(SIGNOFF_CONFIG) --early $(LAYOUT)/6_dplace.def
 
 # The whole run reads the routed DEF and GDS that [files] names in the configuration.
-signoff:
+signoff: $(LAYOUT)/final.def $(LAYOUT)/final.gds
 	signoff run $(SIGNOFF_CONFIG)
 
 # simulation
@@ -227,7 +314,9 @@ ci:
 test: ci
 
 clean:
-	rm -rf $(BUILD)/synth $(BUILD)/layout $(BUILD)/timing $(BUILD)/picture $(BUILD)/equivalence \
-	    $(BUILD)/model $(BUILD)/bench-sim
+	rm -rf $(BUILD)/synth $(BUILD)/layout $(BUILD)/timing $(BUILD)/final_timing $(BUILD)/picture \
+	    $(BUILD)/equivalence $(BUILD)/model $(BUILD)/bench-sim
+
+include mk/checks.mk
 
 FORCE:

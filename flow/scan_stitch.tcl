@@ -342,7 +342,7 @@ proc buffer_tree {net loads fanout master prefix} {
       set group [lrange $ordered $start [expr {$start + $fanout - 1}]]
       set name "${prefix}_${level}_[llength $next]"
       set buffer [odb::dbInst_create $block $master $name]
-      set leaf [odb::dbNet_create $block $name]
+      set leaf [odb::dbNet_create $block "${name}_net"]
       [$buffer findITerm Y] connect $leaf
       lappend ::kept $buffer $leaf
       set sum_x 0

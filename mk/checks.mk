@@ -18,8 +18,9 @@ HANDOFF_VIEWS := $(addprefix $(HANDOFF)/kelvin_aru,.gds .lef .v .spef _ss.lib _f
 
 .PHONY: checks $(OWN_CHECKS) handoff clean-checks
 
-# Run the router sessions of these targets on fewer threads, beside the flow's own jobs.
-$(OWN_CHECKS) $(HANDOFF_VIEWS): THREADS = $(CHECK_THREADS)
+# Run the router sessions of these targets on fewer threads, beside the flow's own jobs. The
+# variable is private, so that a flow stage that they pull in keeps its own thread count.
+$(OWN_CHECKS) $(HANDOFF_VIEWS): private THREADS = $(CHECK_THREADS)
 
 # targets that the sign-off command does not measure
 checks:

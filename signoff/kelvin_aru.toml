@@ -1,12 +1,16 @@
 # Kelvin-ARU sign-off
 
-include = "signoff/kelvin_aru.limits.toml"
+include = ["signoff/kelvin_aru.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 
+# build folders; -D build=DIR judges another build of the same sources
+[vars]
+build = "build"
+
 [files]
-synth = "build/synth/kelvin_aru.v"
-def = "build/layout/final.def"
-gds = "build/layout/final.gds"
+synth = "$build/synth/kelvin_aru.v"
+def = "$build/layout/final.def"
+gds = "$build/layout/final.gds"
 
 # modes
 [[mode]]
@@ -35,8 +39,8 @@ reason = "scan flops are swapped in after the floorplan and the sixteen chains a
 
 [[allow]]
 what = "unread_input"
-names = ["apb_pprot"]
-reason = "the slave ignores APB4 protection, as the interface specification states"
+names = ["apb_pprot", "apb_penable"]
+reason = "the slave ignores APB4 protection, and takes an access when psel is seen, so penable carries nothing it needs, as the interface specification states"
 
 # resets
 # Shift mode needs no entry. Its constraints hold both resets inactive, and sign-off does not
@@ -73,3 +77,8 @@ reason = "held stable while the acknowledge is high and sampled only once the sy
 
 [power]
 workload = "+test=workload"
+
+# IR sources, written by the power grid stage from the bump table
+[[rebuilt]]
+committed = "signoff/power_sources.toml"
+built = "$build/layout/power_sources.toml"
