@@ -43,3 +43,9 @@ endef
 define eq_prove
 	cd $$(realpath $(1)) && $(EQ_RUN) --config job.yaml
 endef
+
+# gate-level checks
+# Run a netlist in four states with the kit's cell models, with paths and timing checks off.
+SIM_GATES = poppy sim --threads 2 --timescale 1ns/1ps -nospecify
+SIM_XPROP = $(SIM_GATES) --top xprop_tb
+SIM_SCAN = $(SIM_GATES) --top scan_tb
