@@ -218,8 +218,13 @@ module aru_verdict (
     end
   end
 
+  // Reset the event word so that evt_code is known before the first event
   always_ff @(posedge clk) begin
-    out_entry <= out_entry_next;
+    if (rst) begin
+      out_entry <= '0;
+    end else begin
+      out_entry <= out_entry_next;
+    end
   end
 
   assign evt_valid   = out_valid & ~rst;
