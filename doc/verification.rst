@@ -49,6 +49,7 @@ These checks run in every run, except where a run is named.
   does not flag, fails the run as a fault of the test.
 * Each verdict gives the expected content of its signature entry, and every
   entry that a run reads back must match in all the words it reads.
+  ``+test=special`` reads all four words of every entry it writes.
 * The first beat of a chunk must not be accepted while ``CTRL.ENABLE`` is 0,
   while ``STATUS.HALTED`` is set, while another chunk waits for its replay,
   or while both slots are held. An upstream beat must not be accepted before
@@ -66,6 +67,10 @@ These checks run in every run, except where a run is named.
   The same holds for ``apb_pready`` around ``presetn`` on ``pclk``.
 * An APB access has at most 8 wait states outside the resets.
   ``scan_out`` stays 0, and no stream control output is ever unknown.
+* An access held over the end of an APB reset in ``+test=reset_apb`` and
+  ``+test=reset_both`` must complete, counted from the fall of the
+  synchronized reset, within one ``pclk`` cycle of the time that an access
+  to an idle slave takes from its setup phase.
 
 The stimulus changes on falling edges only. A process that Verilator resumes
 on a rising edge commits its writes before the design's flops sample them,
@@ -95,23 +100,35 @@ Runs
      - 32-beat chunks at full rate at a ring of 3, order and framing errors,
        an order error on a first beat in the cycle of the previous verdict,
        ``CHUNK_SIZE``, ``RING_SIZE`` and ``RING_POS`` written in mid-chunk,
-       and 130 two-beat chunks with signature entries read back across the
-       wrap of the count.
+       130 two-beat chunks with signature entries read back across the
+       wrap of the count, a one-beat chunk straight behind a 128-beat chunk
+       (twice, so that the pair falls in both slot orders), and local beats
+       staged into the next chunk while the upstream is held near the end of
+       the chunk before it, with no local data after that next chunk.
      - R1, R2, R5, R8
    * - ``+test=inject``, ``+seed=3``
      - Lane error at ``RETRY_LIMIT`` 1, failure, halt and restart at 0,
        staging and lane errors at 3, two lane errors at 2 behind a link model
        that holds two chunks, a parity error after the clean verdict with
        ``dn_ready`` held low, a parity error before the verdict, a replay
-       ahead of an opened chunk without upstream beats, and a local beat
-       offered while halted. Each flipped bit changes its element by more
+       ahead of an opened chunk without upstream beats, a local beat
+       offered while halted, a parity error after the clean verdict at 0
+       (PARITY_FAILED and no replay) in two chunks in a row, a 32-beat chunk
+       opened before the retry verdict of a 128-beat chunk (the replay keeps
+       128 beats), twice with one chunk between so that the retried chunk
+       uses both slots, and a staging error in the sign bit of element 0
+       (bit 15). Each flipped bit changes its element by more
        than twice the chunk's tolerance, and the run prints the ratio.
      - R3, R9, cases 1, 2, 3, 6
    * - ``+test=special``, ``+seed=4``
      - Inf and NaN inputs (unchecked), subnormals, rounding ties, cancellation
        to +0, -0 plus -0, wide exponents, finite sums that overflow to Inf
-       (must be CLEAN), and a lane error in an unchecked chunk (never
-       retried).
+       (must be CLEAN), a chunk whose input tolerances add exactly with bit 7
+       of the smaller one set and whose ``TOL`` lands exactly on a step of
+       the signature fraction, a chunk whose even output partial cancels to
+       2^-11 of itself before a larger odd partial of the other sign, every
+       signature entry read back, and a lane error in an unchecked chunk
+       (never retried).
      -
    * - ``+test=apb``
      - Every reset value, legal, illegal and reserved values, partial
@@ -128,14 +145,17 @@ Runs
      - R4, case 5
    * - ``+test=reset_apb``
      - ``presetn`` in mid-traffic during a write, a write in the first
-       ``pclk`` cycle after it, traffic and registers unchanged, then
+       ``pclk`` cycle after it (timed against a write to the idle slave),
+       traffic and registers unchanged, then
        ``presetn`` at 12 points of a write, which must land whole or not at
        all.
      - case 5
    * - ``+test=reset_both +verilator+rand+reset+2 +verilator+seed+7``
      - From a random start, both resets at their minimum length (``rst_n``
        8 clk cycles, ``presetn`` 40 ns), then each alone and both together
-       in mid-traffic, each followed by reset values and normal traffic.
+       in mid-traffic, each followed by reset values and normal traffic. The
+       read after ``presetn`` alone is timed against a read of the idle
+       slave.
      - case 5
 
 Readings the bench takes
@@ -152,6 +172,14 @@ Where the specification leaves a cycle open, the bench takes these readings.
 * The verdict latency of a step-0 chunk is counted from the DMA transfer of
   its last beat, and only when ``dn_ready`` stayed high and no retry came in
   between.
+* The synchronized APB reset falls after the third ``pclk`` edge that samples
+  ``presetn`` high, and an access held over it starts in the next cycle,
+  because the slave starts an access in any cycle in which ``apb_psel`` is
+  high and no access is in progress. It must therefore complete as fast as
+  an access to an idle slave, with one cycle of margin for the crossing.
+* The slot of a chunk is not visible at the ports. The runs that must reach
+  both slots repeat their case in consecutive chunks, which an idle unit
+  opens in alternate slots.
 
 What the bench cannot check
 ===========================
@@ -168,3 +196,7 @@ What the bench cannot check
 * The exact cycle of a read that meets a verdict write. The bench sees only
   that each read returns the entry before or after the write.
 * A counter write that meets its increment, and counter saturation.
+* The leading-one search of an output beat tolerance below bit 11. The grid
+  sum of every beat holds the weight 2^11 of its largest term (with no
+  element present, the tree term is that term), so a fault there has no
+  effect at the ports.

@@ -1137,8 +1137,11 @@ module kelvin_aru_tb;
   int apb_low_edges = 0;
   int apb_high_edges = 100;
   int apb_low_length = 0;
+  longint pclk_edges = 0;
+  longint apb_release_edge = 0;
 
   always @(posedge pclk) begin
+    pclk_edges++;
     if (!presetn) begin
       apb_low_edges++;
       apb_high_edges = 0;
@@ -1148,6 +1151,8 @@ module kelvin_aru_tb;
       apb_low_edges = 0;
       apb_high_edges++;
     end
+    if (apb_high_edges == 4 && apb_low_length >= 4)
+      apb_release_edge = pclk_edges;
     if (judge && (apb_low_edges >= 4 || (presetn && apb_high_edges <= 3 && apb_low_length >= 4)) &&
         apb_pready !== 1'b0)
       fail($sformatf("apb_pready %b while the APB side is in reset (%0d pclk edges with presetn low, %0d high)",
@@ -1166,6 +1171,8 @@ module kelvin_aru_tb;
   logic [31:0] apb_response_rdata = '0;
   logic        apb_response_error = 0;
   bit          apb_response_done = 0;
+  longint      apb_response_start = 0;
+  longint      apb_response_end = 0;
 
   // Serve one access at a time, with setup and access phases and any number of wait states
   initial begin : apb_master
@@ -1183,6 +1190,7 @@ module kelvin_aru_tb;
       apb_pwdata = apb_request_write ? apb_request_wdata : 32'($urandom);
       apb_pstrb = apb_request_write ? apb_request_strb : 4'h0;
       apb_pprot = 3'($urandom);
+      apb_response_start = pclk_edges + 1;
       @(negedge pclk);
       apb_penable = 1;
       waits = 0;
@@ -1191,6 +1199,7 @@ module kelvin_aru_tb;
           break;
         if (apb_pready === 1'b1) begin
           apb_response_done = 1;
+          apb_response_end = pclk_edges + 1;
           apb_response_rdata = apb_prdata;
           apb_response_error = apb_pslverr;
           break;
@@ -1280,6 +1289,29 @@ module kelvin_aru_tb;
     if (!done || !error || data !== 32'h0)
       fail($sformatf("APB read of %03h: done %0d pslverr %b prdata %08h, expected PSLVERR and 0",
                      addr, done, error, data));
+  endtask
+
+  // Time an access held over the end of an APB reset against one that finds the slave idle
+  task automatic check_held_access(input bit write, input logic [11:0] addr, input logic [31:0] wdata,
+                                   input string what);
+    longint      held;
+    longint      idle;
+    logic [31:0] rdata;
+    logic        error;
+    bit          done;
+    held = apb_response_end - ((apb_response_start > apb_release_edge) ? apb_response_start
+                                                                        : apb_release_edge);
+    repeat (4) @(posedge pclk);
+    apb_transfer(write, addr, wdata, 4'hF, rdata, error, done);
+    idle = apb_response_end - apb_response_start;
+    if (!done || error)
+      fail($sformatf("APB %s of %03h to an idle slave: %s", write ? "write" : "read", addr,
+                     done ? "PSLVERR" : "abandoned"));
+    note($sformatf("%s: %0d pclk cycles after the APB reset fell, %0d for an access to an idle slave",
+                   what, held, idle));
+    if (held > idle + 1)
+      fail($sformatf("%s took %0d pclk cycles after the APB reset fell, an access to an idle slave takes %0d",
+                     what, held, idle));
   endtask
 
   // Configuration
@@ -1514,6 +1546,37 @@ module kelvin_aru_tb;
     wait_done(2000, "filler chunks");
   endtask
 
+  // Beats whose input tolerances add exactly while the smaller one has bit 7 set, and whose chunk
+  // tolerance then lands exactly on a step of the signature fraction
+  function automatic void fill_tolerance_chunk(input int o);
+    logic [15:0] up_elements [16];
+    logic [15:0] local_elements [16];
+    up_elements = '{16'h3796, 16'h3C17, 16'h3C76, 16'hBBF5, 16'h3C4B, 16'h3C20, 16'hBC6D, 16'h3C7F,
+                    16'hBC7C, 16'hBB27, 16'h37C7, 16'h3B63, 16'h3BDF, 16'h37EB, 16'hBC12, 16'hBC37};
+    local_elements = '{16'hB8D7, 16'hB7B2, 16'hB852, 16'hBC71, 16'hBC73, 16'h3B70, 16'hBB60, 16'h37FE,
+                       16'hBB55, 16'h3C24, 16'hBB0D, 16'hB7CF, 16'hB839, 16'h3C18, 16'h3C3A, 16'h3B67};
+    if (rec_size[o] != 16 || rec_step[o] == 0)
+      fail("tolerance chunk needs 16 beats and an upstream");
+    for (int k = 0; k < rec_size[o]; k++) begin
+      rec_up[o][k] = {240'h0, up_elements[k]};
+      rec_local[o][k] = {240'h0, local_elements[k]};
+    end
+  endfunction
+
+  // Beats 0 and 14 of the even partial cancel to 2^-11 of it, and beat 15 alone is larger and of
+  // the other sign
+  function automatic void fill_cancellation_chunk(input int o);
+    if (rec_size[o] != 16)
+      fail("cancellation chunk needs 16 beats");
+    for (int k = 0; k < rec_size[o]; k++) begin
+      rec_up[o][k] = STEP0_UP;
+      rec_local[o][k] = '0;
+    end
+    rec_local[o][0][15:0] = 16'h3F80;
+    rec_local[o][14][31:0] = {16'h3980, 16'hBF80};
+    rec_local[o][15][15:0] = 16'hBA80;
+  endfunction
+
   function automatic int rate_figure();
     if (rate_start < 0 || rate_end < 0 || rate_end < rate_start) begin
       fail("downstream rate window was not seen");
@@ -1684,6 +1747,38 @@ module kelvin_aru_tb;
         rec_sig_index[first + 129] != rec_sig_index[first + 1])
       fail("chunks 128 and 129 of the run should reuse the entries of chunks 0 and 1");
     note("signature entries read back");
+
+    // a one-beat chunk straight behind a long one, with one and then two long chunks ahead of it
+    for (int n = 0; n < 2; n++) begin
+      write_config(ADDR_CHUNK_SIZE, 128);
+      for (int m = 0; m <= n; m++)
+        c = plan_chunk(KIND_GRADIENT);
+      wait_until_opened(c, 1000);
+      write_config(ADDR_CHUNK_SIZE, 1);
+      o = plan_chunk(KIND_GRADIENT);
+      wait_done(2000, "one-beat chunk behind a long one");
+      note($sformatf("local beat of one-beat chunk %02h accepted %0d cycles after the last local beat of chunk %02h",
+                     rec_id[o], rec_t_dma_last[o] - rec_t_dma_last[c], rec_id[c]));
+    end
+
+    // local beats ahead of the upstream into the next chunk, which is the last one offered
+    write_config(ADDR_CHUNK_SIZE, 8);
+    align_next_step(1);
+    for (int n = 0; n < 3; n++)
+      o = plan_chunk(KIND_GRADIENT);
+    for (int waited = 0; waited < 400 && rec_up_count[o - 1] < 6; waited++)
+      @(posedge clk);
+    if (rec_up_count[o - 1] < 6)
+      fail($sformatf("chunk %02h: %0d upstream beats after 400 cycles", rec_id[o - 1], rec_up_count[o - 1]));
+
+    // hold the upstream until the next chunk has local beats staged
+    up_gap_pct = 100;
+    wait_dma_beats(o, 3, 200);
+    wait_cycles(4);
+    note($sformatf("upstream held at beat %0d of chunk %02h until chunk %02h had %0d local beats",
+                   rec_up_count[o - 1], rec_id[o - 1], rec_id[o], rec_dma_count[o]));
+    up_gap_pct = 0;
+    wait_done(1000, "local beats ahead into the last chunk");
   endtask
 
   // Error injection, retries and replays
@@ -1892,6 +1987,86 @@ module kelvin_aru_tb;
     void'(plan_chunk(KIND_GRADIENT));
     wait_done(1000, "restart after a failed chunk");
     check_status(32'h2, "after restart");
+
+    // output buffer parity error after a clean verdict at RETRY_LIMIT 0, in two chunks in a row
+    note("output buffer parity error after the clean verdict at RETRY_LIMIT 0");
+    repeat (2) begin
+      dma_auto = 0;
+      dma_limit = planned;
+      c = plan_chunk(KIND_GRADIENT);
+      arm_injection(ADDR_INJ_OUTBUF, 31, 201);
+      rec_outbuf_pass[c] = 1;
+      rec_outbuf_beat[c] = 31;
+      rec_outbuf_bit[c] = 201;
+      expect_codes(c, 2, CLEAN, PARITY_FAILED);
+      dma_limit = planned;
+      while (rec_pass_beats[c] < 24 || rec_passes[c] == 0)
+        @(posedge clk);
+      dn_hold = 1;
+      wait_verdicts(c, 1, 300);
+      wait_cycles(3);
+      if (rec_dn_done[c] != 0)
+        fail("last beats of the chunk left while dn_ready was low");
+      dn_hold = 0;
+      wait_done(1000, "parity error after the verdict at RETRY_LIMIT 0");
+      check_status(32'h3, "halted after PARITY_FAILED");
+      restart_ring(5);
+    end
+
+    // a chunk of another size opened before the retry verdict of the chunk ahead of it, twice with
+    // one chunk between the pairs, so that the retried chunk takes each slot once
+    note("chunk of 32 beats opened before the retry of a 128-beat chunk");
+    write_config(ADDR_RETRY_LIMIT, 1);
+    for (int pair = 0; pair < 2; pair++) begin
+      write_config(ADDR_CHUNK_SIZE, 128);
+      if (pair == 1) begin
+        void'(plan_chunk(KIND_GRADIENT));
+        wait_done(1000, "chunk between the pairs");
+      end
+      dma_auto = 0;
+      dma_limit = planned;
+      c = plan_chunk(KIND_GRADIENT);
+      k = 4;
+      bit_index = pick_sum_flip(beat_add(rec_up[c][k], rec_local[c][k]));
+      arm_injection(ADDR_INJ_LANE, k, bit_index);
+      add_lane_injection(c, 1, k, bit_index);
+      report_detection(c, 1, k, bit_index);
+      expect_codes(c, 2, RETRY, REPLAY_CLEAN);
+      dma_auto = 1;
+      wait_until_opened(c, 500);
+      write_config(ADDR_CHUNK_SIZE, 32);
+      c1 = plan_chunk(KIND_GRADIENT);
+      wait_done(3000, "replay after a chunk of another size opened");
+      if (!(rec_t_open[c1] < rec_t_retry[c]))
+        fail($sformatf("chunk %02h opened %0d cycles after the retry of chunk %02h", rec_id[c1],
+                       rec_t_open[c1] - rec_t_retry[c], rec_id[c]));
+    end
+
+    // staging error in the sign bit of element 0, RETRY_LIMIT 1
+    note("staging error in the sign bit of element 0");
+    write_config(ADDR_CHUNK_SIZE, 32);
+    dma_auto = 0;
+    dma_limit = planned;
+    c = plan_chunk(KIND_GRADIENT);
+    k = 6;
+    n = 13;
+    rec_local[c][n][15:0] = 16'h4B40;
+    bit_index = pick_sum_flip(beat_add(rec_up[c][k], rec_local[c][k]));
+    arm_injection(ADDR_INJ_LANE, k, bit_index);
+    arm_injection(ADDR_INJ_STAGING, n, 15);
+    add_lane_injection(c, 1, k, bit_index);
+    rec_staging_beat[c] = n;
+    rec_staging_bit[c] = 15;
+    report_detection(c, 1, k, bit_index);
+    report_detection(c, 2, n, 15);
+    expect_codes(c, 2, RETRY, FAILED);
+    dma_auto = 1;
+    wait_done(1000, "staging error in a sign bit");
+    check_status(32'h3, "halted after the replay failed");
+    restart_ring(0);
+    void'(plan_chunk(KIND_GRADIENT));
+    wait_done(1000, "restart after the staging error");
+    check_counters("at the end");
   endtask
 
   // Special values
@@ -1926,6 +2101,20 @@ module kelvin_aru_tb;
                      infinities));
     end
     wait_done(2000, "special values");
+
+    // tolerance and checksum corner chunks
+    align_next_step(0);
+    o = plan_chunk(KIND_GRADIENT);
+    fill_tolerance_chunk(o);
+    expect_codes(o, 1, CLEAN);
+    o = plan_chunk(KIND_GRADIENT);
+    fill_cancellation_chunk(o);
+    expect_codes(o, 1, CLEAN);
+    note("a chunk with an exact input tolerance sum and a chunk with an output partial that cancels");
+    wait_done(1000, "tolerance and checksum corner chunks");
+    for (int r = 0; r < planned; r++)
+      check_signature(rec_sig_index[r], 4);
+    note($sformatf("%0d signature entries read back", planned));
 
     // a lane error in an unchecked chunk is never retried
     align_next_step(0);
@@ -2351,6 +2540,7 @@ module kelvin_aru_tb;
     apb_transfer(1, ADDR_START_ROUND, 13, 4'hF, data, error, done);
     if (!done || error)
       fail($sformatf("write in the first pclk cycle after presetn: %s", !done ? "abandoned" : "PSLVERR"));
+    check_held_access(1, ADDR_START_ROUND, 13, "write in the first pclk cycle after presetn");
     apb_expect(ADDR_START_ROUND, 13, " (written in the first cycle after presetn)");
     wait_done(3000, "traffic across presetn");
     apb_expect(ADDR_CTRL, 1, " (after presetn)");
@@ -2420,6 +2610,7 @@ module kelvin_aru_tb;
     wait_until_opened(planned - 3, 500);
     pulse_apb_reset(40.0);
     apb_expect(ADDR_CHUNK_SIZE, 16, " (after presetn alone)");
+    check_held_access(0, ADDR_CHUNK_SIZE, 0, "read in the first pclk cycle after presetn");
     apb_expect(ADDR_CTRL, 1, " (after presetn alone)");
     wait_done(1000, "traffic across presetn alone");
     check_counters("after presetn alone");
