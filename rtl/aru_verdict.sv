@@ -218,11 +218,11 @@ module aru_verdict (
     end
   end
 
-  // Reset the event word so that evt_code is known before the first event
+  // Load the event word only with an event, so evt_code stays known from reset on
   always_ff @(posedge clk) begin
     if (rst) begin
       out_entry <= '0;
-    end else begin
+    end else if (queue_pop | result_valid | parity_event) begin
       out_entry <= out_entry_next;
     end
   end
