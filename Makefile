@@ -214,11 +214,11 @@ $(BUILD)/timing/done: $(BUILD)/timing/inputs.sha256
 # layout picture, drawn by OpenROAD from the DEF and kept in doc/ for the README
 picture: doc/layout.png
 
-$(BUILD)/picture/inputs.sha256: FORCE $(LAYOUT)/6_dplace.def
-	$(call record_inputs,,$(PICTURE_TCL) $(LAYOUT)/6_dplace.def)
+$(BUILD)/picture/inputs.sha256: FORCE $(LAYOUT)/final.def
+	$(call record_inputs,,$(PICTURE_TCL) $(LAYOUT)/final.def)
 
 doc/layout.png: $(BUILD)/picture/inputs.sha256
-	BUILD_DIR=$(BUILD) DEF_IN=$(LAYOUT)/6_dplace.def IMAGE=$@ QT_QPA_PLATFORM=offscreen \
+	BUILD_DIR=$(BUILD) DEF_IN=$(LAYOUT)/final.def IMAGE=$@ QT_QPA_PLATFORM=offscreen \
 	    openroad -no_init -no_splash -exit $(PICTURE_TCL) 2>&1 | tee $(BUILD)/picture/picture.log
 	test -s $@
 

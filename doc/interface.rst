@@ -335,7 +335,8 @@ event is on ``evt_valid`` in the cycle after, at cycle 15.
      - 8 cycles
    * - Verdict latency, last upstream transfer of a chunk to its event on
        ``evt_valid``, whatever ``dn_ready`` does
-     - 15 cycles
+     - 15 cycles, 17 for a step-0 chunk counted from its last DMA transfer,
+       up to 19 seen under random back pressure
      - 24 cycles
    * - Throughput with every stream at full rate, ``dn_ready`` high and
        chunks of 32 beats or more
@@ -349,13 +350,14 @@ event is on ``evt_valid`` in the cycle after, at cycle 15.
 For a step-0 chunk the verdict latency counts from the cycle in which its last
 local beat enters the lanes, which is not visible at the ports. With
 ``dn_ready`` high you can measure it from the DMA transfer of that beat, and
-the verdict must still arrive within 24 cycles. Because the verdict is taken
-from the output buffer write and never from the port, the unit lowers
-``up_ready`` early enough that an accepted upstream beat never waits for an
-output buffer entry. For any pass, first or replay, the verdict event follows
+the verdict must still arrive within 24 cycles. The verdict is taken from
+the output buffer write and never from the port. For any pass, first or replay, the verdict event follows
 the downstream transfer of the pass's last beat by at most 10 cycles. An event
 that finds others waiting in the event queue is sent one cycle later for each
-of them, which makes the verdict latency at most 18 cycles in any case.
+of them. Under back pressure an accepted upstream beat can also wait in the
+skid buffer for an output buffer entry, which adds to its verdict latency.
+The testbench's back-pressure runs measured at most 19 cycles, and the bound
+is 24 cycles whatever ``dn_ready`` does.
 
 ``dn_ready`` acts on the output buffer alone. A beat enters the lanes only
 with an output buffer entry reserved for it. Back pressure therefore lowers

@@ -429,15 +429,19 @@ The macro area is 10 x 361.15 um2 plus 4 x 702.24 um2, which is 6,420.5 um2.
      - 25,809 um2
      - 196.8 x 131.2 um
      - Estimate
-   * - First synthesis
-     - see runs/README.rst
-     - see runs/README.rst
-     - see runs/README.rst
-     - Sets the outline
+   * - Synthesis at RTL freeze (``LANES`` 16)
+     - 8,440 um2, taken as 9,453 um2 with scan and taps
+     - 30,561 um2
+     - 215.19 x 142.02 um
+     - Frozen
 
-The outline is set from the cell area of the first synthesis at the chosen
-``LANES``, and it is frozen at RTL freeze and never grows. The macro figures
-rest on the kit's abstracts and are estimates.
+The synthesized cell area is multiplied by 1.12 for the scan flops and taps
+that the layout adds. The core is rounded up to whole row pairs (263 pairs of
+0.27 um rows) and the die adds a 2.16 um margin on each side, which gives a
+die of 219.51 x 146.34 um. The outline is frozen at RTL freeze and never
+grows: the floorplan stage keeps those 263 row pairs and stops if the netlist
+no longer fits them at 52%. The macro figures rest on the kit's abstracts and
+are estimates.
 
 Regions
 -------
@@ -519,9 +523,9 @@ sit on a 50 um grid whose first bump is VDD, centred at (25 um, 25 um) from
 the southwest corner of the die. The nets alternate in both directions. A
 bump at column i and row j is VDD when i + j is even. Bumps of one net are
 100 um apart along a row and 71 um apart diagonally. A bump is listed when
-its centre lies inside the die. For the estimated outline of 196.8 by
-131.2 um the table below holds twelve bumps, six on each net. It is computed
-again for the outline of the first synthesis.
+its centre lies inside the die. The frozen outline of 219.51 by 146.34 um
+holds the twelve bumps of the table below, six on each net, the same twelve
+as the plan's estimated outline.
 
 .. list-table::
    :header-rows: 1
