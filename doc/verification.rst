@@ -116,8 +116,11 @@ Runs
        (PARITY_FAILED and no replay) in two chunks in a row, a 32-beat chunk
        opened before the retry verdict of a 128-beat chunk (the replay keeps
        128 beats), twice with one chunk between so that the retried chunk
-       uses both slots, and a staging error in the sign bit of element 0
-       (bit 15). Each flipped bit changes its element by more
+       uses both slots, a staging error in the sign bit of element 0
+       (bit 15), and a newer chunk offered behind a chunk retried at 2 whose
+       clean first replay fails parity with ``dn_ready`` held low, which must
+       not open until that chunk gives back its slot after a second replay.
+       Each flipped bit changes its element by more
        than twice the chunk's tolerance, and the run prints the ratio.
      - R3, R9, cases 1, 2, 3, 6
    * - ``+test=special``, ``+seed=4``

@@ -334,7 +334,7 @@ module aru_sequencer #(
       release_slot[s]    = busy[s] & final_done[s] & left_seen[s] & (window_count[s] == WINDOW_WIDTH'(PARITY_WINDOW))
                          & ~retry_request[s];
       busy_next[s]       = (busy[s] & ~release_slot[s]) | (open_now & (open_slot == 1'(s)));
-      retry_wait_next[s] = (open_now & (open_slot == 1'(s))) ? 1'b0 : (retry_wait[s] | retry_request[s]) & ~final_verdict[s];
+      retry_wait_next[s] = (open_now & (open_slot == 1'(s))) ? 1'b0 : (retry_wait[s] | retry_request[s]) & ~release_slot[s];
     end
   end
 

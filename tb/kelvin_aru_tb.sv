@@ -1781,6 +1781,37 @@ module kelvin_aru_tb;
     wait_done(1000, "local beats ahead into the last chunk");
   endtask
 
+  // Pass order and the offer of one opening beat
+  bit         watch_on = 0;
+  int         offer_record = -1;
+  longint     offer_cycle = -1;
+  int         offer_refused = 0;
+  logic [7:0] pass_log_id    [8];
+  longint     pass_log_cycle [8];
+  int         pass_log_count = 0;
+  bit         pass_log_start = 1;
+
+  always @(posedge clk) begin
+    if (judge && watch_on) begin
+      if (offer_record >= 0 && dma_valid && dma_bus_rec == offer_record && dma_bus_beat == 0) begin
+        if (offer_cycle < 0)
+          offer_cycle = cycle;
+        if (dma_ready !== 1'b1)
+          offer_refused++;
+      end
+      if (dn_valid === 1'b1 && dn_ready) begin
+        if (pass_log_start) begin
+          if (pass_log_count < 8) begin
+            pass_log_id[pass_log_count] = dn_chunk;
+            pass_log_cycle[pass_log_count] = cycle;
+          end
+          pass_log_count++;
+        end
+        pass_log_start = dn_last;
+      end
+    end
+  end
+
   // Error injection, retries and replays
   task automatic test_inject();
     int c;
@@ -1790,6 +1821,13 @@ module kelvin_aru_tb;
     int k;
     int bit_index;
     int bit_stage;
+    longint t_retry;
+    longint t_clean;
+    longint t_parity;
+    longint t_release;
+    int refused_clean;
+    int waited;
+    string order;
     watchdog_cycles = 12000;
     power_on(16, 50.0);
     configure(32, 2, 0, 1);
@@ -2067,6 +2105,117 @@ module kelvin_aru_tb;
     void'(plan_chunk(KIND_GRADIENT));
     wait_done(1000, "restart after the staging error");
     check_counters("at the end");
+
+    // A parity error in the window of a clean first replay asks for a second replay, so the
+    // retried chunk must hold back newer chunks until it gives back its slot, not until a verdict
+    note("newer chunk held back until a retried chunk gives back its slot");
+    write_config(ADDR_RETRY_LIMIT, 2);
+    write_config(ADDR_CHUNK_SIZE, 128);
+    dma_auto = 0;
+    dma_limit = planned;
+    c = plan_chunk(KIND_GRADIENT);
+    k = 9;
+    bit_index = pick_sum_flip(beat_add(rec_up[c][k], rec_local[c][k]));
+    arm_injection(ADDR_INJ_LANE, k, bit_index);
+    add_lane_injection(c, 1, k, bit_index);
+    report_detection(c, 1, k, bit_index);
+    rec_outbuf_pass[c] = 2;
+    rec_outbuf_beat[c] = 127;
+    rec_outbuf_bit[c] = 150;
+    expect_codes(c, 4, RETRY, REPLAY_CLEAN, PARITY_RETRY, REPLAY_CLEAN);
+    pass_log_count = 0;
+    pass_log_start = 1;
+    offer_cycle = -1;
+    offer_refused = 0;
+    watch_on = 1;
+    dma_auto = 1;
+
+    // queue two short chunks behind it, the second of which is the newer chunk to hold back
+    wait_until_opened(c, 500);
+    write_config(ADDR_CHUNK_SIZE, 8);
+    c1 = plan_chunk(KIND_GRADIENT);
+    n = plan_chunk(KIND_GRADIENT);
+    expect_codes(c1, 1, CLEAN);
+    expect_codes(n, 1, CLEAN);
+    offer_record = n;
+
+    // arm the parity error for the last beat of the first replay once the first pass has left
+    waited = 0;
+    while (rec_dn_done[c] < 1 && waited < 1000) begin
+      @(posedge clk);
+      waited++;
+    end
+    arm_injection(ADDR_INJ_OUTBUF, 127, 150);
+    if (rec_passes[c] > 2 || (rec_passes[c] == 2 && rec_pass_beats[c] > 100))
+      fail("output buffer error armed too late for the first replay");
+    wait_verdicts(c, 1, 300);
+    t_retry = rec_t_retry[c];
+    if (!(rec_opened[c1] && rec_t_open[c1] < t_retry))
+      fail($sformatf("chunk %02h was not open when chunk %02h was retried", rec_id[c1], rec_id[c]));
+    if (!(offer_cycle >= 0 && offer_cycle <= t_retry + 1))
+      fail($sformatf("first local beat of chunk %02h was not offered from the retry of chunk %02h",
+                     rec_id[n], rec_id[c]));
+
+    // hold the last eight beats of the first replay in the output buffer over its verdict
+    waited = 0;
+    while (!(rec_passes[c] == 2 && rec_pass_beats[c] >= 120) && waited < 1000) begin
+      @(posedge clk);
+      waited++;
+    end
+    dn_hold = 1;
+    wait_verdicts(c, 2, 300);
+    t_clean = rec_t_verdict[c];
+    refused_clean = offer_refused;
+    if (!slot_released(c1, cycle))
+      fail($sformatf("chunk %02h still holds its slot at the clean verdict of the first replay",
+                     rec_id[c1]));
+    wait_cycles(12);
+    if (rec_dn_done[c] != 1)
+      fail("last beats of the first replay left while dn_ready was low");
+    dn_hold = 0;
+
+    // release the beats, the bad one last, and wait for the second replay
+    waited = 0;
+    while (rec_events[c] < 3 && waited < 100) begin
+      @(posedge clk);
+      waited++;
+    end
+    t_parity = rec_t_retry[c];
+    note($sformatf("first local beat of chunk %02h refused in %0d cycles from the clean verdict of the first replay to its parity event",
+                   rec_id[n], offer_refused - refused_clean));
+    if (!rec_opened[n] && !(dma_valid && dma_bus_rec == n && dma_bus_beat == 0))
+      fail($sformatf("first local beat of chunk %02h was not offered at the parity event", rec_id[n]));
+    wait_done(3000, "newer chunk held back behind a retried chunk");
+
+    // check the opening against the release of the retried chunk
+    t_release = rec_t_final[c];
+    if (rec_t_pass_end[c] + PARITY_WINDOW > t_release)
+      t_release = rec_t_pass_end[c] + PARITY_WINDOW;
+    if (rec_t_open[n] > t_retry + 1 && rec_t_open[n] + 1 < t_release)
+      fail($sformatf("chunk %02h opened at cycle %0d, chunk %02h was retried at %0d, clean after its first replay at %0d, parity-retried at %0d and gives back its slot at %0d",
+                     rec_id[n], rec_t_open[n], rec_id[c], t_retry, t_clean, t_parity, t_release));
+    if (rec_t_verdict[n] <= rec_t_final[c])
+      fail($sformatf("verdict of chunk %02h at cycle %0d, before the final verdict of chunk %02h at %0d",
+                     rec_id[n], rec_t_verdict[n], rec_id[c], rec_t_final[c]));
+    note($sformatf("chunk %02h offered from cycle %0d, refused in %0d cycles, opened %0d cycles after chunk %02h gave back its slot",
+                   rec_id[n], offer_cycle, offer_refused, rec_t_open[n] - t_release, rec_id[c]));
+
+    // check the downstream order of the passes
+    order = "";
+    for (int p = 0; p < pass_log_count && p < 8; p++)
+      order = {order, $sformatf(" %02h", pass_log_id[p])};
+    note($sformatf("downstream passes:%s", order));
+    if (!(pass_log_count == 5 && pass_log_id[0] == rec_id[c] && pass_log_id[1] == rec_id[c1] &&
+          pass_log_id[2] == rec_id[c] && pass_log_id[3] == rec_id[c] && pass_log_id[4] == rec_id[n]))
+      fail($sformatf("downstream passes:%s, expected %02h %02h %02h %02h %02h", order, rec_id[c],
+                     rec_id[c1], rec_id[c], rec_id[c], rec_id[n]));
+    else if (pass_log_cycle[4] <= rec_t_pass_end[c])
+      fail($sformatf("chunk %02h sent downstream before the second replay of chunk %02h ended", rec_id[n],
+                     rec_id[c]));
+    watch_on = 0;
+    offer_record = -1;
+    apb_expect(ADDR_INJ_OUTBUF, {9'h0, 7'd127, 8'd150, 8'h00}, " (INJ_OUTBUF after it fired)");
+    check_counters("after the held newer chunk");
   endtask
 
   // Special values
