@@ -7,7 +7,7 @@ SHELL := /bin/bash
 THREADS ?= 8
 LANES ?= 16
 PYTHON ?= python3
-MUTANTS ?= 0
+MUTANTS ?= 1
 BUILD := build
 FLOW_HOME ?= /opt/orfs/flow
 
@@ -243,17 +243,21 @@ $(EQ_DIR)/passed: $(EQ_DIR)/inputs.sha256
 # sign-off
 SIGNOFF_CONFIG := signoff/kelvin_aru.toml
 comma := ,
-FUNCTION_CHECKS := lock,design,bench$(if $(filter 1,$(MUTANTS)),$(comma)mutants)
+FUNCTION_CHECKS := lock,design,bench,coverage$(if $(filter 1,$(MUTANTS)),$(comma)mutants)
 
+# A partial run gets its own folder, since every run empties the one it writes.
 signoff-function:
-	signoff run $(SIGNOFF_CONFIG) --only $(FUNCTION_CHECKS)
+	signoff run $(SIGNOFF_CONFIG) --only $(FUNCTION_CHECKS) -j $(THREADS) --out $(BUILD)/signoff-function
 
 early: $(LAYOUT)/6_dplace.def
 	signoff run $(SIGNOFF_CONFIG) --early $(LAYOUT)/6_dplace.def
 
 # The whole run reads the routed DEF and GDS that [files] names in the configuration.
+# The project's own checks and the hand-off views follow, since the IR map reads this run.
 signoff: $(LAYOUT)/final.def $(LAYOUT)/final.gds
-	signoff run $(SIGNOFF_CONFIG)
+	status=0; signoff run $(SIGNOFF_CONFIG) -j $(THREADS) || status=$$?; \
+	$(MAKE) --no-print-directory checks handoff || status=1; \
+	exit $$status
 
 # simulation
 BENCH_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')

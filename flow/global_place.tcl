@@ -13,6 +13,20 @@ set dbu [expr {double([$block getDbUnitsPerMicron])}]
 # Buffer every switching port, so that each port has a cell of its own at the pin
 buffer_ports -inputs -outputs -buffer_cell $port_buffer
 
+# Keep the nets between the ports and their buffers from repair
+# Timing repair in placement folded the dma_valid buffer into its own rebuffering and later
+# removed it, which left the port driving logic directly. The clock nets stay free for the tree.
+foreach port [get_ports *] {
+  set name [get_full_name $port]
+  if {$name in {clk pclk}} {
+    continue
+  }
+  set net [get_nets -quiet -of_objects $port]
+  if {$net ne ""} {
+    set_dont_touch $net
+  }
+}
+
 # Place cells
 global_placement -timing_driven -routability_driven -density $place_density
 

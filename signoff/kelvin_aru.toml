@@ -39,6 +39,11 @@ reason = "scan flops are swapped in after the floorplan and the sixteen chains a
 
 [[allow]]
 what = "unread_input"
+names = ["apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "no register has a writable field above bit 22 (INJ_* BEAT is [22:16]); the upper write data bits are ignored, as the register map states"
+
+[[allow]]
+what = "unread_input"
 names = ["apb_pprot", "apb_penable"]
 reason = "the slave ignores APB4 protection, and takes an access when psel is seen, so penable carries nothing it needs, as the interface specification states"
 
