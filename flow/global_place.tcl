@@ -15,10 +15,11 @@ buffer_ports -inputs -outputs -buffer_cell $port_buffer
 
 # Keep the nets between the ports and their buffers from repair
 # Timing repair in placement folded the dma_valid buffer into its own rebuffering and later
-# removed it, which left the port driving logic directly. The clock nets stay free for the tree.
+# removed it, which left the port driving logic directly. The clock nets stay free for the tree,
+# the scan nets for stitching and the supplies for their own connections.
 foreach port [get_ports *] {
   set name [get_full_name $port]
-  if {$name in {clk pclk}} {
+  if {$name in {clk pclk scan_en VDD VSS} || [string match scan_* $name]} {
     continue
   }
   set net [get_nets -quiet -of_objects $port]
