@@ -46,6 +46,10 @@ eco-3    ECO             func   +18.4    0         +20.1 / +4.7   0         0   
 eco-3    ECO             shift  +818.9   0         +20.1 / +4.7   0         0    16,716
 eco-4    ECO             func   +19.5    0         +21.2 / +5.3   0         0    16,685
 eco-4    ECO             shift  +820.3   0         +21.2 / +5.3   0         0    16,685
+rel-2    ECO             func   +27.0    0         +20.8 / +5.4   0         0    n/a
+rel-2    ECO             shift  +828.9   0         +20.8 / +5.4   0         0    n/a
+rel-3    ECO             func   +15.3    0         +20.5 / +5.3   0         0    16,685
+rel-3    ECO             shift  +827.8   0         +20.5 / +5.3   0         0    16,685
 =======  ==============  =====  =======  ========  =============  ========  ===  ========
 
 The placed rows come from ``make timing``. place-1 kept only its worst negative slack, so its
@@ -69,6 +73,17 @@ Records
 - ``eco-1.rst``: hold at the scan inputs in shift mode, repaired by the ECO stage (eco-1), the
   same flow on a newer netlist (route-3, eco-2), and the ECO's hold margin against sign-off's
   extraction (eco-3).
+
+The rel rows are release builds in ``build/`` from committed files (``make gds final-timing``).
+rel-2 is the RTL with the event word fix, which sign-off judged in signoff-2. rel-3 adds the
+sequencer hold fix, the kept port buffers and the frozen outline, and is the layout that
+signoff-3 judged.
+
+- ``signoff-1.rst``: the first whole sign-off run, stopped by a buffer and a net that shared a
+  name in the scan-enable tree.
+- ``signoff-2.rst``: the whole run on rel-2: IR within its limit, and the structure,
+  port-buffer and gate-level misses that led to rel-3.
+- ``signoff-3.rst``: the whole run on rel-3, the recorded figures of runs/signoff.csv.
 
 The routed rows come from ``make eco final-timing``. Sign-off's own timing (``--only slack,electrical``)
 gave setup +31.6 ps at SS and hold +2.9 ps at FF for eco-3, and +26.6 ps and +4.0 ps for eco-4,
