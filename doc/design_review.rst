@@ -28,7 +28,7 @@ Design review
      - Staging is write-through. The lanes take local beats from a four-beat
        FIFO, staging is read only by replays, and full rate is promised for
        chunks of 32 beats or more.
-     - ``+test=workload`` at 128 and 32 beats
+     - ``+test=workload`` at 128 beats, ``+test=ring`` at 32 beats
    * - R2
      - A verdict and an order error of another chunk fall due in one cycle on
        a port without ready, and one is lost.
@@ -57,7 +57,7 @@ Design review
      - medium
      - The chunk settings are copied when the DMA opens a chunk and travel
        with it.
-     - ``+test=apb``
+     - ``+test=ring``
    * - R6
      - In a ring of two, both units send step 0 with ``up_ready`` low and
        stop once their output buffers fill.
@@ -79,7 +79,7 @@ Design review
      - medium
      - The store is indexed by a 7-bit count of chunks opened, and the chunk
        id is kept in the tag.
-     - ``+test=apb`` (130 chunks at ``RING_SIZE`` 3)
+     - ``+test=ring`` (130 chunks at ``RING_SIZE`` 3)
    * - R9
      - A tree that reads the output port waits for ``dn_ready``, and the
        verdict comes at cycle 25.
@@ -120,7 +120,8 @@ Second review
      - high
      - After a retry verdict no newer chunk opens until the retried chunk has
        given back its slot (final verdict, last beat out, parity window past).
-     - ``make model`` (ring, three chunks), ``+test=inject`` at 2
+     - ``make model`` (ring, and the parity-in-replay counterexample),
+       ``+test=inject`` at 2
    * - 2
      - A parity error in the output buffer after a clean verdict is reported
        only after the bad beat has passed the link.
@@ -163,4 +164,4 @@ Second review
      - high
      - A queued replay goes ahead of an opened chunk that has admitted no
        beat, and that chunk's local beats stay in the FIFO.
-     - ``make model`` (ring, simultaneous retries), ``+test=ring``
+     - ``make model`` (ring, simultaneous retries), ``+test=inject``
