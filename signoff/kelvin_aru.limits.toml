@@ -2,7 +2,7 @@
 
 kind = "block"
 kit = "asap7"
-# twice the planned 50,000 cells
+# ceiling: twice the first estimate of 50,000 cells; synthesis gives about 59,400
 cells = 100000
 
 [limits]
@@ -101,3 +101,8 @@ max = 24
 [[goal]]
 figure = "macro_area_um2"
 min = 6420
+
+# outline frozen at RTL freeze: die 219.51 x 146.34 um (3:2), core 215.19 x 142.02 um at 52%
+[[goal]]
+figure = "die_area_um2"
+max = 32124
