@@ -5,14 +5,14 @@ HANDOFF := $(BUILD)/handoff
 FINAL_DEF ?= $(LAYOUT)/final.def
 FINAL_GDS ?= $(LAYOUT)/final.gds
 START_DEF ?= $(LAYOUT)/3_scan.def
-SCAN_CHAINS ?= $(LAYOUT)/scan_chains.txt
+SCAN_CHAINS ?= $(LAYOUT)/scan_chains_ordered.txt
 GATE_NETLIST ?= $(HANDOFF)/kelvin_aru.v
 IR_DIR ?= $(BUILD)/signoff/kelvin_aru/ir
 CHECK_THREADS ?= 4
 
 export SIM_XPROP SIM_SCAN
 
-OWN_CHECKS := check-slvt check-utilization clock-skew xprop scan-shift
+OWN_CHECKS := check-slvt check-utilization clock-skew xprop scan-shift scan-order
 HANDOFF_VIEWS := $(addprefix $(HANDOFF)/kelvin_aru,.gds .lef .v .spef _ss.lib _ff.lib _func.sdc _shift.sdc \
                    .bumps _ir.png _ir.csv)
 
@@ -54,6 +54,10 @@ xprop: $(GATE_NETLIST)
 
 scan-shift: $(GATE_NETLIST)
 	$(PYTHON) tests/scan/run.py --netlist $(GATE_NETLIST) --chains $(SCAN_CHAINS) --build $(CHECKS)/scan
+
+# The chains as ordered by clock leaf, held to the scan targets on the routed layout
+scan-order:
+	$(PYTHON) scripts/check_floorplan.py --def $(FINAL_DEF) --chains $(SCAN_CHAINS) --only chains
 
 # hand-off views
 handoff: $(HANDOFF_VIEWS)

@@ -731,6 +731,7 @@ def main():
     parser.add_argument("--settings", default="flow/settings.tcl")
     parser.add_argument("--bumps", default="flow/bumps.csv")
     parser.add_argument("--lef", action="append", help="LEF views; default: the platform's cells and macros")
+    parser.add_argument("--only", help="comma-separated checks to run, such as chains for a routed layout")
     args = parser.parse_args()
 
     chains_path = args.chains or os.path.join(os.path.dirname(args.def_path), "scan_chains.txt")
@@ -741,18 +742,28 @@ def main():
     netlist = Netlist(design, masters)
     print(f"check_floorplan: {len(design['components'])} components, {len(design['pins'])} pins, {len(design['nets'])} nets")
 
-    failures = Failures()
-    failures.check("outline", check_outline(design))
-    failures.check("utilization", check_utilization(design, masters, settings))
-    failures.check("macros", check_macros(design, masters, settings))
-    failures.check("channels", check_channels(design, masters, settings))
-    failures.check("halos", check_halos(design, masters, settings))
-    failures.check("pins", check_pins(design, settings))
-    failures.check("layers", check_layers(design, settings))
-    failures.check("bumps", check_bumps(design, settings, args.bumps))
-    failures.check("chains", check_chains(design, masters, settings, read_chains(chains_path), netlist))
+    checks = {
+        "outline": lambda: check_outline(design),
+        "utilization": lambda: check_utilization(design, masters, settings),
+        "macros": lambda: check_macros(design, masters, settings),
+        "channels": lambda: check_channels(design, masters, settings),
+        "halos": lambda: check_halos(design, masters, settings),
+        "pins": lambda: check_pins(design, settings),
+        "layers": lambda: check_layers(design, settings),
+        "bumps": lambda: check_bumps(design, settings, args.bumps),
+        "chains": lambda: check_chains(design, masters, settings, read_chains(chains_path), netlist),
+    }
     if args.netlist:
-        failures.check("netlist", check_netlist(design, masters, args.netlist))
+        checks["netlist"] = lambda: check_netlist(design, masters, args.netlist)
+    selected = args.only.split(",") if args.only else list(checks)
+    unknown = [name for name in selected if name not in checks]
+    if unknown:
+        print(f"check_floorplan: FAILED: unknown checks {', '.join(unknown)}")
+        return 1
+
+    failures = Failures()
+    for name in selected:
+        failures.check(name, checks[name]())
 
     if failures.items:
         print(f"check_floorplan: FAILED: {', '.join(failures.items)}")
