@@ -19,9 +19,13 @@ SDC_SHIFT := constraints/shift.sdc
 NETLIST := $(BUILD)/synth/kelvin_aru.v
 LAYOUT := $(BUILD)/layout
 
-export FLOW_HOME THREADS LANES SDC_FUNC SDC_SHIFT NETLIST
+# Extraction runs in OpenROAD, whose extractor sign-off uses. The router's own gave about 10%
+# more wire capacitance (runs/corr-1.rst).
+EXTRACT_RUN := openroad -no_init -no_splash -exit -threads 1
 
-.PHONY: all synth floorplan place cts route eco final-timing gds timing picture bench bench-sim unit \
+export FLOW_HOME THREADS LANES SDC_FUNC SDC_SHIFT NETLIST EXTRACT_RUN
+
+.PHONY: all synth floorplan place cts route eco final-timing gds timing picture unit-size bench bench-sim unit \
         model-test model ci test signoff signoff-function early equivalence check-floorplan clean FORCE
 
 all: place
@@ -54,16 +58,17 @@ GLOBAL_PLACE_TCL := flow/global_place.tcl
 SCAN_STITCH_TCL := flow/scan_stitch.tcl
 DETAIL_PLACE_TCL := flow/detail_place.tcl
 CTS_TCL := flow/cts.tcl
+SCAN_ORDER_TCL := flow/scan_order.tcl
+CTS_REPAIR_TCL := flow/cts_repair.tcl
 GLOBAL_ROUTE_TCL := flow/global_route.tcl
 ROUTE_TCL := flow/route.tcl
 ECO_TCL := flow/eco.tcl
 EXTRACT_TCL := flow/extract.tcl
 TIMING_TCL := flow/report_timing.tcl
 FINAL_TIMING_TCL := flow/report_final.tcl
-PICTURE_TCL := flow/picture.tcl
 STAGE_TCL := $(FLOORPLAN_TCL) $(PDN_TCL) $(SCAN_SWAP_TCL) $(GLOBAL_PLACE_TCL) $(SCAN_STITCH_TCL) \
-             $(DETAIL_PLACE_TCL) $(CTS_TCL) $(GLOBAL_ROUTE_TCL) $(ROUTE_TCL) $(ECO_TCL) $(EXTRACT_TCL) \
-             $(TIMING_TCL) $(FINAL_TIMING_TCL) $(PICTURE_TCL)
+             $(DETAIL_PLACE_TCL) $(CTS_TCL) $(SCAN_ORDER_TCL) $(CTS_REPAIR_TCL) $(GLOBAL_ROUTE_TCL) $(ROUTE_TCL) $(ECO_TCL) $(EXTRACT_TCL) \
+             $(TIMING_TCL) $(FINAL_TIMING_TCL)
 FLOW_SHARED := $(filter-out $(STAGE_TCL),$(wildcard flow/*.tcl flow/*.csv))
 LAYOUT_INPUTS := $(FLOW_SHARED) $(SDC_FUNC) $(SDC_SHIFT) $(NETLIST)
 
@@ -116,11 +121,26 @@ $(LAYOUT)/6_dplace.odb $(LAYOUT)/6_dplace.def $(LAYOUT)/6_dplace.v &: $(LAYOUT)/
 
 place: $(LAYOUT)/6_dplace.odb
 
-$(LAYOUT)/7_cts.sha256: FORCE $(LAYOUT)/6_dplace.odb
+# The tree is built first, the scan chains are then ordered by clock leaf, and timing is
+# repaired on the final chains.
+$(LAYOUT)/7_tree.sha256: FORCE $(LAYOUT)/6_dplace.odb
 	$(call record_inputs,,$(CTS_TCL) $(LAYOUT_INPUTS) $(LAYOUT)/6_dplace.odb)
 
+$(LAYOUT)/7_tree.odb $(LAYOUT)/7_tree.def &: $(LAYOUT)/7_tree.sha256
+	$(call run_stage,$(CTS_TCL),$(LAYOUT)/6_dplace.odb,7_tree)
+
+$(LAYOUT)/7_order.sha256: FORCE $(LAYOUT)/7_tree.odb
+	$(call record_inputs,,$(SCAN_ORDER_TCL) $(LAYOUT_INPUTS) $(LAYOUT)/7_tree.odb)
+
+$(LAYOUT)/7_order.odb $(LAYOUT)/7_order.def $(LAYOUT)/scan_chains_ordered.txt &: $(LAYOUT)/7_order.sha256
+	$(call run_stage,$(SCAN_ORDER_TCL),$(LAYOUT)/7_tree.odb,7_order)
+	test -s $(LAYOUT)/scan_chains_ordered.txt
+
+$(LAYOUT)/7_cts.sha256: FORCE $(LAYOUT)/7_order.odb
+	$(call record_inputs,,$(CTS_REPAIR_TCL) $(LAYOUT_INPUTS) $(LAYOUT)/7_order.odb)
+
 $(LAYOUT)/7_cts.odb $(LAYOUT)/7_cts.def &: $(LAYOUT)/7_cts.sha256
-	$(call run_stage,$(CTS_TCL),$(LAYOUT)/6_dplace.odb,7_cts)
+	$(call run_stage,$(CTS_REPAIR_TCL),$(LAYOUT)/7_order.odb,7_cts)
 
 cts: $(LAYOUT)/7_cts.odb
 
@@ -148,11 +168,11 @@ $(LAYOUT)/9_eco.odb $(LAYOUT)/9_eco.def &: $(LAYOUT)/9_eco.sha256
 eco: $(LAYOUT)/9_eco.odb
 
 # extraction of the final layout
-$(LAYOUT)/9_eco_spef.sha256: FORCE $(LAYOUT)/9_eco.odb
-	$(call record_inputs,,$(EXTRACT_TCL) $(LAYOUT_INPUTS) $(LAYOUT)/9_eco.odb)
+$(LAYOUT)/9_eco_spef.sha256: FORCE $(LAYOUT)/9_eco.def
+	$(call record_inputs,$(EXTRACT_RUN),$(EXTRACT_TCL) $(LAYOUT_INPUTS) $(LAYOUT)/9_eco.def)
 
 $(LAYOUT)/9_eco.spef: $(LAYOUT)/9_eco_spef.sha256
-	BUILD_DIR=$(BUILD) ODB_IN=$(LAYOUT)/9_eco.odb $(PNR_RUN) $(EXTRACT_TCL) 2>&1 | tee $(LAYOUT)/9_extract.log
+	BUILD_DIR=$(BUILD) DEF_IN=$(LAYOUT)/9_eco.def SPEF_OUT=$@ $(EXTRACT_RUN) $(EXTRACT_TCL) 2>&1 | tee $(LAYOUT)/9_extract.log
 	test -s $@
 
 # routed timing, each mode and corner in a session of its own
@@ -211,16 +231,31 @@ $(BUILD)/timing/done: $(BUILD)/timing/inputs.sha256
 	cat $(LAYOUT)/reports/timing_func.summary $(LAYOUT)/reports/timing_shift.summary
 	touch $@
 
-# layout picture, drawn by OpenROAD from the DEF and kept in doc/ for the README
-picture: doc/layout.png
+# layout pictures, drawn by KLayout from the final DEF: cells by unit for the README, and cell and
+# wire density for runs/. RUN_NAME names the run in their titles.
+RUN_NAME ?= $(notdir $(realpath $(BUILD)))
+CELL_LEFS := $(filter-out %tech_1x_201209.lef,$(GDS_LEFS))
+
+picture: doc/layout.png runs/density.png
 
 $(BUILD)/picture/inputs.sha256: FORCE $(LAYOUT)/final.def
-	$(call record_inputs,,$(PICTURE_TCL) $(LAYOUT)/final.def)
+	$(call record_inputs,$(RUN_NAME),scripts/draw_layout.py scripts/draw_density.py scripts/unit_map.py $(LAYOUT)/final.def)
 
-doc/layout.png: $(BUILD)/picture/inputs.sha256
-	BUILD_DIR=$(BUILD) DEF_IN=$(LAYOUT)/final.def IMAGE=$@ QT_QPA_PLATFORM=offscreen \
-	    openroad -no_init -no_splash -exit $(PICTURE_TCL) 2>&1 | tee $(BUILD)/picture/picture.log
-	test -s $@
+doc/layout.png runs/density.png &: $(BUILD)/picture/inputs.sha256
+	$(KLAYOUT_PYTHON) scripts/draw_layout.py --def $(LAYOUT)/final.def --lef $(CELL_LEFS) --run $(RUN_NAME) \
+	    --png doc/layout.png 2>&1 | tee $(BUILD)/picture/layout.log
+	$(KLAYOUT_PYTHON) scripts/draw_density.py --def $(LAYOUT)/final.def --lef $(CELL_LEFS) \
+	    --tech-lef $(ASAP7)/lef/asap7_tech_1x_201209.lef --run $(RUN_NAME) --png runs/density.png \
+	    2>&1 | tee $(BUILD)/picture/density.log
+	test -s doc/layout.png
+	test -s runs/density.png
+
+# size by unit, from the synthesized netlist
+unit-size: doc/unit_size.rst
+
+doc/unit_size.rst: $(NETLIST) scripts/unit_size.py scripts/unit_map.py
+	$(PYTHON) scripts/unit_size.py --netlist $(NETLIST) --lef $(CELL_LEFS) \
+	    --liberty "$(ASAP7)/lib/NLDM/*SS*.lib*" --cells $(BUILD)/synth/cells.txt --counts $(BUILD)/synth/counts.txt --out $@
 
 # floorplan and scan targets held against the placed design
 check-floorplan: $(LAYOUT)/6_dplace.def
@@ -254,8 +289,11 @@ early: $(LAYOUT)/6_dplace.def
 
 # The whole run reads the routed DEF and GDS that [files] names in the configuration.
 # The project's own checks and the hand-off views follow, since the IR map reads this run.
+# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
+SIGNOFF_FLAGS ?=
+
 signoff: $(LAYOUT)/final.def $(LAYOUT)/final.gds
-	status=0; signoff run $(SIGNOFF_CONFIG) -j $(THREADS) || status=$$?; \
+	status=0; signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) || status=$$?; \
 	$(MAKE) --no-print-directory checks handoff || status=1; \
 	exit $$status
 

@@ -10,7 +10,8 @@ if {$mode eq ""} {
   foreach mode {func shift} {
     set next [expr {$mode eq "shift" ? $odb_out : "[file rootname $odb_out]_$mode.odb"}]
     puts "eco: extracting $step"
-    exec env ODB_IN=$step [info nameofexecutable] -no_init -exit flow/extract.tcl >@ stdout 2>@ stderr
+    exec env DEF_IN=[file rootname $step].def SPEF_OUT=[file rootname $step].spef {*}$::env(EXTRACT_RUN) \
+      flow/extract.tcl >@ stdout 2>@ stderr
     puts "eco: starting the $mode session on $step"
     exec env MODE=$mode ODB_IN=$step ODB_OUT=$next [info nameofexecutable] -no_init -exit [info script] >@ stdout 2>@ stderr
     set step $next

@@ -26,6 +26,8 @@ read_routed_timing [expr {$mode eq "func" ? $sdc_func : $sdc_shift}] $spef
 set prefix $report_dir/final_${mode}_$corner
 tee -file $prefix.paths.rpt {report_checks -path_delay max -group_path_count 10 -sort_by_slack -fields {slew cap fanout} -digits 1}
 tee -file $prefix.paths.rpt -append {report_checks -path_delay min -group_path_count 10 -sort_by_slack -fields {slew cap fanout} -digits 1}
+tee -file $prefix.ends.rpt {report_checks -path_delay max -group_path_count 400 -endpoint_path_count 1 -format end -digits 2}
+tee -file $prefix.ends.rpt -append {report_checks -path_delay min -group_path_count 400 -endpoint_path_count 1 -format end -digits 2}
 tee -file $prefix.checks.rpt {report_check_types -max_slew -max_capacitance -max_fanout -violators}
 tee -file $prefix.checks.rpt -append {check_setup -verbose -unconstrained_endpoints}
 tee -variable limits -quiet {report_check_types -max_slew -max_capacitance -max_fanout -violators}

@@ -167,6 +167,7 @@ set scan_en_buffer BUFx4_ASAP7_75t_L
 set scan_en_fanout 24
 set scan_port_buffer BUFx4_ASAP7_75t_L
 set scan_repeater_spacing 50.0
+set scan_leaf_strip 15.0
 
 # Placement
 set port_buffer BUFx4_ASAP7_75t_L
@@ -239,9 +240,10 @@ proc report_clock_arrivals {file corners} {
 # The hold cells are barred by the placement's list, and freed for hold repair alone.
 set hold_margin 5
 
-# The router's extraction gives about 10% more wire capacitance than sign-off's, so short hold
-# paths at FF look 3 to 4 ps better than sign-off finds them. The ECO keeps 5 ps in hand.
-set eco_hold_margin 5
+# The ECO times each mode on the sign-off extractor's parasitics, so its hold at FF matches
+# sign-off's within about 1 ps (runs/corr-1.rst). It keeps 9 ps, so that 8 ps remain for the
+# few ps that flat timing at the chip top costs.
+set eco_hold_margin 9
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 
 # Routing
@@ -249,7 +251,10 @@ set routing_adjustment 0.25
 set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 
 # Extraction
+# The technology LEF gives the cuts no resistance, so each takes the kit's value per cut, in
+# ohms, as the platform's wire estimates do.
 set extraction_rules $platform/rcx_patterns.rules
+set cut_resistance {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3}
 
 # Read the SDC and the extracted parasitics of a routed layout
 # The port budgets take the mean clock arrival when the SDC is read, so it is read again once the
