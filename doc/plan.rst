@@ -11,7 +11,7 @@ each chunk the verdict unit compares the output checksum with the sum of the
 two input checksums. It passes the chunk or asks for a retry, in which case
 the sum is computed again from the held inputs and sent once more.
 
-The block is one flat ASAP7 level, ``kelvin_aru``, of about 50,000 standard
+The block is one flat ASAP7 level, ``kelvin_aru``, of about 59,400 standard
 cells and fourteen SRAM macros. The ports, registers and event rules are
 given in doc/interface.rst. The lane arithmetic, the checksum and tolerance
 formats and the proof that a clean chunk never flags are given in Checksum
@@ -579,7 +579,20 @@ keeps its drop within its own share and takes nothing from the level above.
 Size
 ====
 
-The estimate is about 50,000 standard cells at ``LANES`` 16, of which roughly
-10,000 are flops. Cells are counted at the first synthesis, and ``LANES`` (8
-to 16) is then set to come nearest to that size. LVT is the base flavour, and
-SLVT is used only where slack needs it, at most 32% of cells.
+The block holds 59,387 standard cells at ``LANES`` 16, of which 12,134 are
+flops, and 8,461 um2 of standard-cell area, as synthesized from the frozen RTL.
+The first estimate of 50,000 cells left out most of the three checksum trees
+and their accumulators, which take 53% of the cells and do not scale with
+``LANES``. With ``LANES`` 8 synthesis gave 57,316 cells, only 4% fewer, and 8
+lanes would miss the throughput goal, so ``LANES`` stays 16. A derivative
+should start from the figures below, which are measured on the synthesized
+netlist unit by unit (``make unit-size``).
+
+.. include:: unit_size.rst
+
+The layout adds about 10,000 cells to the synthesized count: the clock tree
+(about 450 buffers), scan repeaters and the scan-enable tree (about 650),
+port buffers, repair buffers, and the hold buffers, most of them on
+functional paths into the output buffer and the DMA input. Taps and fillers
+come on top. LVT is the base flavour, and SLVT is used only where slack needs
+it, at most 32% of cells.
