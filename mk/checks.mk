@@ -16,7 +16,7 @@ OWN_CHECKS := check-slvt check-utilization clock-skew xprop scan-shift scan-orde
 HANDOFF_VIEWS := $(addprefix $(HANDOFF)/kelvin_aru,.gds .lef .v .spef _ss.lib _ff.lib _func.sdc _shift.sdc \
                    .bumps _ir.png _ir.csv)
 
-.PHONY: checks $(OWN_CHECKS) handoff clean-checks
+.PHONY: checks $(OWN_CHECKS) handoff worst-paths clean-checks
 
 # Run the router sessions of these targets on fewer threads, beside the flow's own jobs. The
 # variable is private, so that a flow stage that they pull in keeps its own thread count.
@@ -58,6 +58,23 @@ scan-shift: $(GATE_NETLIST)
 # The chains as ordered by clock leaf, held to the scan targets on the routed layout
 scan-order:
 	$(PYTHON) scripts/check_floorplan.py --def $(FINAL_DEF) --chains $(SCAN_CHAINS) --only chains
+
+# worst setup and hold path of each path class, from the whole sign-off run's timing
+WORST := $(BUILD)/worst_paths
+SIGNOFF_TIMING := $(BUILD)/signoff/kelvin_aru/timing
+WORST_SESSIONS := func_ss func_ff shift_ss shift_ff
+
+worst-paths: private THREADS = 2
+worst-paths: $(FINAL_DEF) $(LAYOUT)/9_eco.spef
+	@mkdir -p $(WORST)
+	$(PYTHON) scripts/worst_paths.py --timing $(SIGNOFF_TIMING) --run $(RUN_NAME) --pairs $(WORST)/pairs.tsv
+	for session in $(WORST_SESSIONS); do \
+	    MODE=$${session%_*} CORNER=$${session#*_} BUILD_DIR=$(BUILD) DESIGN_IN=$(FINAL_DEF) \
+	        SPEF_IN=$(LAYOUT)/9_eco.spef PAIRS_IN=$(WORST)/pairs.tsv REPORT_OUT=$(WORST)/paths_$$session.rpt \
+	        $(PNR_RUN) scripts/report_paths.tcl > $(WORST)/paths_$$session.log 2>&1 || exit 1; \
+	done
+	$(PYTHON) scripts/worst_paths.py --timing $(SIGNOFF_TIMING) --run $(RUN_NAME) \
+	    --reports $(foreach session,$(WORST_SESSIONS),$(WORST)/paths_$(session).rpt) --rst $(WORST)/worst_paths.rst
 
 # hand-off views
 handoff: $(HANDOFF_VIEWS)
