@@ -131,7 +131,11 @@ and the matching exit code. A check whose input is missing or cannot be read fai
    * - Scan shift
      - every chain
      - ``scan-shift``
-     - hand-off netlist, ``scan_chains.txt``
+     - hand-off netlist, ``scan_chains_ordered.txt``
+   * - Scan chain order and targets
+     - 16 chains, ``pclk`` alone on chain 15, balanced, no synchronizer first stage at an end
+     - ``scan-order``
+     - ``final.def``, ``scan_chains_ordered.txt``
 
 SLVT share
    The share of SLVT cells (names ending in ``_SL``) among the standard cells. Taps and endcaps,
@@ -165,9 +169,11 @@ Scan shift
    ``tests/scan/`` runs the netlist in four states with ``test_mode`` and ``scan_en`` high and both
    clocks at 10 ns. Each chain gets its own pseudo-random bits, and each bit must appear at its
    ``scan_out`` after exactly as many shifts as the chain has flops, inverted once for each flop.
-   The chain lengths come from the stitching stage's ``scan_chains.txt``, whose flops must all be
-   in the netlist. The check shows the length and polarity of every chain, not the order of the
-   flops within it.
+   The chain lengths come from ``scan_chains_ordered.txt``, which the scan order stage writes after
+   the clock tree, and whose flops must all be in the netlist. The check shows the length and
+   polarity of every chain, not the order of the flops within it. ``scan-order`` holds the order
+   itself: it traces every chain in the final DEF from ``scan_in`` through each flop's QN to the
+   next SI and on to ``scan_out``, and checks the chain targets of the floorplan check.
 
 The cell models of the kit are RVT-named, so ``scripts/gate_models.py`` writes a wrapper for each
 LVT and SLVT cell name of the netlist into the build folder. The tests in ``tests/`` feed each

@@ -390,8 +390,11 @@ pin and only an inverted output. The RTL therefore uses synchronous resets
 throughout, and the chains invert. There are sixteen chains, each in one clock
 domain, with the ``pclk`` flops on chain 15 and the ``clk`` flops spread over
 chains 0 to 14. No chain ends on the first stage of a synchronizer. The
-chains are stitched by location after placement, and each ``scan_out`` bit is
-gated by ``scan_en`` and is constant in ``func``.
+chains are stitched by location after placement, so that placement sees
+them, and ordered again once the clock tree is built. Flops on one clock leaf
+then follow each other, so a shift path crosses between leaves only where a
+leaf's group ends, and few shift paths need hold delay. Each ``scan_out`` bit
+is gated by ``scan_en`` and is constant in ``func``.
 
 In ``test_mode`` the reset synchronizers are bypassed, and each reset acts
 directly as its domain's synchronous reset under the control of scan capture. Each

@@ -89,6 +89,47 @@ def classify(masters, nets):
     return counts
 
 
+def scan_causes(masters, nets):
+    """Hold buffers on scan inputs, by what launches the shift path that they delay."""
+    driver_of = {}
+    pin_net = {}
+    for net, pins in nets.items():
+        for inst, pin in pins:
+            pin_net[(inst, pin)] = net
+            if inst != "PIN" and pin in ("Y", "QN", "Q", "GCLK"):
+                driver_of[net] = (inst, pin)
+            elif inst == "PIN" and net not in driver_of:
+                driver_of.setdefault(net, ("PIN", pin))
+    causes = Counter()
+    for (inst, pin), net in pin_net.items():
+        if pin != "SI" or inst == "PIN":
+            continue
+        buffers = 0
+        source = None
+        for _ in range(64):
+            driver = driver_of.get(net)
+            if driver is None:
+                break
+            name, _pin = driver
+            master = masters.get(name, "")
+            if name != "PIN" and (HOLD_MASTER.match(master) or master.startswith("BUF")):
+                buffers += bool(HOLD_MASTER.match(master))
+                net = pin_net.get((name, "A"))
+                continue
+            source = driver
+            break
+        if not buffers:
+            continue
+        if source is None or source[0] == "PIN":
+            cause = "chain head, from scan_in"
+        elif pin_net.get((source[0], "CLK")) == pin_net.get((inst, "CLK")):
+            cause = "same clock leaf"
+        else:
+            cause = "clock leaf change"
+        causes[cause] += buffers
+    return causes
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("def_file")
@@ -104,6 +145,8 @@ def main():
     print(f"hold_buffers total {total}")
     for kind, count in sorted(counts.items()):
         print(f"hold_buffers {kind} {count}")
+    for cause, count in sorted(scan_causes(masters, nets).items()):
+        print(f"hold_buffers scan input, {cause}: {count}")
     if "unloaded" in counts:
         print("hold_buffers: some hold buffers drive nothing", file=sys.stderr)
         return 1
