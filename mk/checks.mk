@@ -42,10 +42,11 @@ check-slvt:
 check-utilization:
 	$(PYTHON) scripts/check_utilization.py --start $(START_DEF) --final $(FINAL_DEF)
 
-clock-skew:
+# The tree is timed on the flow's extraction of the final layout, the one sign-off's matches.
+clock-skew: $(LAYOUT)/9_eco.spef
 	@mkdir -p $(CHECKS)/clock
 	rm -f $(CHECKS)/clock/arrivals.txt
-	BUILD_DIR=$(BUILD) DESIGN_IN=$(FINAL_DEF) REPORT=$(CHECKS)/clock/arrivals.txt \
+	BUILD_DIR=$(BUILD) DESIGN_IN=$(FINAL_DEF) SPEF_IN=$(LAYOUT)/9_eco.spef REPORT=$(CHECKS)/clock/arrivals.txt \
 	    $(PNR_RUN) scripts/clock_skew.tcl 2>&1 | tee $(CHECKS)/clock/clock_skew.log
 	$(PYTHON) scripts/clock_skew.py $(CHECKS)/clock/arrivals.txt
 
