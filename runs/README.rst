@@ -50,6 +50,10 @@ rel-2    ECO             func   +27.0    0         +20.8 / +5.4   0         0   
 rel-2    ECO             shift  +828.9   0         +20.8 / +5.4   0         0    n/a
 rel-3    ECO             func   +15.3    0         +20.5 / +5.3   0         0    16,685
 rel-3    ECO             shift  +827.8   0         +20.5 / +5.3   0         0    16,685
+rel-4    clock tree      func   +25.4    0         +20.6 / +5.8   n/a       n/a  16,405
+rel-4    global route    func   +14.5    0         +20.2 / +5.5   0         n/a  16,499
+rel-4    ECO             func   +30.8    0         +26.4 / +9.1   0         0    16,504
+rel-4    ECO             shift  +831.5   0         +26.4 / +9.1   0         0    16,504
 =======  ==============  =====  =======  ========  =============  ========  ===  ========
 
 The placed rows come from ``make timing``. place-1 kept only its worst negative slack, so its
@@ -77,13 +81,21 @@ Records
 The rel rows are release builds in ``build/`` from committed files (``make gds final-timing``).
 rel-2 is the RTL with the event word fix, which sign-off judged in signoff-2. rel-3 adds the
 sequencer hold fix, the kept port buffers and the frozen outline, and is the layout that
-signoff-3 judged.
+signoff-3 judged. rel-4 is ``make signoff`` from a clean checkout, with the scan chains ordered
+by clock leaf, extraction by the sign-off's extractor and a 9 ps ECO hold margin. Its global
+route left 23 gcell edges over the adjusted capacity and none over the real one.
 
 - ``signoff-1.rst``: the first whole sign-off run, stopped by a buffer and a net that shared a
   name in the scan-enable tree.
 - ``signoff-2.rst``: the whole run on rel-2: IR within its limit, and the structure,
   port-buffer and gate-level misses that led to rel-3.
-- ``signoff-3.rst``: the whole run on rel-3, the recorded figures of runs/signoff.csv.
+- ``signoff-3.rst``: the whole run on rel-3.
+- ``corr-1.rst``: where the flow's timing parted from sign-off's (the extractor), and the ECO's
+  hold margin set from the matched timing.
+- ``order-1.rst``: scan chains ordered by clock leaf after the tree (rel-3 against rel-4), and
+  what the remaining scan hold buffers are for.
+- ``signoff-4.rst``: the whole run on rel-4 from a clean checkout, the recorded figures of
+  runs/signoff.csv, and the worst path of each path class.
 
 The routed rows come from ``make eco final-timing``. Sign-off's own timing (``--only slack,electrical``)
 gave setup +31.6 ps at SS and hold +2.9 ps at FF for eco-3, and +26.6 ps and +4.0 ps for eco-4,

@@ -57,10 +57,25 @@ agree within 0.4 ps in every row. A few functional setup endpoints still read up
 worse in the flow than in sign-off; the mean is 2.2 ps pessimistic, which errs on the safe
 side, and their cause was not traced.
 
+On rel-4, the layout that the new flow built with the matched extraction and signoff-4 judged,
+the two timings agree as closely::
+
+    mode   check  corner sign-off worst flow worst mean diff min diff max diff   rel-4
+    func   setup  ss               37.4       30.8     -2.68    -8.89    +0.84
+    func   hold   ff                9.1        9.1     +0.00    -0.05    +0.37
+    shift  setup  ss              831.5      831.5     +0.11    -3.08    +1.82
+    shift  hold   ff                9.1        9.1     +0.00    -0.05    +0.37
+
+The flow's worst functional setup endpoint is one of those that read worse in the flow; sign-off
+finds +37.4 ps.
+
 The margin
 ----------
 
 With the two timings matched, the ECO's hold margin sets sign-off's hold slack directly, less
 about 0.5 ps that the ECO's two-corner session reads better than a session of one corner. The
 chip top costs a block 4 to 6 ps of hold in flat timing, so the ECO now keeps 9 ps, to leave 8
-ps in sign-off's timing. The cost in cells is in ``eco-2.rst``.
+ps in sign-off's timing. On rel-4 the functional round started at +5.8 ps of hold at FF and
+added 79 hold buffers to reach +9.1 ps; the shift round added 6 cells for the scan inputs, which
+the margin of 5 ps would have needed too. Sign-off then found +9.1 ps of hold in both modes
+(signoff-4). The larger margin cost about 79 cells and no setup slack.

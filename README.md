@@ -2,43 +2,58 @@
 
 Kelvin-ARU is a checksum-verified all-reduce unit. One unit sits at each scale-up link port of a training accelerator. It adds an upstream partial sum to the local contribution, sixteen BF16 elements a beat, at one beat per cycle of a 1.0 GHz core clock, and sends the sum downstream. Three checksum trees watch the upstream input, the local input and the output. At the end of each chunk the verdict unit compares the output checksum with the sum of the input checksums against a tolerance taken from the chunk's own exponents, and a flagged chunk is replayed from the held inputs. The block is one flat ASAP7 level, `kelvin_aru`, with 59,387 standard cells after synthesis and 14 SRAM macros, timed in a functional and a scan-shift mode, with a power grid fed from package bumps.
 
-![Routed layout of kelvin_aru, 219.5 x 146.3 um](doc/layout.png)
+![Routed layout of kelvin_aru, 219.5 x 146.3 um, standard cells coloured by unit (rel-4)](doc/layout.png)
 
 ## Targets and results
 
-Slack, clock and electrical figures are from the whole sign-off run signoff-3 on the rel-3 layout (`runs/`), unless the Run column names one of the project's own checks, which ran on the same layout. Figures that rest on the SRAM abstracts (the fakeram timing views are typical only, and their power is the specification's per-macro figure) are estimates.
+Slack, clock and electrical figures are from the whole sign-off run signoff-4 on the rel-4 layout, built by `make signoff` from a clean checkout at commit `eb75c8f` (`runs/`), unless the Run column names one of the project's own checks, which ran on the same layout in the same `make signoff`. Figures that rest on the SRAM abstracts (the fakeram timing views are typical only, and their power is the specification's per-macro figure) are estimates.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Setup, func, SS, 5% OCV, 30 ps uncertainty | >= 0 | +20.7 ps (worst over modes) | signoff-3 slack |
-| Hold, func and shift, every corner, 10 ps uncertainty | >= 0 | +4.9 ps (worst over modes and corners) | signoff-3 slack |
-| Scan shift at 100 MHz, setup at SS | >= 0 | +827.8 ps | rel-3 final timing |
-| Core clock insertion delay at SS | <= 350 ps | 284.9 ps | `make clock-skew` on rel-3 |
-| Core clock skew at SS, registers and SRAM clock pins | <= 80 ps | 45.0 ps | `make clock-skew` on rel-3 |
-| SLVT share of standard cells | <= 32% | 7.3% (5,072 of 69,315) | `make check-slvt` on rel-3 |
-| Static IR drop at peak workload power (3% at 1.25 times peak) | <= 2.4% a rail | VDD 2.20%, VSS 1.78% (estimate) | signoff-3 ir |
-| Starting utilization | 52% | 52.0% | `make check-utilization` on rel-3 |
-| Final utilization | | 54.6% | `make check-utilization` on rel-3 |
-| Throughput, 128-beat chunks, all streams at full rate | >= 1000 beats per kilocycle | 1000 | bench `+test=workload` |
-| Upstream accept to downstream sum | <= 8 cycles | 5 | bench `+test=workload` |
-| Last beat to verdict event | <= 24 cycles | 17 (19 under random back pressure) | bench `+test=workload`, `+test=backpressure` |
-| Macro area, 14 macros | >= 6,420 um2 | 6,420.5 um2 | signoff-3 goals |
-| Synthesized cells | <= 150,000 (1.5 times the limits' 100,000) | 59,387, of which 12,134 flops | rel-3 synthesis |
-| Signal layers, supply layers | M1 to M7, M8 and M9 | met | signoff-3 routing |
-| Router violations, DRC and LVS | none beyond a stock block's | 0 router violations; drc and lvs pass (sampled windows, black-box macros) | signoff-3 routing, drc, lvs |
-| Workload power at SS | | 98.7 mW (estimate) | signoff-3 power |
+| Setup, func, SS, 5% OCV, 30 ps uncertainty | >= 0 | +37.4 ps (worst over modes) | signoff-4 slack |
+| Hold, func and shift, every corner, 10 ps uncertainty | >= 0 | +9.1 ps (worst over modes and corners) | signoff-4 slack |
+| Scan shift at 100 MHz, setup at SS | >= 0 | +831.5 ps | signoff-4 slack |
+| Core clock insertion delay at SS | <= 350 ps | 286.4 ps | `make clock-skew` on rel-4 |
+| Core clock skew at SS, registers and SRAM clock pins | <= 80 ps | 45.0 ps | `make clock-skew` on rel-4 |
+| SLVT share of standard cells | <= 32% | 10.0% (6,585 of 66,136) | `make check-slvt` on rel-4 |
+| Static IR drop at peak workload power (3% at 1.25 times peak) | <= 2.4% a rail | VDD 2.20%, VSS 1.78% (estimate) | signoff-4 ir |
+| Die area (outline locked at RTL freeze) | <= 32,124 um2 | 32,123 um2 (219.51 x 146.34 um) | signoff-4 goals |
+| Starting utilization | 52% | 52.0% | `make check-utilization` on rel-4 |
+| Final utilization | | 54.0% | `make check-utilization` on rel-4 |
+| Throughput, 128-beat chunks, all streams at full rate | >= 1000 beats per kilocycle | 1000 | signoff-4 bench, `+test=workload` |
+| Upstream accept to downstream sum | <= 8 cycles | 5 | signoff-4 bench, `+test=workload` |
+| Last beat to verdict event | <= 24 cycles | 17 (19 under random back pressure) | signoff-4 bench; `+test=backpressure` |
+| Macro area, 14 macros | >= 6,420 um2 | 6,420.5 um2 | signoff-4 goals |
+| Synthesized cells | <= 150,000 (1.5 times the limits' 100,000) | 59,387, of which 12,134 flops | rel-4 synthesis |
+| Signal layers, supply layers | M1 to M7, M8 and M9 | met | signoff-4 routing |
+| Router violations, DRC and LVS | none beyond a stock block's | 0 router violations; drc and lvs pass (sampled windows, black-box macros) | signoff-4 routing, drc, lvs |
+| Workload power at SS | | 98.9 mW (estimate) | signoff-4 power |
 
-The plan estimated about 50,000 cells at `LANES` 16. The first synthesis gave 59,140 and `LANES` 8 gave 57,316, only 4% fewer, because the three checksum trees and their accumulators (about 37,000 cells) do not scale with the lanes. `LANES` 8 would also miss the locked throughput goal, so `LANES` stays 16 (`runs/synth-1.rst`).
+The first estimate of 50,000 cells at `LANES` 16 left out most of the three checksum trees and their accumulators, which take 53% of the synthesized cells and do not scale with the lanes. `LANES` 8 gave only 4% fewer cells and would miss the locked throughput goal, so `LANES` stays 16 (`runs/synth-1.rst`). The specification now gives the measured size, unit by unit (`doc/unit_size.rst`, `make unit-size`).
 
 ## Sign-off status
 
-The frozen design is signed off: the whole run signoff-3 on the rel-3 layout ended with `SIGNOFF PASS kelvin_aru: 29 passed; not applicable: frozen, antenna, levels, faults, record`, and the project's own checks passed on the same layout (`make checks`: 5 passed, 0 failed). `signoff/pending` is therefore empty and absent. `runs/signoff.csv` holds the recorded figures, and `runs/signoff-3.rst` has the report's lines and what the run left out or estimated: the DRC deck samples 66 of the die's 330 windows, the SRAMs are black boxes in DRC and LVS, ASAP7 has no LVS deck, slack at the macros, power and IR drop rest on the typical-only SRAM abstracts, and 508 of about 37,800 equivalence points against the RTL rest on random cycles rather than a proof.
+The frozen design is signed off with the locked outline: the whole run signoff-4 on the rel-4 layout ended with `SIGNOFF PASS kelvin_aru: 29 passed; not applicable: frozen, antenna, levels, faults, record`, and the project's own checks passed on the same layout (`make checks`: 6 passed, 0 failed). `signoff/pending` is therefore empty and absent. `runs/signoff.csv` holds the recorded figures, and `runs/signoff-4.rst` has the report's lines, the worst path of each class and what the run left out or estimated. The clock-skew figures come from a rerun of `make clock-skew` on rel-4 after it moved to the flow's matched extraction (commit `66fdcda`; the run inside `make signoff` gave 286.6 ps and 46.1 ps on the router's extraction).
 
-The static IR map at 1.25 times the peak power (`make handoff`, drawn from the run's voltage data by `scripts/ir_map.py`) peaks at 17.3 mV on VDD in the northeast corner, the farthest point from a VDD bump, against 18.9 mV (3%).
+The static IR map at 1.25 times the peak power (`make handoff`, drawn from the run's voltage data by `scripts/ir_map.py`) peaks at 17.3 mV on VDD, against 18.9 mV (3%).
 
 ![Static IR map at 1.25 times peak power, VDD and VSS](doc/ir_map.png)
 
-Weaknesses that the checks do not show: the hold margin at FF is about 5 ps, because the ECO repairs only to a 5 ps margin and the router's extraction reads 10% more capacitance than the sign-off's; about 3,400 of some 6,000 hold buffers sit on scan inputs, which reordering each chain by clock leaf would remove; the cell count is 19% over the plan's estimate.
+What sign-off did not judge or only estimated:
+
+- `antenna` had nothing to judge: the ASAP7 technology LEF holds no antenna rules, so the sign-off's check_antennas has no ratio to hold any net to. Nothing stands in for it; the router did not repair antennas either, since it has no rules to repair to.
+- The DRC deck runs on a sample of the die's windows (66 of 330 windows of 10 um, the sign-off's own draw), and the fakeram macros are black boxes with their LEF pins in DRC and LVS. ASAP7 has no LVS deck, so LVS traces the GDS metal and vias to the cells' pins with no device extraction.
+- `rtl` is not a full proof: 510 of 37,759 compare points rest on random cycles. `equiv` is a proof, with `scan_en` and `test_mode` at 0.
+- Mode shift was not searched for crossings.
+- Slack at the macros, power and IR drop rest on the typical-only SRAM abstracts and are estimates.
+
+The flow's own timing now matches sign-off's: extraction runs in OpenROAD's extractor with the kit's cut resistances, as sign-off does, and on the 100 worst endpoints of each mode hold at FF agrees within 0.4 ps (`runs/corr-1.rst`). The ECO keeps 9 ps of hold, so that 8 ps remain for flat timing at the chip top. The scan chains are ordered by clock leaf once the tree is built, which took the hold buffers on scan inputs from 4,447 to 364 and the layout from 69,315 to 66,136 cells (`runs/order-1.rst`). The worst path of each path class is in `runs/signoff-4.rst`.
+
+Weaknesses that the checks do not show: 316 hold buffers remain where a chain passes between clock leaves, since the leaf groups are ordered by position and not by arrival; a few functional setup endpoints read up to 10 ps worse in the flow's timing than in sign-off's, for a reason not traced; the router's timing of output-port paths reads 12 to 23 ps worse than sign-off's, also not traced (the slacks on record are sign-off's); one mutant survives (argued equivalent in `doc/verification.rst`).
+
+![Cell and wire density of the final layout (rel-4)](runs/density.png)
+
+The cell density peaks along the south edge in the DMA input and local tree, and the wire density in the output tree and accumulator between the hold SRAMs and the staging banks; the global route of rel-4 had no edge over its real capacity.
 
 ## RTL freeze
 
@@ -52,9 +67,11 @@ The test command is `make test`, which is what CI runs (`.ci/run`). It runs the 
 |---|---|
 | `make synth` | Synthesis into `build/synth/` |
 | `make place` | Floorplan, power grid, scan swap, global placement, scan stitching, detailed placement |
-| `make gds final-timing` | Clock tree, routing, ECO, extraction, GDS and the final timing reports |
+| `make worst-paths` | Worst setup and hold path of each path class, from the whole sign-off run's timing |
+| `make picture`, `make unit-size` | Layout and density pictures; the size table by unit |
+| `make gds final-timing` | Clock tree, scan order by clock leaf, timing repair, routing, ECO, extraction, GDS and the final timing reports |
 | `make signoff` | Everything above, then the whole sign-off run and the project's own checks and hand-off views |
-| `make checks` | SLVT share, utilization, clock insertion and skew, four-state X check, scan shift through all chains |
+| `make checks` | SLVT share, utilization, clock insertion and skew, four-state X check, scan shift through all chains, scan chain order on the routed layout |
 | `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF, SDC, bump view and IR map in `build/handoff/` |
 | `make bench`, `make bench-sim` | The twelve testbench runs in Verilator and in the four-state simulator |
 | `make unit`, `make model-test` | Unit testbenches; Python model and script tests |
@@ -62,7 +79,7 @@ The test command is `make test`, which is what CI runs (`.ci/run`). It runs the 
 
 A stage is redone when the content of one of its inputs changes. `build/` may be a link to a folder elsewhere; it starts empty in CI. Every run pins its thread count (`THREADS`, default 8).
 
-The project needs the installed sign-off command `signoff`, which is the project's sign-off and is not part of this repository, and the synthesis, place-and-route, simulation and equivalence tools that `tools/README.rst` lists with their versions. It also uses Verilator, OpenROAD, KLayout, Python 3.11 and the ASAP7 platform in `$FLOW_HOME/platforms/asap7`.
+The project needs the installed sign-off command `signoff`, which is the project's sign-off and is not part of this repository, and the synthesis, place-and-route, simulation and equivalence tools that `tools/README.rst` lists with their versions. It also uses Verilator, OpenROAD (extraction), KLayout (GDS merge and pictures), Python 3.11 and the ASAP7 platform in `$FLOW_HOME/platforms/asap7`.
 
 | Folder | Contents |
 |---|---|
