@@ -36,35 +36,50 @@ Before and after
 ----------------
 
 ``scripts/correlate.py`` takes sign-off's 100 worst setup endpoints at SS and hold endpoints at
-FF of each mode (signoff-3) and compares the flow's final timing of the same endpoints on the
-same rel-3 layout, first on the router's SPEF and then on the new one (slack differences are
-the flow's minus sign-off's, in ps; none of the 100 fell outside the flow's list)::
+FF of each mode (signoff-3), and also setup at FF and hold at SS, and compares the flow's final
+timing of the same endpoints on the same rel-3 layout, first on the router's SPEF (before) and
+then on the new one (after). Differences are the flow's slack minus sign-off's, in ps, and none
+of the 100 fell outside the flow's list. Before::
 
-    mode   check  corner sign-off worst flow worst mean diff min diff max diff   before
+    mode   check  corner sign-off worst flow worst mean diff min diff max diff
     func   setup  ss               20.7       15.3     -9.25   -16.72    -3.94
     func   hold   ff                4.9        5.3     +0.35    -0.38    +1.59
+    func   setup  ff              207.2      203.6     -3.38    -7.09    +0.52
+    func   hold   ss               20.4       20.5     +0.52    -0.72    +1.67
     shift  setup  ss              830.9      827.8     -2.46    -6.65    -0.17
     shift  hold   ff                4.9        5.3     +0.34    -0.38    +1.59
+    shift  setup  ff              914.1      912.8     -1.09    -3.64    -0.02
+    shift  hold   ss               20.4       20.5     +0.54    -0.72    +1.67
 
-    mode   check  corner sign-off worst flow worst mean diff min diff max diff   after
+After::
+
+    mode   check  corner sign-off worst flow worst mean diff min diff max diff
     func   setup  ss               20.7       21.1     -2.16    -9.68    +0.51
     func   hold   ff                4.9        4.9     +0.01    -0.05    +0.06
+    func   setup  ff              207.2      204.4     -1.36    -3.73    -0.35
+    func   hold   ss               20.4       20.5     +0.01    -0.05    +0.06
     shift  setup  ss              830.9      830.9     +0.07    -2.61    +1.92
     shift  hold   ff                4.9        4.9     +0.00    -0.39    +0.06
+    shift  setup  ff              914.1      914.1     -0.15    -2.58    +0.75
+    shift  hold   ss               20.4       20.5     +0.01    -0.05    +0.48
 
-Hold at FF now agrees within 0.4 ps on every one of the 100 endpoints, and the worst slacks
-agree within 0.4 ps in every row. A few functional setup endpoints still read up to 9.7 ps
+Hold at FF now agrees within 0.4 ps on every one of the 100 endpoints, and the worst hold
+slacks agree within 0.1 ps in every row. A few functional setup endpoints still read up to 9.7 ps
 worse in the flow than in sign-off; the mean is 2.2 ps pessimistic, which errs on the safe
 side, and their cause was not traced.
 
 On rel-4, the layout that the new flow built with the matched extraction and signoff-4 judged,
 the two timings agree as closely::
 
-    mode   check  corner sign-off worst flow worst mean diff min diff max diff   rel-4
+    mode   check  corner sign-off worst flow worst mean diff min diff max diff
     func   setup  ss               37.4       30.8     -2.68    -8.89    +0.84
     func   hold   ff                9.1        9.1     +0.00    -0.05    +0.37
+    func   setup  ff              205.9      203.8     -0.69    -2.93    +0.40
+    func   hold   ss               26.4       26.4     +0.00    -0.02    +0.04
     shift  setup  ss              831.5      831.5     +0.11    -3.08    +1.82
     shift  hold   ff                9.1        9.1     +0.00    -0.05    +0.37
+    shift  setup  ff              914.5      914.5     +0.03    -1.80    +0.56
+    shift  hold   ss               26.4       26.4     +0.00    -0.02    +0.04
 
 The flow's worst functional setup endpoint is one of those that read worse in the flow; sign-off
 finds +37.4 ps.

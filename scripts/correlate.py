@@ -8,7 +8,7 @@ import statistics
 import sys
 
 ENDPOINT_LINE = re.compile(r"^(\S+) \(\S+\)\s+(-?[\d.]+)\s+(-?[\d.]+)\s+(-?[\d.]+) \((MET|VIOLATED)\)$")
-CHECKS = (("setup", "max", "ss", "SS"), ("hold", "min", "ff", "FF"))
+CHECKS = (("setup", "max", "ss", "SS"), ("hold", "min", "ff", "FF"), ("setup", "max", "ff", "FF"), ("hold", "min", "ss", "SS"))
 
 
 def read_flow_ends(path):
