@@ -96,6 +96,15 @@ route left 23 gcell edges over the adjusted capacity and none over the real one.
   what the remaining scan hold buffers are for.
 - ``signoff-4.rst``: the whole run on rel-4 from a clean checkout, the recorded figures of
   runs/signoff.csv, and the worst path of each path class.
+- ``density.png``: cell density and routed wire density of rel-4 on 5 um bins
+  (``make picture``). Cell density peaks at 0.81 along the south edge in the DMA input, and wire
+  density at 0.90 in the output tree and accumulator, in the channel between the hold SRAMs and
+  the staging banks, where 10 of the 22 bins in the top tenth of both maps lie. The lane array
+  and the up tree at the west stay below 0.75 in both. In the IR map at 1.25 times the workload's
+  power (rel-4 hand-off), VDD drops most in the northeast, 2.75% at (197, 133) um, farthest from
+  a VDD bump, and VSS most at (119, 29) um, 2.23%. The output tree's dense bins read at most
+  1.3% on VDD and the DMA input's south edge 1.4% on VSS, so the congestion and the worst drop do
+  not meet.
 
 The routed rows come from ``make eco final-timing``. Sign-off's own timing (``--only slack,electrical``)
 gave setup +31.6 ps at SS and hold +2.9 ps at FF for eco-3, and +26.6 ps and +4.0 ps for eco-4,
