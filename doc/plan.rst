@@ -331,6 +331,11 @@ Clocks, modes and resets
      - APB slave and chain 15, asynchronous to ``clk``
 
 The clock uncertainty is 30 ps for setup and 10 ps for hold in both modes.
+Beyond that, the layout keeps at least 8 ps of hold slack at FF inside the
+block, because flat timing at the chip top reads a block's internal hold 4 to
+6 ps worse than the block alone. The flow repairs hold to 9 ps on parasitics
+from the same extractor as sign-off, which leaves the 8 ps in sign-off's
+timing.
 The only crossing between the clocks is the APB handshake. The request and
 the acknowledge each pass a two-flop synchronizer, the address, data and
 strobe holding registers are stable while the request is high, and the read
