@@ -57,7 +57,7 @@ The cell density peaks along the south edge in the DMA input and local tree, and
 
 ## RTL freeze
 
-The RTL was frozen at commit `776adba` ("Hold back newer chunks until a retried chunk gives back its slot"), after the first whole sign-off runs asked for their last changes. The outline is frozen with it: die 219.51 x 146.34 um, core 215.19 x 142.02 um (263 row pairs), set by the synthesis at `LANES` 16 at 52% utilization. `flow/settings.tcl` holds it, and the floorplan stage stops if the netlist no longer fits it. From here on an RTL change needs a reason from a report, a review or a failing test, written in its commit.
+The RTL was frozen at commit `776adba` ("Hold back newer chunks until a retried chunk gives back its slot"), after the first whole sign-off runs asked for their last changes. The outline is frozen with it: die 219.51 x 146.34 um, core 215.19 x 142.02 um (263 row pairs), set by the synthesis at `LANES` 16 at 52% utilization. `flow/settings.tcl` holds it, the floorplan stage stops if the netlist no longer fits it, and the locked limits hold the die to at most 32,124 um2 (`die_area_um2`). From here on an RTL change needs a reason from a report, a review or a failing test, written in its commit.
 
 ## Using the repository
 
