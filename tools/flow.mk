@@ -49,3 +49,8 @@ endef
 SIM_GATES = poppy sim --threads 2 --timescale 1ns/1ps -nospecify
 SIM_XPROP = $(SIM_GATES) --top xprop_tb
 SIM_SCAN = $(SIM_GATES) --top scan_tb
+
+# read-back of the hand-off abstract beside the technology LEF alone
+READ_ABSTRACT = $(PNR_RUN) scripts/read_abstract.tcl
+ROUTER_PROBLEMS = ^\[(WARNING|ERROR)
+export READ_ABSTRACT
