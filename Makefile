@@ -26,7 +26,7 @@ EXTRACT_RUN := openroad -no_init -no_splash -exit -threads 1
 export FLOW_HOME THREADS LANES SDC_FUNC SDC_SHIFT NETLIST EXTRACT_RUN
 
 .PHONY: all synth floorplan place cts route eco final-timing gds timing picture unit-size bench bench-sim unit \
-        model-test model ci test signoff signoff-function early equivalence check-floorplan clean FORCE
+        model-test model ci test signoff signoff-function release early equivalence check-floorplan clean FORCE
 
 all: place
 
@@ -296,6 +296,11 @@ signoff: $(LAYOUT)/final.def $(LAYOUT)/final.gds
 	status=0; signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) || status=$$?; \
 	$(MAKE) --no-print-directory checks handoff || status=1; \
 	exit $$status
+
+# The release run applies the release bars to the same build, in a folder of its own so that the
+# whole run's reports stay for the hand-off views.
+release: $(LAYOUT)/final.def $(LAYOUT)/final.gds
+	signoff run $(SIGNOFF_CONFIG) --release -j $(THREADS) --out $(BUILD)/signoff-release
 
 # simulation
 BENCH_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')

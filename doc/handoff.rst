@@ -20,16 +20,14 @@ Views
      - Copy of the final GDS. The SRAM macros are black boxes with their LEF pins.
    * - ``kelvin_aru.lef``
      - Abstract with the signal pins, the supply pins and every used layer blocked over the die
-   * - ``kelvin_aru_ss.lib``
-     - Timing model at SS (0.63 V, 100 C)
-   * - ``kelvin_aru_ff.lib``
-     - Timing model at FF (0.77 V, 0 C)
+   * - ``kelvin_aru_ss.lib``, ``_tt.lib``, ``_ff.lib``
+     - Functional timing models at SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C)
    * - ``kelvin_aru.v``
-     - Netlist of the final layout, without fill and decap cells
+     - Netlist of the final layout, without fill, decap and tap cells
    * - ``kelvin_aru.spef``
-     - Parasitics extracted from the final layout with the kit's rules
-   * - ``kelvin_aru_func.sdc``, ``kelvin_aru_shift.sdc``
-     - Constraints of both modes, as committed in ``constraints/``
+     - Parasitics of the final layout, from the extraction that the flow and sign-off share
+   * - ``kelvin_aru_<mode>_<corner>.sdc``
+     - Constraints of ``func`` and ``shift`` at each corner, with the port budgets as plain delays
    * - ``kelvin_aru.bumps``
      - Bump view
    * - ``kelvin_aru_ir.png``, ``kelvin_aru_ir.csv``
@@ -47,9 +45,20 @@ delay to every arc. The clock tree is propagated and the parasitics are those of
 
 Path exceptions given with ``-through`` or ``-to`` do not enter the models, so the models can be
 tighter than the block. The SRAM views have one corner only, so the SRAM arcs of the
-FF model are those of SS, and every figure that rests on them is an estimate. The constraints
-take their port budgets from ``at_mean_arrival``, which the sign-off command's ``sdc.tcl`` defines,
-so you need that file to read them at the top level.
+FF and TT models are those of SS, and every figure that rests on them is an estimate.
+
+Hand-off constraints
+--------------------
+
+The committed constraints take their port budgets from ``at_mean_arrival``, which the sign-off
+command's helper defines and an integrator does not have. ``scripts/port_timing.tcl`` times the
+hand-off netlist with the functional constraints in a plain timing session for each corner and
+records the reference register that each clock's budgets count from, with its early and late
+arrival. ``scripts/handoff_sdc.py`` then writes each mode's constraints with that helper replaced:
+every ``set_input_delay`` is the budget plus the reference arrival and every ``set_output_delay``
+the budget minus it, the late arrival for ``-max`` and the early one for ``-min``, as the timer
+reads a reference pin. The clocks are propagated without a condition. Any other use of the
+helper stops the writer.
 
 Bump view
 ---------
@@ -136,6 +145,18 @@ and the matching exit code. A check whose input is missing or cannot be read fai
      - 16 chains, ``pclk`` alone on chain 15, balanced, no synchronizer first stage at an end
      - ``scan-order``
      - ``final.def``, ``scan_chains_ordered.txt``
+   * - Hand-off constraints
+     - no warning; port slacks within 1 ps
+     - ``handoff-sdc``
+     - hand-off netlist, SPEF and SDCs, the sign-off run's timing
+   * - Timing models
+     - hold never more than 1 ps optimistic, setup and hold within 5 ps, by port group
+     - ``handoff-model``
+     - hand-off models and SDCs, the flat block's port timing
+   * - Abstract and bump view
+     - pins on their edges and layers, supply pins on the bumps, clean read-back
+     - ``handoff-abstract``
+     - hand-off LEF and bump view, ``final.def``
 
 SLVT share
    The share of SLVT cells (names ending in ``_SL``) among the standard cells. Taps and endcaps,
@@ -175,8 +196,37 @@ Scan shift
    itself: it traces every chain in the final DEF from ``scan_in`` through each flop's QN to the
    next SI and on to ``scan_out``, and checks the chain targets of the floorplan check.
 
+Hand-off constraints
+   Each hand-off SDC is read in a plain timing session with the hand-off netlist and SPEF and
+   the kit's Liberty of its corner, and every port's worst setup and hold slack is written out.
+   The session must print no warning or error from the point where it reads the constraints.
+   In the functional mode each port's slacks must lie within 1 ps of those that the block's own
+   constraints give in the same session type. In both modes no port may read more than 1 ps
+   better than in the sign-off run's timing, whose facts name some path of each port but not
+   always its worst, so that comparison is one-sided. The timer clocks no register behind a
+   clock gate whose test enable is held high, so in scan shift the chains through gated
+   registers stay untimed in both sessions and are counted as not judged.
+
+Timing models
+   ``scripts/model_top.py`` writes a top with one instance of the block, and
+   ``scripts/time_model.tcl`` times each corner's model there with the functional hand-off SDC,
+   the clocks propagated and the instance's cell delays derated by 0.95 and 1.05, since the
+   model's clock-to-output arcs carry no derate. ``scripts/compare_ports.py`` compares the worst
+   setup and hold slack of each port group with the flat block's. A group fails if its hold
+   reads more than 1 ps better through the model, or if either slack differs by more than 5 ps.
+   The resets are not compared, because their maximum delay ignores the clock latency that the
+   model's arcs already hold. ``scripts/model_insertion.py`` reads the clock tree path arcs.
+
+Abstract and bump view
+   ``scripts/check_abstract.py`` holds every signal pin of the LEF to the direction and rectangle
+   of its DEF port and to the edge and layer of the floorplan's pin rules, checks the outline
+   against the DEF and the bump view, and requires that every bump pad hold supply shapes of its
+   own net and that no supply shape lie outside a pad of its net. The router then reads the
+   technology LEF and the abstract alone, and any warning or error fails the check.
+
 The cell models of the kit are RVT-named, so ``scripts/gate_models.py`` writes a wrapper for each
 LVT and SLVT cell name of the netlist into the build folder. The tests in ``tests/`` feed each
 check a bad input (an SLVT share over the limit, a utilization off target, a clock pin without a
 clock, a bump on the wrong net, a voltage above the supply, a ready flop without reset, a chain
-one flop short) and expect it to fail. ``make model-test`` runs them.
+one flop short, a port slack moved by 2 ps, a pin on the wrong edge, a supply shape off its bump)
+and expect it to fail. ``make model-test`` runs them.

@@ -12,11 +12,15 @@ CHECK_THREADS ?= 4
 
 export SIM_XPROP SIM_SCAN
 
-OWN_CHECKS := check-slvt check-utilization clock-skew xprop scan-shift scan-order
-HANDOFF_VIEWS := $(addprefix $(HANDOFF)/kelvin_aru,.gds .lef .v .spef _ss.lib _ff.lib _func.sdc _shift.sdc \
-                   .bumps _ir.png _ir.csv)
+OWN_CHECKS := check-slvt check-utilization clock-skew xprop scan-shift scan-order handoff-sdc handoff-model \
+              handoff-abstract
+HANDOFF_CORNERS := ss tt ff
+HANDOFF_MODES := func shift
+HANDOFF_SESSIONS := $(foreach mode,$(HANDOFF_MODES),$(addprefix $(mode)_,$(HANDOFF_CORNERS)))
+HANDOFF_VIEWS := $(addprefix $(HANDOFF)/kelvin_aru,.gds .lef .v .spef .bumps _ir.png _ir.csv \
+                  $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib) $(foreach session,$(HANDOFF_SESSIONS),_$(session).sdc))
 
-.PHONY: checks $(OWN_CHECKS) handoff worst-paths clean-checks
+.PHONY: checks $(OWN_CHECKS) handoff worst-paths pin-table clock-table clean-checks
 
 # Run the router sessions of these targets on fewer threads, beside the flow's own jobs. The
 # variable is private, so that a flow stage that they pull in keeps its own thread count.
@@ -78,6 +82,9 @@ worst-paths: $(FINAL_DEF) $(LAYOUT)/9_eco.spef
 	    --reports $(foreach session,$(WORST_SESSIONS),$(WORST)/paths_$(session).rpt) --rst $(WORST)/worst_paths.rst
 
 # hand-off views
+HANDOFF_TIMING := $(CHECKS)/handoff/timing
+STA_RUN := sta -no_init -no_splash -exit
+
 handoff: $(HANDOFF_VIEWS)
 	@ls -l $(HANDOFF_VIEWS)
 
@@ -85,13 +92,18 @@ $(HANDOFF)/kelvin_aru.gds: $(FINAL_GDS)
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF)/kelvin_aru.lef $(HANDOFF)/kelvin_aru.v $(HANDOFF)/kelvin_aru.spef &: $(FINAL_DEF) scripts/write_views.tcl
+$(HANDOFF)/kelvin_aru.lef $(HANDOFF)/kelvin_aru.v &: $(FINAL_DEF) scripts/write_views.tcl
 	@mkdir -p $(CHECKS)/handoff
 	BUILD_DIR=$(BUILD) DESIGN_IN=$(FINAL_DEF) HANDOFF_DIR=$(HANDOFF) \
 	    $(PNR_RUN) scripts/write_views.tcl 2>&1 | tee $(CHECKS)/handoff/views.log
 	test -s $(HANDOFF)/kelvin_aru.lef
 	test -s $(HANDOFF)/kelvin_aru.v
-	test -s $(HANDOFF)/kelvin_aru.spef
+
+# The final layout is a copy of the ECO's, whose extraction matches sign-off's.
+$(HANDOFF)/kelvin_aru.spef: $(LAYOUT)/9_eco.spef $(FINAL_DEF)
+	@mkdir -p $(@D)
+	cmp -s $(LAYOUT)/9_eco.def $(FINAL_DEF)
+	cp $< $@
 
 # The timing views are written from constraints without the driving cell, whose delay would
 # otherwise enter every arc.
@@ -107,9 +119,128 @@ $(HANDOFF)/kelvin_aru_%.lib: $(FINAL_DEF) $(HANDOFF)/kelvin_aru.spef $(CHECKS)/h
 	    $(PNR_RUN) scripts/write_timing_model.tcl 2>&1 | tee $(CHECKS)/handoff/model_$*.log
 	test -s $@
 
-$(HANDOFF)/kelvin_aru_%.sdc: constraints/%.sdc
+# Time the block's ports with its own functional constraints, one corner a session, and record
+# the clock arrival at the reference register that each budget counts from. Both modes take these
+# arrivals, since the timer clocks no register behind a clock gate whose test enable is held high,
+# and the shift constraints would pick their reference among the ungated registers alone.
+$(HANDOFF_TIMING)/block_func_%.tsv $(HANDOFF_TIMING)/arrival_%.tsv &: $(HANDOFF)/kelvin_aru.v \
+        $(HANDOFF)/kelvin_aru.spef $(SDC_FUNC) scripts/port_timing.tcl
 	@mkdir -p $(@D)
-	cp $< $@
+	MODE=func CORNER=$* NETLIST_IN=$(HANDOFF)/kelvin_aru.v SPEF_IN=$(HANDOFF)/kelvin_aru.spef SDC_IN=$(SDC_FUNC) \
+	    BUDGET_CLOCKS="clk pclk" ARRIVAL_OUT=$(HANDOFF_TIMING)/arrival_$*.tsv PORTS_OUT=$(HANDOFF_TIMING)/block_func_$*.tsv \
+	    $(STA_RUN) scripts/port_timing.tcl > $(HANDOFF_TIMING)/block_func_$*.log 2>&1
+	tail -3 $(HANDOFF_TIMING)/block_func_$*.log
+
+# Write the hand-off constraints with the budgets as plain delays, and time the ports with them
+define handoff_session
+$(HANDOFF)/kelvin_aru_$(1)_$(2).sdc: $(HANDOFF_TIMING)/arrival_$(2).tsv constraints/$(1).sdc scripts/handoff_sdc.py
+	$(PYTHON) scripts/handoff_sdc.py --sdc constraints/$(1).sdc --arrivals $$< --corner $(2) --out $$@
+
+$(HANDOFF_TIMING)/handoff_$(1)_$(2).tsv: $(HANDOFF)/kelvin_aru_$(1)_$(2).sdc $(HANDOFF)/kelvin_aru.v \
+        $(HANDOFF)/kelvin_aru.spef scripts/port_timing.tcl
+	@mkdir -p $$(@D)
+	MODE=$(1) CORNER=$(2) NETLIST_IN=$(HANDOFF)/kelvin_aru.v SPEF_IN=$(HANDOFF)/kelvin_aru.spef SDC_IN=$$< \
+	    PORTS_OUT=$$@.new $(STA_RUN) scripts/port_timing.tcl > $(HANDOFF_TIMING)/handoff_$(1)_$(2).log 2>&1
+	mv $$@.new $$@
+
+$(HANDOFF_TIMING)/signoff_$(1)_$(2).tsv: $(SIGNOFF_TIMING)/$(1)/$(call upper,$(2))/sta.tsv scripts/signoff_port_slacks.py
+	@mkdir -p $$(@D)
+	$(PYTHON) scripts/signoff_port_slacks.py --facts $$< --out $$@
+endef
+upper = $(subst s,S,$(subst t,T,$(subst f,F,$(1))))
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_session,$(mode),$(corner)))))
+
+# The hand-off constraints must read with no warning. In the functional mode they must give the
+# port slacks of the block's own constraints within 1 ps in the same timer. In both modes no port
+# may read more than 1 ps better than the sign-off run's timing of the same port, which lists some
+# path of each port, not always its worst. Each session runs on one thread, so six run side by side.
+HANDOFF_SDC_RESULTS := $(foreach session,$(HANDOFF_SESSIONS),$(HANDOFF_TIMING)/handoff_$(session).tsv \
+                       $(HANDOFF_TIMING)/signoff_$(session).tsv) \
+                       $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_TIMING)/block_func_$(corner).tsv)
+
+handoff-sdc:
+	$(MAKE) --no-print-directory -j 6 $(HANDOFF_SDC_RESULTS)
+	@status=0; \
+	for session in $(HANDOFF_SESSIONS); do \
+	    log=$(HANDOFF_TIMING)/handoff_$$session.log; \
+	    grep -q '^port_timing: reading' $$log || { echo "handoff-sdc: $$session: no constraints read"; status=1; }; \
+	    if sed -n '/^port_timing: reading/,$$p' $$log | grep -E '^(Warning|Error)'; then \
+	        echo "handoff-sdc: $$session: the hand-off constraints gave warnings"; status=1; \
+	    fi; \
+	    if [ $${session%_*} = func ]; then \
+	        $(PYTHON) scripts/compare_port_slacks.py --label "$$session, block" --tolerance 1.0 \
+	            --reference $(HANDOFF_TIMING)/block_func_$${session#*_}.tsv \
+	            --candidate $(HANDOFF_TIMING)/handoff_$$session.tsv || status=1; \
+	    fi; \
+	    $(PYTHON) scripts/compare_port_slacks.py --label "$$session, sign-off" --tolerance 1.0 --bound \
+	        --reference $(HANDOFF_TIMING)/signoff_$$session.tsv \
+	        --candidate $(HANDOFF_TIMING)/handoff_$$session.tsv | grep -v 'not judged' || status=1; \
+	done; \
+	if [ $$status -eq 0 ]; then echo "handoff-sdc: PASS"; else echo "handoff-sdc: FAIL"; fi; \
+	exit $$status
+
+# Time the functional model of each corner in a top with one instance of the block, with the
+# hand-off constraints, and compare each port group with the flat block. The models hold the
+# functional mode alone.
+MODEL_CHECK := $(CHECKS)/handoff/model
+
+$(MODEL_CHECK)/kelvin_aru_top.v: $(HANDOFF)/kelvin_aru_ss.lib $(HANDOFF)/kelvin_aru.v scripts/model_top.py
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/model_top.py --liberty $< --netlist $(HANDOFF)/kelvin_aru.v --out $@
+
+$(MODEL_CHECK)/model_func_%.tsv: $(HANDOFF)/kelvin_aru_%.lib $(HANDOFF)/kelvin_aru_func_%.sdc \
+        $(MODEL_CHECK)/kelvin_aru_top.v scripts/time_model.tcl
+	CORNER=$* MODEL_LIB=$(HANDOFF)/kelvin_aru_$*.lib TOP_NETLIST=$(MODEL_CHECK)/kelvin_aru_top.v \
+	    SDC_IN=$(HANDOFF)/kelvin_aru_func_$*.sdc PORTS_OUT=$@ \
+	    $(STA_RUN) scripts/time_model.tcl > $(MODEL_CHECK)/time_model_func_$*.log 2>&1 \
+	    || { tail -20 $(MODEL_CHECK)/time_model_func_$*.log; exit 1; }
+	grep '^time_model: wrote' $(MODEL_CHECK)/time_model_func_$*.log
+
+$(MODEL_CHECK)/insertion.tsv: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/kelvin_aru_$(corner).lib) \
+        scripts/model_insertion.py
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/model_insertion.py $(filter %.lib,$^) --out $@
+
+handoff-model: $(foreach corner,$(HANDOFF_CORNERS),$(MODEL_CHECK)/model_func_$(corner).tsv \
+               $(HANDOFF_TIMING)/block_func_$(corner).tsv) $(MODEL_CHECK)/insertion.tsv
+	@passed=0; failed=0; \
+	for corner in $(HANDOFF_CORNERS); do \
+	    echo "== handoff-model: func $$corner"; \
+	    if $(PYTHON) scripts/compare_ports.py --mode func --model $(MODEL_CHECK)/model_func_$$corner.tsv \
+	            --block $(HANDOFF_TIMING)/block_func_$$corner.tsv --out $(MODEL_CHECK)/groups_func_$$corner.tsv \
+	            > $(MODEL_CHECK)/compare_func_$$corner.log 2>&1; then \
+	        passed=$$((passed + 1)); \
+	    else \
+	        failed=$$((failed + 1)); \
+	    fi; \
+	    cat $(MODEL_CHECK)/compare_func_$$corner.log; \
+	done; \
+	cat $(MODEL_CHECK)/insertion.tsv; \
+	echo "handoff-model: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# The abstract holds the pins on their edges and layers and the supply pins on the bumps, and
+# reads back with no warning beside the technology LEF alone.
+ABSTRACT_CHECKS := $(CHECKS)/handoff/abstract
+ABSTRACT_TECH_LEF := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
+
+handoff-abstract: private THREADS = 1
+handoff-abstract: $(HANDOFF)/kelvin_aru.lef $(HANDOFF)/kelvin_aru.bumps $(FINAL_DEF)
+	@mkdir -p $(ABSTRACT_CHECKS)
+	@status=0; \
+	$(PYTHON) scripts/check_abstract.py --lef $(HANDOFF)/kelvin_aru.lef --bumps $(HANDOFF)/kelvin_aru.bumps \
+	    --def $(FINAL_DEF) 2>&1 | tee $(ABSTRACT_CHECKS)/check_abstract.log || status=1; \
+	TECH_LEF=$(ABSTRACT_TECH_LEF) ABSTRACT_LEF=$(HANDOFF)/kelvin_aru.lef \
+	    $(READ_ABSTRACT) 2>&1 | tee $(ABSTRACT_CHECKS)/read_abstract.log || status=1; \
+	if grep -E '$(ROUTER_PROBLEMS)' $(ABSTRACT_CHECKS)/read_abstract.log; then \
+	    echo "handoff-abstract: the read-back session printed warnings or errors"; status=1; \
+	fi; \
+	if [ $$status -eq 0 ]; then echo "handoff-abstract: PASS"; else echo "handoff-abstract: FAIL"; fi; \
+	exit $$status
+
+# Table of the pin groups for the integration notes, from the hand-off abstract
+pin-table: $(HANDOFF)/kelvin_aru.lef
+	$(PYTHON) scripts/pin_table.py --lef $< --run $(RUN_NAME) --out doc/pin_table.rst
 
 $(HANDOFF)/kelvin_aru.bumps: flow/bumps.csv $(FINAL_DEF) scripts/write_bump_view.py
 	$(PYTHON) scripts/write_bump_view.py --bumps flow/bumps.csv --def $(FINAL_DEF) --out $@
@@ -121,3 +252,8 @@ $(HANDOFF)/kelvin_aru_ir.png $(HANDOFF)/kelvin_aru_ir.csv &: $(IR_DIR)/VDD.volta
 
 clean-checks:
 	rm -rf $(CHECKS) $(HANDOFF)
+
+# Clock arrival table of the integration notes, from the hand-off timing
+clock-table: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_TIMING)/arrival_$(corner).tsv) $(MODEL_CHECK)/insertion.tsv
+	$(PYTHON) scripts/clock_table.py --arrivals $(filter %arrival_ss.tsv %arrival_tt.tsv %arrival_ff.tsv,$^) \
+	    --insertion $(MODEL_CHECK)/insertion.tsv --run $(RUN_NAME) --out doc/clock_arrival.rst

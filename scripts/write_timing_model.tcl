@@ -1,4 +1,4 @@
-# Timing model of one corner
+# Functional timing model of one corner
 
 source flow/settings.tcl
 
@@ -7,7 +7,13 @@ set corner $::env(CORNER)
 set model $::env(MODEL)
 
 # Load one corner alone, since with several loaded every view takes the slow clock-to-output.
-read_libraries $corner
+read_lef $tech_lef
+foreach lef [concat $cell_lefs $macro_lefs] {
+  read_lef $lef
+}
+foreach lib [lmap lib $slow_libs {string map [list _SS_ _[string toupper $corner]_] $lib}] {
+  read_liberty $lib
+}
 puts "write_timing_model: reading $design_in at $corner"
 if {[file extension $design_in] eq ".odb"} {
   read_db $design_in
