@@ -73,13 +73,15 @@ Clock and port timing
 spine taps in beside the link PHY. ``pclk`` enters on the north edge and is
 asynchronous to ``clk``. The block's clock tree keeps the insertion delay of
 ``clk`` at or below 350 ps and the skew at or below 80 ps over every register
-and SRAM clock pin at the slow corner. The measured insertion delay is
-reported in the hand-off, and the link layer's clock must be balanced to it.
+and SRAM clock pin at the slow corner.
 
 Each port budget is the delay outside the block, counted from the mean clock
-arrival at the block's port registers. The constraints express every budget
-with the sign-off helper ``at_mean_arrival``, so the budgets follow the built
-tree and need no separate virtual clock.
+arrival at the block's port registers. The link layer's clock must be
+balanced to that arrival at every corner. The table gives it for the routed
+block, with the range that the timing models give for the clock pin's
+insertion delay.
+
+.. include:: clock_arrival.rst
 
 .. list-table::
    :header-rows: 1
@@ -116,17 +118,106 @@ driven by a ``BUFx2_ASAP7_75t_L`` and every output is loaded with 10 fF.
 ``rst_n``, ``presetn``, ``scan_en`` and ``test_mode`` have no timing relation
 to the clocks in functional mode, and the resets are synchronized inside.
 
+Hand-off constraints
+--------------------
+
+The hand-off gives one SDC for each mode and corner
+(``kelvin_aru_func_ss.sdc`` and so on). Each states the budgets as plain
+delays on ``clk`` and ``pclk``, so that any SDC reader takes them. An input
+delay is the budget plus the clock's arrival at the reference register, a
+port register whose arrival lies at the mean: its late arrival for ``-max``
+and its early arrival for ``-min``. An output delay is the budget minus the
+same arrival. The clocks are propagated, and the arrivals are those of the
+routed tree at that corner, so these SDCs hold only for this layout. Both
+modes take the arrivals of the functional mode, because the timer clocks no
+register behind a clock gate whose test enable is held high.
+
+Read the SDC with the hand-off netlist and SPEF and the kit's Liberty of its
+corner. In the functional mode it gives the port slacks of the block's own
+constraints within 1 ps. In scan shift, OpenSTA leaves the chains through
+gated registers untimed (12 of the 16 ``scan_in`` and 11 of the 16
+``scan_out`` ports), as it does with the block's own constraints, because the
+kit's clock gate passes no rising edge once its test enable is held high.
+Sign-off times them.
+
+Timing through the models
+-------------------------
+
+Each corner's Liberty model holds the functional mode. Time it with the
+functional SDC of its corner and keep the clocks propagated. The model's
+setup and hold arcs already carry the block's on-chip variation of 5%, but
+its clock-to-output arcs do not. Derate the instance's cell delays by 0.95
+early and 1.05 late, and give it no check derate. No arc carries the clock
+uncertainty, which comes from the SDC. Like the block's own sign-off, the
+model counts the clock tree inside its arcs. The minimum and maximum clock
+tree path arcs give the insertion delay for balancing only, and the timer
+adds them to no path.
+
+Through the model, hold at the ``dma_*`` inputs reads up to 6.1 ps better
+than on the flat block (2.9 ps on the group's worst port at SS and FF). These
+pins lie under the staging SRAMs, and their nets carry up to 14 fF to the
+first cell inside. The model holds that net as a lumped pin capacitance, and
+the driver at the top then gives a faster edge than it gives into the routed
+net. With ideal input edges the model and the flat block agree within 0.6 ps
+on every DMA pin. Keep 7 ps more hold slack at the ``dma_*`` inputs when you
+time them through the model, or time that interface on the hand-off netlist
+and SPEF. The other groups read the same or worse through the model.
+
+The models leave out two things. The reset inputs are bounded by a maximum
+delay that ignores the clock latency, which no arc can carry, so the block's
+sign-off judges them. The models have no scan shift arcs: time scan shift on
+the hand-off netlist with the shift SDC of the corner.
+
+Hold margin
+-----------
+
+The block keeps at least 8 ps of hold slack at FF on every internal path
+(+9.1 ps in the release run), because flat timing at the chip top reads a
+block's internal hold 4 to 6 ps worse than the block alone. The top must not
+use this margin. Hold at the ports is the top's to close against the budgets.
+
+Pins
+====
+
+Every signal pin is on M4 (west and east edges) or M5 (south and north
+edges), on the routing track of its layer. The table below gives each group's
+edge and span, and the LEF gives each pin's exact position.
+
+.. include:: pin_table.rst
+
 Supply and bumps
 ================
 
 The block has one supply, VDD and VSS, which enters only through bumps on a
 50 um pitch. The first bump is VDD, centred at (25 um, 25 um) from the
 southwest corner of the die, and the nets alternate in both directions. The
-bump table for the current outline is in the block specification, and the
-bump view is written from that table. The static IR drop stays within 3% per
-rail at 1.25 times the peak-workload power. In a hierarchy the drops of the
-levels add, and the chip grid must leave this block its own share. The block
-delivers a static IR map at 1.25 times peak power with its hand-off.
+bump view gives the twelve bumps, and the LEF's supply pins are the M9 straps
+under each 16 um pad.
+
+The IR budget is 3% per rail at 1.25 times the peak-workload power, from the
+package bumps down to the cells. With each bump held ideal, the block alone
+drops 2.75% on VDD (17.3 mV of 18.9 mV) and 2.2% on VSS at 1.25 times the
+peak power. This leaves the package and the bump connections 0.25% on VDD
+(1.6 mV) and 0.8% on VSS (5.1 mV). These figures rest on the specification's
+per-macro SRAM power and are estimates.
+
+Power
+=====
+
+The block draws 98.95 mW at SS in the sustained workload, with every stream
+at full rate. The SRAMs count 36 mW of it at the specification's per-macro
+figures, so the total is an estimate.
+
+Estimates
+=========
+
+The kit's SRAM views are typical only and have no power or FF timing of
+their own. These figures rest on them and are estimates:
+
+* the SRAM arcs of every timing model (the FF model's are those of SS),
+* slack on paths that start or end at an SRAM, at every corner,
+* the workload power and the IR drop, with the per-macro SRAM power above,
+* the IR map at 1.25 times peak power.
 
 Resets
 ======
@@ -165,32 +256,5 @@ flop it passes. The chain lengths come from the stitched netlist.
 Hand-off views
 ==============
 
-The Makefile builds these views from the routed database.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 24 76
-
-   * - View
-     - Contents
-   * - GDS
-     - Layout of the block
-   * - LEF
-     - Abstract with the outline, pins, obstructions and the M8 and M9 power
-       mesh
-   * - Liberty
-     - Timing model of the ports at the corners of sign-off. Its SRAM timing
-       rests on the kit's abstracts and is an estimate.
-   * - Bump view
-     - Bump positions and nets, from the bump table
-   * - IR map
-     - Static IR drop at 1.25 times peak power
-   * - Netlist
-     - Gate-level Verilog with scan chains
-   * - SPEF
-     - Extracted parasitics of the routed block
-   * - SDC
-     - Constraints for ``func`` and ``shift``, with the port budgets above
-   * - Clock report
-     - Measured insertion delay and skew of ``clk``, to which the link layer
-       is balanced
+The views, their corners and how to build them are listed in the release note
+(doc/release.rst), and their formats in doc/handoff.rst.

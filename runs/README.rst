@@ -96,6 +96,9 @@ route left 23 gcell edges over the adjusted capacity and none over the real one.
   what the remaining scan hold buffers are for.
 - ``signoff-4.rst``: the whole run on rel-4 from a clean checkout, the recorded figures of
   runs/signoff.csv, and the worst path of each path class.
+- ``handoff-1.rst``: the hand-off views of rel-4 against the block: the self-contained SDCs,
+  the timing models by port group (the DMA hold miss of the models), the abstract and the bump
+  view.
 - ``density.png``: cell density and routed wire density of rel-4 on 5 um bins
   (``make picture``). Cell density peaks at 0.81 along the south edge in the DMA input, and wire
   density at 0.90 in the output tree and accumulator, in the channel between the hold SRAMs and
