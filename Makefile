@@ -288,13 +288,15 @@ early: $(LAYOUT)/6_dplace.def
 	signoff run $(SIGNOFF_CONFIG) --early $(LAYOUT)/6_dplace.def
 
 # The whole run reads the routed DEF and GDS that [files] names in the configuration.
-# The project's own checks and the hand-off views follow, since the IR map reads this run.
+# The project's own checks and the hand-off views follow, since the IR map reads this run. The
+# views are built even where a check fails.
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 
 signoff: $(LAYOUT)/final.def $(LAYOUT)/final.gds
 	status=0; signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) || status=$$?; \
-	$(MAKE) --no-print-directory checks handoff || status=1; \
+	$(MAKE) --no-print-directory checks || status=1; \
+	$(MAKE) --no-print-directory handoff || status=1; \
 	exit $$status
 
 # The release run applies the release bars to the same build, in a folder of its own so that the

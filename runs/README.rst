@@ -82,7 +82,9 @@ The rel rows are release builds in ``build/`` from committed files (``make gds f
 rel-2 is the RTL with the event word fix, which sign-off judged in signoff-2. rel-3 adds the
 sequencer hold fix, the kept port buffers and the frozen outline, and is the layout that
 signoff-3 judged. rel-4 is ``make signoff`` from a clean checkout, with the scan chains ordered
-by clock leaf, extraction by the sign-off's extractor and a 9 ps ECO hold margin. Its global
+by clock leaf, extraction by the sign-off's extractor and a 9 ps ECO hold margin. rel-5 is
+release 1.0, ``make signoff`` from a clean checkout of ``be744f0``, with a routed DEF identical to
+rel-4's. Its global
 route left 23 gcell edges over the adjusted capacity and none over the real one.
 
 - ``signoff-1.rst``: the first whole sign-off run, stopped by a buffer and a net that shared a
@@ -96,6 +98,8 @@ route left 23 gcell edges over the adjusted capacity and none over the real one.
   what the remaining scan hold buffers are for.
 - ``signoff-4.rst``: the whole run on rel-4 from a clean checkout, the recorded figures of
   runs/signoff.csv, and the worst path of each path class.
+- ``release-1.rst``: release 1.0, the whole run and the release run on rel-5 with the project's
+  checks.
 - ``handoff-1.rst``: the hand-off views of rel-4 against the block: the self-contained SDCs,
   the timing models by port group (the DMA hold miss of the models), the abstract and the bump
   view.
