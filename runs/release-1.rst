@@ -1,6 +1,6 @@
-===========================================
+============================================
 signoff-5 and release-1: release 1.0 (rel-5)
-===========================================
+============================================
 
 rel-5 is ``make signoff`` from a clean checkout of ``be744f0`` with an empty ``build/`` on 8
 threads, followed by ``make release`` on the same build. The routed DEF is byte for byte that of
