@@ -12,6 +12,12 @@ go with the views.
 Views
 =====
 
+Release 1.0 was built and judged at commit ``be744f0``; the commits after
+it up to ``b106a00`` change records and notes, and let ``make signoff``
+build the views where an own check fails; none changes the layout. To rebuild release 1.0,
+check out ``be744f0`` and run ``make signoff`` with ``build/`` empty. Later
+releases change the layout flow, so only that commit gives the 1.0 views.
+
 ``make signoff`` builds every view from a clean checkout into
 ``build/handoff/``, after the whole sign-off run, and ``make handoff`` builds
 them again from an existing layout and sign-off run. No view is committed.
