@@ -7,6 +7,11 @@ set_parasitic_estimates
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $dont_use_cells
 
+# Fix every port cell at its pin, the scan ports' too, before repair
+source flow/port_cells.tcl
+buffer_port_input [[ord::get_db_block] findBTerm scan_en] [[ord::get_db] findMaster $scan_en_buffer]
+place_port_cells $port_cell_reach
+
 # Repair slew, capacitance and fanout, then setup
 estimate_parasitics -placement
 repair_design

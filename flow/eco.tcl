@@ -65,11 +65,12 @@ set before [snapshot]
 global_route -start_incremental
 
 # Let hold repair reach the scan input paths in shift mode
-# Their cells and nets are kept from repair because functional mode holds scan_in constant.
+# Their cells and nets are kept from repair because functional mode holds scan_in constant. The
+# port nets stay kept, so that no hold buffer comes between a pin and its port cell.
 set released {}
 if {$mode eq "shift"} {
   foreach net [$block getNets] {
-    if {[$net isDoNotTouch] && [string match scan_in* [$net getName]]} {
+    if {[$net isDoNotTouch] && [string match scan_in* [$net getName]] && [llength [$net getBTerms]] == 0} {
       $net setDoNotTouch 0
       lappend released $net
     }

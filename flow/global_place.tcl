@@ -28,6 +28,13 @@ foreach port [get_ports *] {
   }
 }
 
+# Fix the port buffers at their pins before the placer places the logic behind them
+# The scan ports get their cells at stitching, and test_mode, which case analysis keeps from
+# buffer_ports, gets a buffer here.
+source flow/port_cells.tcl
+buffer_port_input [$block findBTerm test_mode] [[ord::get_db] findMaster $port_buffer]
+place_port_cells $port_cell_reach {scan_en scan_in* scan_out*}
+
 # Place cells
 global_placement -timing_driven -routability_driven -density $place_density
 

@@ -170,7 +170,9 @@ set scan_repeater_spacing 50.0
 set scan_leaf_strip 15.0
 
 # Placement
+# A port cell stands on the free site nearest its pin, at most this far away (doc/plan.rst).
 set port_buffer BUFx4_ASAP7_75t_L
+set port_cell_reach 10.0
 set place_density 0.62
 set setup_margin 0.0
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* ICGx*DC* SDFL*}

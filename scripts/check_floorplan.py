@@ -16,6 +16,9 @@ CORNER_PIN_REACH = 10.0
 # Placement adds port buffers, the scan_en tree and repair buffers to the floorplan's 52%.
 PLACED_UTILIZATION_SPREAD = 0.03
 SYNC_TRACE_DEPTH = 4
+# The tree builder gives each clock port its first cell, so before the tree a clock port's net
+# reaches its registers and is not judged.
+CLOCK_PORTS = ("clk", "pclk")
 METAL = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
 TOP_SIGNAL_LAYER = "M7"
 EDGE_PORTS = [
@@ -538,6 +541,58 @@ def check_pins(design, settings):
             yield f"port {name} is on {shape[0]}, not {layers[wanted[0]]}"
 
 
+def port_cell_boxes(design, masters, netlist, name, pin):
+    """The cells at a port: the loads of an input's net or the driver of an output's."""
+    net = pin["net"]
+    if pin["direction"] == "INPUT":
+        cells = [component for component, _ in netlist.loads.get(net, []) if component != "PIN"]
+    else:
+        driver = netlist.driver.get(net)
+        cells = [driver[0]] if driver and driver[0] != "PIN" else []
+    boxes = []
+    for cell in cells:
+        component = design["components"][cell]
+        width, height = masters[component["master"]]["size"]
+        if component["x"] is None:
+            raise ValueError(f"{cell} at port {name} is not placed")
+        boxes.append((cell, (component["x"], component["y"], component["x"] + width, component["y"] + height)))
+    return boxes
+
+
+def check_port_cells(design, masters, settings, netlist, routed):
+    reach = float(settings["port_cell_reach"])
+    judged = 0
+    unread = []
+    farthest = (0.0, "")
+    for name, pin in sorted(design["pins"].items()):
+        if pin["special"] or pin["net"] in ("VDD", "VSS"):
+            continue
+        if not pin["shapes"]:
+            yield f"port {name} has no pin"
+            continue
+        boxes = port_cell_boxes(design, masters, netlist, name, pin)
+        if not boxes:
+            unread.append(name)
+            continue
+        if name in CLOCK_PORTS and not routed and len(boxes) > 1:
+            continue
+        if len(boxes) > 1:
+            yield f"port {name} reaches {len(boxes)} cells, not one port cell"
+            continue
+        _, x1, y1, x2, y2 = pin["shapes"][0]
+        x, y = (x1 + x2) / 2, (y1 + y2) / 2
+        cell, box = boxes[0]
+        distance = max(box[0] - x, 0.0, x - box[2]) + max(box[1] - y, 0.0, y - box[3])
+        judged += 1
+        farthest = max(farthest, (distance, name))
+        if distance > reach:
+            yield f"port {name}: its cell {plain(cell)} lies {distance:.2f} um from the pin, over {reach} um"
+    if judged == 0:
+        yield "no port cell found"
+    print(f"check_floorplan: port cells: {judged} ports judged, the farthest {farthest[1]} at "
+          f"{farthest[0]:.2f} um (bound {reach} um); {len(unread)} ports drive or read no cell")
+
+
 def check_layers(design, settings):
     for key in ("signal_layers", "clock_layers"):
         low, high = settings[key].split("-")
@@ -732,6 +787,7 @@ def main():
     parser.add_argument("--bumps", default="flow/bumps.csv")
     parser.add_argument("--lef", action="append", help="LEF views; default: the platform's cells and macros")
     parser.add_argument("--only", help="comma-separated checks to run, such as chains for a routed layout")
+    parser.add_argument("--routed", action="store_true", help="the layout has its clock trees, so clock ports are judged")
     args = parser.parse_args()
 
     chains_path = args.chains or os.path.join(os.path.dirname(args.def_path), "scan_chains.txt")
@@ -749,6 +805,7 @@ def main():
         "channels": lambda: check_channels(design, masters, settings),
         "halos": lambda: check_halos(design, masters, settings),
         "pins": lambda: check_pins(design, settings),
+        "ports": lambda: check_port_cells(design, masters, settings, netlist, args.routed),
         "layers": lambda: check_layers(design, settings),
         "bumps": lambda: check_bumps(design, settings, args.bumps),
         "chains": lambda: check_chains(design, masters, settings, read_chains(chains_path), netlist),

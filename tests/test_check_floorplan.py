@@ -105,8 +105,15 @@ class Layout:
             self.cell("SDFHx1_ASAP7_75t_L", 120.0 + index, 100.0, name)
             self.connect("pclk", name, "CLK")
             self.connect(f"{name}_qn", name, "QN")
+        pin_at = {name: (x, y) for name, _, _, x, y in self.pins}
+        top_row = DIE[1] - MARGIN - 0.27
+
+        def at_pin(port):
+            x, y = pin_at[port]
+            return (x - 0.1, MARGIN if y < DIE[1] / 2 else top_row)
+
         for clock, port, flops in [("clk", "rst_n", core_flops), ("pclk", "presetn", apb_flops)]:
-            inverter = self.cell("INVx1_ASAP7_75t_L")
+            inverter = self.cell("INVx1_ASAP7_75t_L", *at_pin(port))
             self.connect(port, inverter, "A")
             self.connect(f"{port}_inverted", inverter, "Y")
             self.connect(f"{port}_inverted", flops[0], "D")
@@ -114,11 +121,14 @@ class Layout:
             self.connect(f"{flops[1]}_qn", flops[2], "D")
 
         # stitch: the synchronizer first stages sit at chain heads
+        scan_en_buffer = self.cell("BUFx4_ASAP7_75t_L", *at_pin("scan_en"), name="port_buf_scan_en")
+        self.connect("scan_en", scan_en_buffer, "A")
+        self.connect("port_buf_scan_en_net", scan_en_buffer, "Y")
         chains = [core_flops[2 * k: 2 * k + 2] for k in range(15)]
         chains.append(apb_flops[1:] + apb_flops[:1] if self.synchronizer_last else apb_flops)
         for k, flops in enumerate(chains):
             self.chains.append(("pclk" if k == 15 else "clk", flops))
-            buffer = self.cell("BUFx4_ASAP7_75t_L", name=f"scan_in_buf_{k}")
+            buffer = self.cell("BUFx4_ASAP7_75t_L", *at_pin(f"scan_in[{k}]"), name=f"scan_in_buf_{k}")
             self.connect(f"scan_in[{k}]", buffer, "A")
             self.connect(f"scan_in_buf_{k}_net", buffer, "Y")
             previous = f"scan_in_buf_{k}_net"
@@ -129,14 +139,14 @@ class Layout:
             self.connect(previous, repeater, "A")
             self.connect(f"scan_out_rep_{k}_net", repeater, "Y")
             gate = self.cell("AND2x2_ASAP7_75t_L", name=f"scan_out_gate_{k}")
-            self.connect("scan_en", gate, "A")
+            self.connect("port_buf_scan_en_net", gate, "A")
             self.connect(f"scan_out_rep_{k}_net", gate, "B")
             self.connect(f"scan_out_gated_{k}", gate, "Y")
-            buffer = self.cell("BUFx4_ASAP7_75t_L", name=f"scan_out_buf_{k}")
+            buffer = self.cell("BUFx4_ASAP7_75t_L", *at_pin(f"scan_out[{k}]"), name=f"scan_out_buf_{k}")
             self.connect(f"scan_out_gated_{k}", buffer, "A")
             self.connect(f"scan_out[{k}]", buffer, "Y")
             tree = self.cell("BUFx4_ASAP7_75t_L", name=f"scan_en_buf_{k}")
-            self.connect("scan_en", tree, "A")
+            self.connect("port_buf_scan_en_net", tree, "A")
             self.connect(f"scan_en_buf_{k}_net", tree, "Y")
             for flop in flops:
                 self.connect(f"scan_en_buf_{k}_net", flop, "SE")
@@ -327,6 +337,19 @@ class CheckFloorplanTest(unittest.TestCase):
                 texts[name] = handle.read()
         self.expect_failure("chains", def_text=texts["placed.def"], chains_text=texts["scan_chains.txt"],
                             netlist_text=texts["placed.v"], message="ends on the synchronizer first stage")
+
+    def test_port_cell_moved_away_fails(self):
+        text = re.sub(r"(- scan_in_buf_3 BUFx4_ASAP7_75t_L \+ PLACED \( )\d+ \d+", r"\g<1>100000 80000", self.read("placed.def"))
+        self.assertNotEqual(text, self.read("placed.def"))
+        self.expect_failure("ports", "port scan_in[3]: its cell scan_in_buf_3 lies", def_text=text)
+
+    def test_port_with_two_cells_fails(self):
+        text = self.read("placed.def")
+        spare = re.search(r"- (cell_\d+) BUFx24_ASAP7_75t_L", text).group(1)
+        text = text.replace("- scan_en ( PIN scan_en ) ( port_buf_scan_en A )",
+                            f"- scan_en ( PIN scan_en ) ( port_buf_scan_en A ) ( {spare} A )")
+        self.assertNotEqual(text, self.read("placed.def"))
+        self.expect_failure("ports", "port scan_en reaches 2 cells", def_text=text)
 
     def test_signal_layer_above_m7_fails(self):
         text = re.sub(r"^set signal_layers .*$", "set signal_layers M2-M8", self.read("settings.tcl"), flags=re.M)
