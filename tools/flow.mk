@@ -50,6 +50,10 @@ SIM_GATES = poppy sim --threads 2 --timescale 1ns/1ps -nospecify
 SIM_XPROP = $(SIM_GATES) --top xprop_tb
 SIM_SCAN = $(SIM_GATES) --top scan_tb
 
+# timer settings that the model writer sources before it reads its constraints
+MODEL_TIMER_SETUP = tools/model_timer.tcl
+export MODEL_TIMER_SETUP
+
 # read-back of the hand-off abstract beside the technology LEF alone
 READ_ABSTRACT = $(PNR_RUN) scripts/read_abstract.tcl
 ROUTER_PROBLEMS = ^\[(WARNING|ERROR)
