@@ -21,6 +21,12 @@ if {[file extension $design_in] eq ".odb"} {
   read_def $design_in
 }
 
+# Take the timer settings that the models are written with
+if {[info exists ::env(MODEL_TIMER_SETUP)] && $::env(MODEL_TIMER_SETUP) ne ""} {
+  source $::env(MODEL_TIMER_SETUP)
+  puts "write_timing_model: timer settings from $::env(MODEL_TIMER_SETUP)"
+}
+
 # Time the built tree from constraints without a driving cell
 # A driver on the clock port would add its delay to every arc of the model.
 set ::clock_tree_built 1
