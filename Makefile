@@ -26,7 +26,7 @@ EXTRACT_RUN := openroad -no_init -no_splash -exit -threads 1
 export FLOW_HOME THREADS LANES SDC_FUNC SDC_SHIFT NETLIST EXTRACT_RUN
 
 .PHONY: all synth floorplan place cts route eco final-timing gds timing picture unit-size bench bench-sim unit \
-        model-test model ci test signoff signoff-function release early equivalence check-floorplan clean FORCE
+        model-test model ci test signoff signoff-function release early equivalence check-floorplan port-nets clean FORCE
 
 all: place
 
@@ -261,6 +261,15 @@ doc/unit_size.rst: $(NETLIST) scripts/unit_size.py scripts/unit_map.py
 check-floorplan: $(LAYOUT)/6_dplace.def
 	$(PYTHON) scripts/check_floorplan.py --def $(LAYOUT)/6_dplace.def --netlist $(LAYOUT)/6_dplace.v
 
+# nets between the ports and their cells on the final layout, from the whole sign-off run's extraction
+PORT_NETS := $(BUILD)/checks/ports
+SIGNOFF_SPEF := $(BUILD)/signoff/kelvin_aru/parasitics/SS.spef
+
+port-nets: $(LAYOUT)/final.def $(SIGNOFF_SPEF)
+	@mkdir -p $(PORT_NETS)
+	$(PYTHON) scripts/port_nets.py --def $(LAYOUT)/final.def --spef $(SIGNOFF_SPEF) \
+	    --out $(PORT_NETS)/port_nets.tsv --summary $(PORT_NETS)/summary.tsv
+
 # equivalence of the placed and stitched netlist with the RTL
 EQ_DIR := $(BUILD)/equivalence
 
@@ -367,5 +376,6 @@ clean:
 	    $(BUILD)/equivalence $(BUILD)/model $(BUILD)/bench-sim
 
 include mk/checks.mk
+include mk/access.mk
 
 FORCE:
