@@ -503,6 +503,34 @@ Pins
    * - Southwest corner
      - ``clk``, ``rst_n``
 
+Port cells
+----------
+
+Every signal port has one cell of its own at its pin: a ``BUFx4`` after each
+input and before each output, the scan port buffers, and the root buffer of
+the clock tree on ``clk`` and ``pclk``. The flow places each on the free site
+nearest its pin and fixes it before timing repair, so that the net between
+pin and cell is a few microns long and the wire behind the cell is seen and
+repaired by the flow's own timing. A top that times the block through its
+model then sees the routed load at each pin as the model gives it.
+
+A pin lies on the die edge and the core starts 2.16 um inside it. A port
+cell stands in the first free site of the row nearest its pin, after the
+row's end cap (0.108 um) and beside the port cells of neighbouring pins. The
+pins stand 0.34 to 0.43 um apart, about one ``BUFx4`` width (0.378 um), so
+the cells of one edge fill one or two rows at the core edge, and a cell lies
+about 2.16 + 0.108 + 0.378 + 0.27 = 2.9 um from its pin.
+
+The bound follows from the timing model. It holds the pin's net as a lumped
+load, which the release 1.0 layout showed to cost about 0.44 ps of hold
+accuracy for each fF of wire (6.1 ps for 14 fF at a DMA pin). The model check
+allows 1 ps of hold optimism, so the net may carry about 2.3 fF, which is
+12 um of wire at 0.19 fF/um. The flow therefore places each port cell within
+10 um of its pin (``port_cell_reach``), more than three times the 2.9 um that
+the rows need, and stops if no site is free within it. The floorplan and scan
+check holds every port cell of the placed layout to the same 10 um, and the
+routed layout with its clock root buffers too.
+
 Clock tree
 ==========
 

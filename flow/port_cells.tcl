@@ -44,8 +44,9 @@ proc port_net_cells {bterm} {
 
 # Give an input that drives several cells a buffer of its own
 # buffer_ports leaves out the inputs that case analysis holds, and the scan_en tree hangs its
-# first level straight on the port. The new net keeps the port's loads, and both are kept from
-# repair, which takes buffers off nets that case analysis holds.
+# first level straight on the port. The new net takes the port's loads and stays open to repair,
+# which must buffer it for slew. The buffer and the port's own net are kept from repair, which
+# takes buffers off nets that case analysis holds.
 proc buffer_port_input {bterm master} {
   set block [ord::get_db_block]
   set net [$bterm getNet]
@@ -53,7 +54,6 @@ proc buffer_port_input {bterm master} {
   set bare [regsub -all {[^A-Za-z0-9_]} $name _]
   set buffer [odb::dbInst_create $block $master "port_buf_$bare"]
   set fresh [odb::dbNet_create $block "port_buf_${bare}_net"]
-  set kept [$net isDoNotTouch]
   $net setDoNotTouch 0
   foreach iterm [$net getITerms] {
     if {[[$iterm getMTerm] getSigType] ni {POWER GROUND}} {
@@ -67,10 +67,8 @@ proc buffer_port_input {bterm master} {
   }
   [$buffer findITerm A] connect $net
   [$buffer findITerm Y] connect $fresh
-  $net setDoNotTouch $kept
-  foreach object [list $buffer $fresh] {
-    $object setDoNotTouch 1
-  }
+  $net setDoNotTouch 1
+  $buffer setDoNotTouch 1
   return $buffer
 }
 
