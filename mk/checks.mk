@@ -12,13 +12,14 @@ CHECK_THREADS ?= 4
 
 export SIM_XPROP SIM_SCAN
 
-OWN_CHECKS := check-slvt check-utilization clock-skew xprop scan-shift scan-order handoff-sdc handoff-model \
-              handoff-abstract
+OWN_CHECKS := check-slvt check-utilization clock-skew xprop scan-shift scan-order port-cells handoff-sdc \
+              handoff-model handoff-abstract handoff-access
 HANDOFF_CORNERS := ss tt ff
 HANDOFF_MODES := func shift
 HANDOFF_SESSIONS := $(foreach mode,$(HANDOFF_MODES),$(addprefix $(mode)_,$(HANDOFF_CORNERS)))
 HANDOFF_VIEWS := $(addprefix $(HANDOFF)/kelvin_aru,.gds .lef .v .spef .bumps _ir.png _ir.csv \
-                  $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib) $(foreach session,$(HANDOFF_SESSIONS),_$(session).sdc))
+                  $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _shift_$(corner).lib) \
+                  $(foreach session,$(HANDOFF_SESSIONS),_$(session).sdc))
 
 .PHONY: checks $(OWN_CHECKS) handoff worst-paths pin-table clock-table clean-checks
 
@@ -63,6 +64,10 @@ scan-shift: $(GATE_NETLIST)
 # The chains as ordered by clock leaf, held to the scan targets on the routed layout
 scan-order:
 	$(PYTHON) scripts/check_floorplan.py --def $(FINAL_DEF) --chains $(SCAN_CHAINS) --only chains
+
+# Every port cell within its bound of the pin on the routed layout, the clock roots too
+port-cells:
+	$(PYTHON) scripts/check_floorplan.py --def $(FINAL_DEF) --only ports --routed
 
 # worst setup and hold path of each path class, from the whole sign-off run's timing
 WORST := $(BUILD)/worst_paths
@@ -113,10 +118,32 @@ $(CHECKS)/handoff/model.sdc: $(SDC_FUNC)
 	! grep -q set_driving_cell $@
 
 # Write each corner's view in a session of its own, or the fast view takes the slow clock-to-output.
-$(HANDOFF)/kelvin_aru_%.lib: $(FINAL_DEF) $(HANDOFF)/kelvin_aru.spef $(CHECKS)/handoff/model.sdc scripts/write_timing_model.tcl
+$(HANDOFF)/kelvin_aru_%.lib: $(FINAL_DEF) $(HANDOFF)/kelvin_aru.spef $(CHECKS)/handoff/model.sdc scripts/write_timing_model.tcl \
+        $(MODEL_TIMER_SETUP)
 	BUILD_DIR=$(BUILD) DESIGN_IN=$(FINAL_DEF) CORNER=$* MODEL=$@ MODEL_SDC=$(CHECKS)/handoff/model.sdc \
 	    SPEF_IN=$(HANDOFF)/kelvin_aru.spef \
 	    $(PNR_RUN) scripts/write_timing_model.tcl 2>&1 | tee $(CHECKS)/handoff/model_$*.log
+	test -s $@
+
+# The shift views are written from each corner's hand-off shift constraints without the driving
+# cell. Those hold scan_en on the scan path alone, since held at the port it would reach the clock
+# gates' SE pins and leave every gated register without a rising clock in OpenSTA.
+# The rules name their targets, or the functional view's pattern would take these too.
+SHIFT_MODELS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/kelvin_aru_shift_$(corner).lib)
+SHIFT_MODEL_SDCS := $(foreach corner,$(HANDOFF_CORNERS),$(CHECKS)/handoff/model_shift_$(corner).sdc)
+
+$(SHIFT_MODEL_SDCS): $(CHECKS)/handoff/model_shift_%.sdc: $(HANDOFF)/kelvin_aru_shift_%.sdc
+	@mkdir -p $(@D)
+	sed '/^[[:space:]]*set_driving_cell/d' $< > $@
+	! grep -q set_driving_cell $@
+	! grep -q 'set_case_analysis 1 \[get_ports scan_en\]' $@
+
+$(SHIFT_MODELS): $(HANDOFF)/kelvin_aru_shift_%.lib: $(FINAL_DEF) $(HANDOFF)/kelvin_aru.spef \
+        $(CHECKS)/handoff/model_shift_%.sdc scripts/write_timing_model.tcl $(MODEL_TIMER_SETUP)
+	BUILD_DIR=$(BUILD) DESIGN_IN=$(FINAL_DEF) CORNER=$* MODEL=$@ MODEL_SDC=$(CHECKS)/handoff/model_shift_$*.sdc \
+	    MODEL_LIBRARY=kelvin_aru_shift_$* \
+	    SPEF_IN=$(HANDOFF)/kelvin_aru.spef \
+	    $(PNR_RUN) scripts/write_timing_model.tcl 2>&1 | tee $(CHECKS)/handoff/model_shift_$*.log
 	test -s $@
 
 # Time the block's ports with its own functional constraints, one corner a session, and record
@@ -179,9 +206,10 @@ handoff-sdc:
 	if [ $$status -eq 0 ]; then echo "handoff-sdc: PASS"; else echo "handoff-sdc: FAIL"; fi; \
 	exit $$status
 
-# Time the functional model of each corner in a top with one instance of the block, with the
-# hand-off constraints, and compare each port group with the flat block. The models hold the
-# functional mode alone.
+# Time the model of each mode and corner in a top with one instance of the block, with the
+# hand-off constraints, and compare each port group with the flat block. The flat block takes its
+# own constraints in the functional mode and the hand-off ones in shift, since its own shift
+# constraints leave the chains through gated registers untimed in OpenSTA.
 MODEL_CHECK := $(CHECKS)/handoff/model
 
 $(MODEL_CHECK)/kelvin_aru_top.v: $(HANDOFF)/kelvin_aru_ss.lib $(HANDOFF)/kelvin_aru.v scripts/model_top.py
@@ -196,13 +224,26 @@ $(MODEL_CHECK)/model_func_%.tsv: $(HANDOFF)/kelvin_aru_%.lib $(HANDOFF)/kelvin_a
 	    || { tail -20 $(MODEL_CHECK)/time_model_func_$*.log; exit 1; }
 	grep '^time_model: wrote' $(MODEL_CHECK)/time_model_func_$*.log
 
+$(MODEL_CHECK)/kelvin_aru_shift_top.v: $(HANDOFF)/kelvin_aru_shift_ss.lib $(HANDOFF)/kelvin_aru.v scripts/model_top.py
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/model_top.py --liberty $< --netlist $(HANDOFF)/kelvin_aru.v --out $@
+
+$(MODEL_CHECK)/model_shift_%.tsv: $(HANDOFF)/kelvin_aru_shift_%.lib $(HANDOFF)/kelvin_aru_shift_%.sdc \
+        $(MODEL_CHECK)/kelvin_aru_shift_top.v scripts/time_model.tcl
+	CORNER=$* MODEL_LIB=$(HANDOFF)/kelvin_aru_shift_$*.lib TOP_NETLIST=$(MODEL_CHECK)/kelvin_aru_shift_top.v \
+	    SDC_IN=$(HANDOFF)/kelvin_aru_shift_$*.sdc PORTS_OUT=$@ \
+	    $(STA_RUN) scripts/time_model.tcl > $(MODEL_CHECK)/time_model_shift_$*.log 2>&1 \
+	    || { tail -20 $(MODEL_CHECK)/time_model_shift_$*.log; exit 1; }
+	grep '^time_model: wrote' $(MODEL_CHECK)/time_model_shift_$*.log
+
 $(MODEL_CHECK)/insertion.tsv: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/kelvin_aru_$(corner).lib) \
         scripts/model_insertion.py
 	@mkdir -p $(@D)
 	$(PYTHON) scripts/model_insertion.py $(filter %.lib,$^) --out $@
 
 handoff-model: $(foreach corner,$(HANDOFF_CORNERS),$(MODEL_CHECK)/model_func_$(corner).tsv \
-               $(HANDOFF_TIMING)/block_func_$(corner).tsv) $(MODEL_CHECK)/insertion.tsv
+               $(HANDOFF_TIMING)/block_func_$(corner).tsv $(MODEL_CHECK)/model_shift_$(corner).tsv \
+               $(HANDOFF_TIMING)/handoff_shift_$(corner).tsv) $(MODEL_CHECK)/insertion.tsv
 	@passed=0; failed=0; \
 	for corner in $(HANDOFF_CORNERS); do \
 	    echo "== handoff-model: func $$corner"; \
@@ -214,6 +255,17 @@ handoff-model: $(foreach corner,$(HANDOFF_CORNERS),$(MODEL_CHECK)/model_func_$(c
 	        failed=$$((failed + 1)); \
 	    fi; \
 	    cat $(MODEL_CHECK)/compare_func_$$corner.log; \
+	done; \
+	for corner in $(HANDOFF_CORNERS); do \
+	    echo "== handoff-model: shift $$corner"; \
+	    if $(PYTHON) scripts/compare_ports.py --mode shift --model $(MODEL_CHECK)/model_shift_$$corner.tsv \
+	            --block $(HANDOFF_TIMING)/handoff_shift_$$corner.tsv --out $(MODEL_CHECK)/groups_shift_$$corner.tsv \
+	            > $(MODEL_CHECK)/compare_shift_$$corner.log 2>&1; then \
+	        passed=$$((passed + 1)); \
+	    else \
+	        failed=$$((failed + 1)); \
+	    fi; \
+	    cat $(MODEL_CHECK)/compare_shift_$$corner.log; \
 	done; \
 	cat $(MODEL_CHECK)/insertion.tsv; \
 	echo "handoff-model: $$passed passed, $$failed failed"; \

@@ -18,6 +18,8 @@ CLOCK_PORTS = ("clk", "pclk")
 # already subtract the block's clock latency, so that bound cannot be read through them, and the
 # block's sign-off judges it.
 UNCOMPARED_PORTS = ("rst_n", "presetn")
+# In scan shift every chain must be timed at both ends, in the model and in the block alike.
+CHAIN_PORTS = ("scan_in[", "scan_out[")
 
 # The model's ports are driven through their lumped pin capacitance, where the flat block's
 # drivers see the routed net, and its tables are interpolated in slew. On the parasitics that the
@@ -110,6 +112,18 @@ def compare(model, block, mode, tolerance, hold_optimism):
             rows.append((name, 0, None, None, None, None, None, None, "FAIL"))
             continue
         failed = False
+
+        # Find chain ends that either side leaves untimed
+        if mode == "shift" and name == "scan":
+            chain = [port for port in ports if port.startswith(CHAIN_PORTS)]
+            untimed = [port for port in chain if None in model[port] + block[port]]
+            if not chain:
+                problems.append("scan: no scan_in or scan_out ports")
+                failed = True
+            elif untimed:
+                problems.append(f"scan: {len(untimed)} of {len(chain)} chain ports lack a setup or hold path in the "
+                                f"model or the block, such as {', '.join(untimed[:3])}")
+                failed = True
 
         # Find paths that only one side has
         for index, kind in ((0, "setup"), (1, "hold")):

@@ -9,6 +9,9 @@ import sys
 CORNER_NAMES = {"ss": "SS", "tt": "TT", "ff": "FF"}
 DELAY = re.compile(r"^(\s*)(set_input_delay|set_output_delay) \{\*\}\$(\w+)(?: (-max|-min))? (-?[0-9.]+) (.+)$")
 BUDGET = re.compile(r"^\s*set (\w+) \[at_mean_arrival (\w+)\]\s*$")
+SCAN_ENABLE_HIGH = re.compile(r"^(\s*)set_case_analysis 1 \[get_ports scan_en\]\s*$")
+SCAN_PATH_SELECTS = ('[get_pins -of_objects [get_cells -filter "ref_name =~ SDF*"] -filter "lib_pin_name == SE"]',
+                     "[get_pins scan_out_gate_*/A]")
 
 
 def read_arrivals(path):
@@ -37,6 +40,15 @@ def plain_delays(command, side, budget, early, late):
     return delays
 
 
+def scan_enable_on_scan_path(indent):
+    """Lines that hold scan_en high where it selects the scan path, instead of at its port."""
+    return [
+        f"{indent}# Hold scan_en at the scan flops' SE pins and at the scan_out gates alone. At its port it would",
+        f"{indent}# also set the clock gates' SE pins, which turns the gates' conditional CLK to GCLK arc true, and",
+        f"{indent}# OpenSTA then drops the unconditional arc, their only rising one, and clocks no gated register.",
+    ] + [f"{indent}set_case_analysis 1 {pins}" for pins in SCAN_PATH_SELECTS]
+
+
 def convert(lines, arrivals, corner, source):
     budgets = {}
     out = []
@@ -53,6 +65,13 @@ def convert(lines, arrivals, corner, source):
             continue
         if text.strip() == "source /opt/signoff/sdc.tcl":
             continue
+        match = SCAN_ENABLE_HIGH.match(text)
+        if match:
+            out.extend(scan_enable_on_scan_path(match.group(1)))
+            continue
+        if re.search(r"set_case_analysis\s+1\b.*\bscan_en\b", text):
+            raise ValueError(f"{source}:{number}: scan_en is held high in a form that cannot be moved to the "
+                             f"scan path: {text}")
         match = BUDGET.match(text)
         if match:
             variable, clock = match.groups()

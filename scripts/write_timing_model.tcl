@@ -33,5 +33,7 @@ set ::clock_tree_built 1
 read_sdc $::env(MODEL_SDC)
 read_spef $::env(SPEF_IN)
 
-write_timing_model -library_name ${top}_$corner -cell_name $top $model
+# Name each mode's library apart, so that a top can load the functional and shift views together
+set library [env_or MODEL_LIBRARY ${top}_$corner]
+write_timing_model -library_name $library -cell_name $top $model
 puts "write_timing_model: wrote $model"

@@ -22,6 +22,14 @@ set_output_delay {*}$outside -max 450 [get_ports y]
 set_input_delay {*}$outside 0 [get_ports rst_n]
 """
 
+SHIFT = SDC.replace("# Small block\n", "# Small block in shift\n") + """set_case_analysis 1 [get_ports scan_en]
+set_case_analysis 1 [get_ports test_mode]
+"""
+
+SCAN_PATH_CASES = ('set_case_analysis 1 [get_pins -of_objects [get_cells -filter "ref_name =~ SDF*"] '
+                   '-filter "lib_pin_name == SE"]\n'
+                   'set_case_analysis 1 [get_pins scan_out_gate_*/A]\n')
+
 ARRIVALS = "clock\treference_pin\tearly_ps\tlate_ps\nclk\tr/CLK\t200.0\t250.0\n"
 
 PORTS = {"a": ("100.000", "20.000"), "y": ("300.000", "40.000"), "rst_n": ("500.000", "-"), "spare": ("-", "-")}
@@ -65,6 +73,25 @@ class HandoffSdc(unittest.TestCase):
         self.assertNotIn("at_mean_arrival", text)
         self.assertNotIn("source", text)
         self.assertNotIn("clock_tree_built", text)
+
+    def test_shift_holds_scan_en_on_the_scan_path(self):
+        result, text = self.convert(SHIFT)
+        self.assertEqual(result.returncode, 0)
+        self.assertIn(f"\n{SCAN_PATH_CASES}", text)
+        self.assertNotIn("[get_ports scan_en]", text)
+        self.assertIn("\nset_case_analysis 1 [get_ports test_mode]\n", text)
+        self.assertIn("set_input_delay -clock clk -max 750.000 [get_ports a]", text)
+
+    def test_functional_scan_en_stays_at_the_port(self):
+        result, text = self.convert(SDC + "set_case_analysis 0 [get_ports scan_en]\n")
+        self.assertEqual(result.returncode, 0)
+        self.assertIn("\nset_case_analysis 0 [get_ports scan_en]\n", text)
+        self.assertNotIn("SDF", text)
+
+    def test_scan_en_held_with_other_ports_fails(self):
+        result, _ = self.convert(SDC + "set_case_analysis 1 [get_ports {scan_en test_mode}]\n")
+        self.assertEqual(result.returncode, 1)
+        self.assertIn("scan_en", result.stdout)
 
     def test_other_use_of_the_helper_fails(self):
         result, _ = self.convert(SDC + "set_max_delay 900 {*}$outside -to [get_ports y]\n")

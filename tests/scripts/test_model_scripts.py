@@ -102,6 +102,22 @@ class ComparePorts(unittest.TestCase):
                       result.stdout)
         self.assertIn("rest: no ports", result.stdout)
 
+    def test_timed_chains_of_shift_mode_pass(self):
+        block = dict(BLOCK, **{"scan_in[0]": ("3900.000", "12.000"), "scan_out[0]": ("3800.000", "40.000"),
+                               "test_mode": ("-", "-")})
+        model = dict(block, **{"scan_in[0]": ("3899.000", "11.500")})
+        result, rows = self.compare(tsv(model), tsv(block), mode="shift")
+        self.assertEqual(result.returncode, 0)
+        self.assertEqual(rows["scan"][1], "3")
+        self.assertEqual(rows["scan"][-1], "PASS")
+
+    def test_chain_untimed_on_both_sides_fails(self):
+        block = dict(BLOCK, **{"scan_out[0]": ("3800.000", "40.000"), "test_mode": ("-", "-")})
+        result, rows = self.compare(tsv(block), tsv(block), mode="shift")
+        self.assertEqual(result.returncode, 1)
+        self.assertIn("scan: 1 of 2 chain ports lack a setup or hold path", result.stdout)
+        self.assertEqual(rows["scan"][-1], "FAIL")
+
     def test_empty_group_fails(self):
         model = {port: values for port, values in MODEL.items() if not port.startswith("evt_")}
         block = {port: values for port, values in BLOCK.items() if not port.startswith("evt_")}
