@@ -70,7 +70,7 @@ CHECKER_PREFIXES = [
 ]
 
 # Cells the flow adds under plain names, placed by their connections
-FLOW_NAMES = re.compile(r"^(hold|rebuffer|remap|input|output|load_slew|split|wire|max_length|max_cap|clone)\d+$")
+FLOW_NAMES = re.compile(r"^((hold|rebuffer|remap|input|output|load_slew|split|wire|max_length|max_cap|clone)\d+|port_buf_\w+)$")
 ANONYMOUS = re.compile(r"^_\d+_$")
 SCAN_NAMES = re.compile(r"^scan_")
 
