@@ -22,6 +22,9 @@ Views
      - Abstract with the signal pins, the supply pins and every used layer blocked over the die
    * - ``kelvin_aru_ss.lib``, ``_tt.lib``, ``_ff.lib``
      - Functional timing models at SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C)
+   * - ``kelvin_aru_shift_ss.lib``, ``_tt.lib``, ``_ff.lib``
+     - Scan shift timing models at the same corners, in libraries named
+       ``kelvin_aru_shift_<corner>``
    * - ``kelvin_aru.v``
      - Netlist of the final layout, without fill, decap and tap cells
    * - ``kelvin_aru.spef``
@@ -38,10 +41,12 @@ Timing models
 
 Each corner's model is written in a router session that loads only that corner's libraries,
 because with several corners loaded every model takes the slow clock-to-output and hides hold
-misses at the top level. The models are written from the functional constraints with the
+misses at the top level. The functional models are written from the functional constraints and
+the shift models from each corner's hand-off shift constraints, both with the
 ``set_driving_cell`` line removed, because the driver of the clock port would otherwise add its
 delay to every arc. The clock tree is propagated and the parasitics are those of
-``kelvin_aru.spef``.
+``kelvin_aru.spef``. The writer sources the timer settings that ``MODEL_TIMER_SETUP`` names
+(tools/README.rst), which time each input of a gate alone, as OpenSTA does.
 
 Path exceptions given with ``-through`` or ``-to`` do not enter the models, so the models can be
 tighter than the block. The SRAM views have one corner only, so the SRAM arcs of the
@@ -59,6 +64,13 @@ every ``set_input_delay`` is the budget plus the reference arrival and every ``s
 the budget minus it, the late arrival for ``-max`` and the early one for ``-min``, as the timer
 reads a reference pin. The clocks are propagated without a condition. Any other use of the
 helper stops the writer.
+
+In the shift constraints the writer moves ``set_case_analysis 1`` on ``scan_en`` from the port to
+the SE pins of the scan flops and the A pins of the ``scan_out`` gates. At the port the value
+also reaches the SE pins of the clock gates. The kit's clock gate has a conditional falling
+CLK to GCLK arc that SE = 1 makes true, and OpenSTA then drops the unconditional arc, the only
+rising one, so no register behind a clock gate would be clocked (runs/shift-1.rst). Any other
+form of holding ``scan_en`` high stops the writer.
 
 Bump view
 ---------
@@ -145,18 +157,27 @@ and the matching exit code. A check whose input is missing or cannot be read fai
      - 16 chains, ``pclk`` alone on chain 15, balanced, no synchronizer first stage at an end
      - ``scan-order``
      - ``final.def``, ``scan_chains_ordered.txt``
+   * - Port cells
+     - one cell at every signal port, within 10 um of its pin
+     - ``port-cells``
+     - ``final.def``
    * - Hand-off constraints
      - no warning; port slacks within 1 ps
      - ``handoff-sdc``
      - hand-off netlist, SPEF and SDCs, the sign-off run's timing
    * - Timing models
-     - hold never more than 1 ps optimistic, setup and hold within 5 ps, by port group
+     - hold never more than 1 ps optimistic, setup and hold within 5 ps, by port group, in both
+       modes; every scan chain timed at both ends
      - ``handoff-model``
      - hand-off models and SDCs, the flat block's port timing
    * - Abstract and bump view
      - pins on their edges and layers, supply pins on the bumps, clean read-back
      - ``handoff-abstract``
      - hand-off LEF and bump view, ``final.def``
+   * - Pin access
+     - every signal pin routed from outside with no router violation
+     - ``handoff-access``
+     - hand-off LEF, the technology LEF
 
 SLVT share
    The share of SLVT cells (names ending in ``_SL``) among the standard cells. Taps and endcaps,
@@ -203,16 +224,23 @@ Hand-off constraints
    In the functional mode each port's slacks must lie within 1 ps of those that the block's own
    constraints give in the same session type. In both modes no port may read more than 1 ps
    better than in the sign-off run's timing, whose facts name some path of each port but not
-   always its worst, so that comparison is one-sided. The timer clocks no register behind a
-   clock gate whose test enable is held high, so in scan shift the chains through gated
-   registers stay untimed in both sessions and are counted as not judged.
+   always its worst, so that comparison is one-sided.
+
+Port cells
+   ``scripts/check_floorplan.py`` with ``--only ports --routed`` finds the cells on each signal
+   port's net, the loads of an input or the driver of an output. Each port must have exactly one,
+   within 10 um of the pin's centre (Manhattan distance to the cell's outline), the clock ports'
+   tree roots included. Ports that drive or read no cell are counted and left out. The same check
+   runs in CI on the placed layout, where the clock ports have no tree yet and are not judged.
 
 Timing models
    ``scripts/model_top.py`` writes a top with one instance of the block, and
-   ``scripts/time_model.tcl`` times each corner's model there with the functional hand-off SDC,
+   ``scripts/time_model.tcl`` times each corner's model there with the hand-off SDC of its mode,
    the clocks propagated and the instance's cell delays derated by 0.95 and 1.05, since the
    model's clock-to-output arcs carry no derate. ``scripts/compare_ports.py`` compares the worst
-   setup and hold slack of each port group with the flat block's. A group fails if its hold
+   setup and hold slack of each port group with the flat block's, timed with the block's own
+   functional constraints or with the hand-off shift constraints. In shift it fails if any
+   ``scan_in`` or ``scan_out`` port lacks a setup or hold path on either side. A group fails if its hold
    reads more than 1 ps better through the model, or if either slack differs by more than 5 ps.
    The resets are not compared, because their maximum delay ignores the clock latency that the
    model's arcs already hold. ``scripts/model_insertion.py`` reads the clock tree path arcs.
@@ -223,6 +251,13 @@ Abstract and bump view
    against the DEF and the bump view, and requires that every bump pad hold supply shapes of its
    own net and that no supply shape lie outside a pad of its net. The router then reads the
    technology LEF and the abstract alone, and any warning or error fails the check.
+
+Pin access
+   ``scripts/access_top.py`` writes a top with one instance of the abstract and one port for
+   each signal pin, and ``scripts/access_top.tcl`` places the block 24 um inside a larger die,
+   puts each port on the top's edge that its pin faces, on the pin's layer and track, and routes
+   on M2 to M7 with the technology LEF and the abstract alone. Every net must be routed and join
+   its port to its pin in one piece, and the detailed router must leave no violation.
 
 The cell models of the kit are RVT-named, so ``scripts/gate_models.py`` writes a wrapper for each
 LVT and SLVT cell name of the netlist into the build folder. The tests in ``tests/`` feed each

@@ -129,50 +129,58 @@ port register whose arrival lies at the mean: its late arrival for ``-max``
 and its early arrival for ``-min``. An output delay is the budget minus the
 same arrival. The clocks are propagated, and the arrivals are those of the
 routed tree at that corner, so these SDCs hold only for this layout. Both
-modes take the arrivals of the functional mode, because the timer clocks no
-register behind a clock gate whose test enable is held high.
+modes take the arrivals of the functional mode, over the registers of the
+same tree.
 
 Read the SDC with the hand-off netlist and SPEF and the kit's Liberty of its
 corner. In the functional mode it gives the port slacks of the block's own
-constraints within 1 ps. In scan shift, OpenSTA leaves the chains through
-gated registers untimed (12 of the 16 ``scan_in`` and 11 of the 16
-``scan_out`` ports), as it does with the block's own constraints, because the
-kit's clock gate passes no rising edge once its test enable is held high.
-Sign-off times them.
+constraints within 1 ps. The shift SDCs hold ``scan_en`` at 1 on the SE pins
+of the scan flops and on the 16 ``scan_out`` gates, not at the port. Held at
+the port, the value would also reach the SE pins of the kit's clock gates,
+and OpenSTA then passes no rising clock edge through them, which leaves 12 of
+the 16 ``scan_in`` and 11 of the 16 ``scan_out`` paths untimed. In this form
+all 32 scan ports are timed, and no path is excluded. The clock gates' enable
+checks are timed too, and are met by more than 100 ps. ``scan_en`` itself has
+no shift budget, so its paths to the 22 clock gates are left unconstrained.
+The cell filters of the shift SDC name the block's scan flops and gates from
+its own top: scope them to the instance when you read the SDC at a level
+above.
 
 Timing through the models
 -------------------------
 
-Each corner's Liberty model holds the functional mode. Time it with the
-functional SDC of its corner and keep the clocks propagated. The model's
-setup and hold arcs already carry the block's on-chip variation of 5%, but
-its clock-to-output arcs do not. Derate the instance's cell delays by 0.95
-early and 1.05 late, and give it no check derate. No arc carries the clock
-uncertainty, which comes from the SDC. Like the block's own sign-off, the
-model counts the clock tree inside its arcs. The minimum and maximum clock
-tree path arcs give the insertion delay for balancing only, and the timer
-adds them to no path.
+Each corner has two Liberty models, one for the functional mode
+(``kelvin_aru_<corner>.lib``, library ``kelvin_aru_<corner>``) and one for
+scan shift (``kelvin_aru_shift_<corner>.lib``, library
+``kelvin_aru_shift_<corner>``). Time each with the SDC of its mode and corner
+and keep the clocks propagated. The model's setup and hold arcs already carry
+the block's on-chip variation of 5%, but its clock-to-output arcs do not.
+Derate the instance's cell delays by 0.95 early and 1.05 late, and give it no
+check derate. No arc carries the clock uncertainty, which comes from the SDC.
+Like the block's own sign-off, the model counts the clock tree inside its
+arcs. The minimum and maximum clock tree path arcs give the insertion delay
+for balancing only, and the timer adds them to no path.
 
-Through the model, hold at the ``dma_*`` inputs reads up to 6.1 ps better
-than on the flat block (2.9 ps on the group's worst port at SS and FF). These
-pins lie under the staging SRAMs, and their nets carry up to 14 fF to the
-first cell inside. The model holds that net as a lumped pin capacitance, and
-the driver at the top then gives a faster edge than it gives into the routed
-net. With ideal input edges the model and the flat block agree within 0.6 ps
-on every DMA pin. Keep 7 ps more hold slack at the ``dma_*`` inputs when you
-time them through the model, or time that interface on the hand-off netlist
-and SPEF. The other groups read the same or worse through the model.
+Every port cell stands within 4.5 um of its pin and every pin net carries at
+most 0.48 fF (runs/ports-1.rst), so the models see the same load at a pin as
+the flat block. Through the models every port group reads within 0.6 ps of the
+flat block at SS, TT and FF in both modes. No group's hold reads more than
+0.1 ps better through the model and no group's setup more than 0.6 ps better,
+so no extra margin is needed at any interface beyond the tolerance of the
+check (1 ps of hold optimism). The models time each
+input of a gate alone, as OpenSTA does. The shift models carry the scan ports
+of all 16 chains on their own clocks, and ``scan_en`` against ``clk`` at the
+clock gates.
 
-The models leave out two things. The reset inputs are bounded by a maximum
-delay that ignores the clock latency, which no arc can carry, so the block's
-sign-off judges them. The models have no scan shift arcs: time scan shift on
-the hand-off netlist with the shift SDC of the corner.
+The models leave out the reset inputs, which are bounded by a maximum delay
+that ignores the clock latency, which no arc can carry, so the block's
+sign-off judges them.
 
 Hold margin
 -----------
 
 The block keeps at least 8 ps of hold slack at FF on every internal path
-(+9.1 ps in the release run), because flat timing at the chip top reads a
+(+8.8 ps in the release 1.1 run), because flat timing at the chip top reads a
 block's internal hold 4 to 6 ps worse than the block alone. The top must not
 use this margin. Hold at the ports is the top's to close against the budgets.
 
@@ -196,15 +204,15 @@ under each 16 um pad.
 
 The IR budget is 3% per rail at 1.25 times the peak-workload power, from the
 package bumps down to the cells. With each bump held ideal, the block alone
-drops 2.75% on VDD (17.3 mV of 18.9 mV) and 2.2% on VSS at 1.25 times the
-peak power. This leaves the package and the bump connections 0.25% on VDD
-(1.6 mV) and 0.8% on VSS (5.1 mV). These figures rest on the specification's
+drops 2.75% on VDD (17.3 mV of 18.9 mV) and 2.23% on VSS (14.1 mV) at 1.25
+times the peak power. This leaves the package and the bump connections 0.25%
+on VDD (1.6 mV) and 0.77% on VSS (4.8 mV). These figures rest on the specification's
 per-macro SRAM power and are estimates.
 
 Power
 =====
 
-The block draws 98.95 mW at SS in the sustained workload, with every stream
+The block draws 99.24 mW at SS in the sustained workload, with every stream
 at full rate. The SRAMs count 36 mW of it at the specification's per-macro
 figures, so the total is an estimate.
 

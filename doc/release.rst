@@ -1,22 +1,54 @@
-=============================
-Kelvin-ARU 1.0 release note
-=============================
+==========================
+Kelvin-ARU release notes
+==========================
 
-Release 1.0 hands Kelvin-ARU to chip integration as a hard block,
+Release 1.1 hands Kelvin-ARU to chip integration as a hard block,
 ``kelvin_aru``, 219.51 by 146.34 um, with 14 SRAM macros inside. It is
 signed off in the functional mode at 1.0 GHz and in scan shift at 100 MHz, at
 the SS, TT and FF corners of the ASAP7 kit. The integration notes
 (doc/integration.rst) give the clock, port, reset, supply and margin rules that
 go with the views.
 
-Views
-=====
+Release 1.1
+===========
+
+Release 1.1 is the layout rel-6, built by ``make signoff`` from a clean
+checkout of ``5038a41`` and judged by ``make release`` at ``7e27341``, whose
+changes since ``5038a41`` touch only the views and their checks. The RTL and
+the outline are those of 1.0. What changes for integration:
+
+* Every signal port has one cell of its own within 4.5 um of its pin, and
+  every pin net carries at most 4.6 um of wire and 0.48 fF (1.0: up to
+  248.7 um and 33.2 fF, at ``rst_n``; 13.6 fF at the DMA pins). The worst
+  pin net of each group is in runs/ports-1.rst.
+* The timing models agree with the flat block within 0.6 ps in every port
+  group at every corner, and no group's hold reads more than 0.1 ps better
+  through a model. The 7 ps of extra DMA hold slack that 1.0 asked for is no
+  longer needed.
+* New scan shift models, ``kelvin_aru_shift_<corner>.lib``, in libraries of
+  their own name, with the scan ports of all 16 chains and ``scan_en`` at the
+  clock gates.
+* The hand-off shift SDCs hold ``scan_en`` at the scan flops and the
+  ``scan_out`` gates instead of at the port, so that plain OpenSTA times all
+  32 scan ports. Their cell filters name the block's own cells.
+* The abstract is unchanged in form. A top with a port facing each of its 933
+  signal pins routes with no violation (runs/access-1.rst).
+* The clock arrival to balance moves with the new tree: the mean ``clk``
+  arrival at the port registers is 248.5 ps at SS (1.0: 261.8 ps), see
+  doc/clock_arrival.rst. Every view of 1.0 must be replaced by its 1.1 copy.
+
+Release 1.0
+===========
 
 Release 1.0 was built and judged at commit ``be744f0``; the commits after
 it up to ``b106a00`` change records and notes, and let ``make signoff``
-build the views where an own check fails; none changes the layout. To rebuild release 1.0,
-check out ``be744f0`` and run ``make signoff`` with ``build/`` empty. Later
-releases change the layout flow, so only that commit gives the 1.0 views.
+build the views where an own check fails; none changes the layout. To
+rebuild release 1.0, check out ``be744f0`` and run ``make signoff`` with
+``build/`` empty. Release 1.1 changes the layout flow, so only that commit
+gives the 1.0 views.
+
+Views
+=====
 
 ``make signoff`` builds every view from a clean checkout into
 ``build/handoff/``, after the whole sign-off run, and ``make handoff`` builds
@@ -46,6 +78,9 @@ them again from an existing layout and sign-off run. No view is committed.
    * - ``kelvin_aru_ff.lib``
      - FF, 0.77 V, 0 C
      - Functional timing model
+   * - ``kelvin_aru_shift_ss.lib``, ``_tt``, ``_ff``
+     - one each
+     - Scan shift timing model (from 1.1)
    * - ``kelvin_aru_func_ss.sdc``, ``_tt``, ``_ff``
      - one each
      - Functional constraints with the port budgets as plain delays
@@ -70,7 +105,7 @@ them again from an existing layout and sign-off run. No view is committed.
 Checks on the views
 ===================
 
-``make checks`` runs three checks of the views beside the block's own:
+``make checks`` runs four checks of the views beside the block's own:
 
 * ``handoff-sdc`` reads each hand-off SDC in a plain timing session with the
   netlist, the SPEF and the kit's Liberty. It fails on any warning, on a
@@ -79,19 +114,22 @@ Checks on the views
   sign-off run.
 * ``handoff-model`` times each corner's model in a top with one instance of
   the block and compares the worst setup and hold of each port group with the
-  flat block.
+  flat block, in the functional mode and, from 1.1, in scan shift.
 * ``handoff-abstract`` holds the LEF's pins to their edges and layers, its
   supply pins to the bump view bump for bump, and reads it back beside the
   kit's technology LEF alone.
+* ``handoff-access`` (from 1.1) routes a top to every signal pin of the
+  abstract and fails on any router violation or unjoined pin.
 
-Their results on the release layout are in runs/handoff-1.rst.
+The results of 1.0 are in runs/handoff-1.rst, those of 1.1 in
+runs/ports-1.rst, runs/shift-1.rst and runs/access-1.rst.
 
-Limits of this release
-======================
+Limits
+======
 
 * The SRAM views of the kit are typical only. The SRAM arcs of the models,
   slack at the SRAMs, power and IR drop are estimates.
-* The timing models hold the functional mode only. Scan shift is timed on the
-  netlist with the shift SDC.
+* In 1.0 the timing models hold the functional mode only, and DMA hold reads
+  up to 6.1 ps better through them than on the flat block.
 * The hand-off SDCs hold for this layout only, since their port delays carry
   its clock arrivals.

@@ -54,6 +54,11 @@ rel-4    clock tree      func   +25.4    0         +20.6 / +5.8   n/a       n/a 
 rel-4    global route    func   +14.5    0         +20.2 / +5.5   0         n/a  16,499
 rel-4    ECO             func   +30.8    0         +26.4 / +9.1   0         0    16,504
 rel-4    ECO             shift  +831.5   0         +26.4 / +9.1   0         0    16,504
+rel-6    detailed place  func   +47.8    0         n/a            n/a       n/a  16,219
+rel-6    clock tree      func   +26.7    0         +22.3 / +5.0   n/a       n/a  16,457
+rel-6    global route    func   +20.6    0         +21.5 / +5.6   0         n/a  16,565
+rel-6    ECO             func   +32.3    0         +23.4 / +9.0   0         0    16,567
+rel-6    ECO             shift  +831.1   0         +23.4 / +9.0   0         0    16,567
 =======  ==============  =====  =======  ========  =============  ========  ===  ========
 
 The placed rows come from ``make timing``. place-1 kept only its worst negative slack, so its
@@ -85,7 +90,11 @@ signoff-3 judged. rel-4 is ``make signoff`` from a clean checkout, with the scan
 by clock leaf, extraction by the sign-off's extractor and a 9 ps ECO hold margin. rel-5 is
 release 1.0, ``make signoff`` from a clean checkout of ``be744f0``, with a routed DEF identical to
 rel-4's. Its global
-route left 23 gcell edges over the adjusted capacity and none over the real one.
+route left 23 gcell edges over the adjusted capacity and none over the real one. rel-6 is release
+1.1, ``make signoff`` from a clean checkout of ``5038a41``, with every port cell fixed at its pin;
+its placed row is the detailed placement stage's own report. Its global route left 33 gcell
+edges over the adjusted capacity and none over the real one. The flow runs p1 and p2 came before
+it in a development build; p2's routed DEF is byte for byte rel-6's.
 
 - ``signoff-1.rst``: the first whole sign-off run, stopped by a buffer and a net that shared a
   name in the scan-enable tree.
@@ -103,15 +112,25 @@ route left 23 gcell edges over the adjusted capacity and none over the real one.
 - ``handoff-1.rst``: the hand-off views of rel-4 against the block: the self-contained SDCs,
   the timing models by port group (the DMA hold miss of the models), the abstract and the bump
   view.
-- ``density.png``: cell density and routed wire density of rel-4 on 5 um bins
-  (``make picture``). Cell density peaks at 0.81 along the south edge in the DMA input, and wire
-  density at 0.90 in the output tree and accumulator, in the channel between the hold SRAMs and
-  the staging banks, where 10 of the 22 bins in the top tenth of both maps lie. The lane array
-  and the up tree at the west stay below 0.75 in both. In the IR map at 1.25 times the workload's
-  power (rel-4 hand-off), VDD drops most in the northeast, 2.75% at (197, 133) um, farthest from
-  a VDD bump, and VSS most at (119, 29) um, 2.23%. The output tree's dense bins read at most
-  1.3% on VDD and the DMA input's south edge 1.4% on VSS, so the congestion and the worst drop do
-  not meet.
+- ``ports-1.rst``: port cells fixed at their pins (p1, p2, rel-6): the pin nets of every port
+  group before and after, the port-cell check failing on a moved cell, and the timing models
+  of rel-6 against the flat block.
+- ``timer-1.rst``: the router's timer against OpenSTA on ``up_data[83]`` hold, traced arc by
+  arc to two gate inputs on one net, and on the output ports to the reading of reference-pin
+  delays; the models are written with each input timed alone.
+- ``shift-1.rst``: why OpenSTA clocks no gated register with ``scan_en`` held at its port, the
+  hand-off shift SDC that times all 32 scan ports, and the shift-mode models.
+- ``access-1.rst`` and ``access-corner.png``: a top routed to every signal pin of the abstract.
+- ``signoff-6.rst``: the whole run and the release run on rel-6, release 1.1, with the project's
+  checks.
+- ``density.png``: cell density and routed wire density of rel-6 on 5 um bins
+  (``make picture``). Cell density peaks at 0.91 on the south edge in the DMA input, where the
+  DMA port cells now stand in the first rows, and 8 of the 11 bins at or above the 99th
+  percentile lie along that edge. Wire density peaks at 1.10 in the output tree and accumulator
+  at (122, 68) um, between the staging banks, and 10 of the 20 bins in the top tenth of both maps
+  lie in that unit. The global route had no edge over its real capacity. In the IR map at 1.25
+  times the workload's power (rel-6 hand-off), VDD drops most at the signature SRAM in the
+  northeast, 2.75% (17.3 mV), and VSS most at staging bank 0, 2.23% (14.1 mV).
 
 The routed rows come from ``make eco final-timing``. Sign-off's own timing (``--only slack,electrical``)
 gave setup +31.6 ps at SS and hold +2.9 ps at FF for eco-3, and +26.6 ps and +4.0 ps for eco-4,

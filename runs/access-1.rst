@@ -88,7 +88,7 @@ that opens the obstruction around pins (``-bloat_factor``, ``-bloat_occupied_lay
 .. figure:: access-corner.png
    :width: 60%
 
-   Southwest corner of the routed top on the rel-5 abstract, M4 (green) and M5 (red) only. The
+   Southwest corner of the routed top on the rel-6 abstract of release 1.1, M4 (green) and M5 (red) only. The
    block's obstruction is the pink area (M5 drawn over M4). The two vertical wires are ``clk`` and ``rst_n``,
    and the horizontal ones are the lowest west pins (``up_data``).
 
@@ -140,6 +140,9 @@ wire of ``up_data[100]`` left apart from its net, and one with the wire of ``up_
     net up_data[100]: the wire does not join port up_data[100] on M4 to pin up_data[100] on M4 in one piece
 
 The DEF as routed passed it, and so did a copy whose wire just touches the pin.
+
+On the rel-6 abstract of release 1.1, ``handoff-access`` in ``make checks`` gave the same result:
+933 of 933 nets routed and joined, no violation. The picture above is of that run.
 
 The picture is drawn by ``make access-picture`` in OpenROAD with ``-gui`` under
 ``QT_QPA_PLATFORM=offscreen``, since the router draws none.

@@ -85,10 +85,11 @@ ENA does, so these checks only add pessimism. ``scan_en`` has no budget in shift
 the 22 SE pins are the only unconstrained endpoints left. All 6,774 gated register clock pins now
 have a rising arrival.
 
-The same form is also right for the block's own ``constraints/shift.sdc``. It describes the same
-shift state, and the router and sign-off would then also check the clock gates' enables in
-shift. It is proposed and not applied, since the ECO and sign-off read that file and the change
-must come with a rebuild and a sign-off run.
+The same form would also serve the block's own ``constraints/shift.sdc``, which describes the
+same shift state. It is not applied there, because the readers of that file already clock the
+gated registers with ``scan_en`` held at the port: sign-off times every chain, and the router's
+model written from rel-5's shift SDC has the arcs of all 16 chains. The change would only add the
+clock gates' enable checks, which hold for SE = 0 and add pessimism in shift.
 
 Scan ports before and after
 ===========================
@@ -201,10 +202,19 @@ timing it reports 23 of 32.
 The ``make handoff-model`` rules were run in a scratch build that holds the rel-5 views, and
 gave the same tables.
 
+Release 1.1 layout
+==================
+
+On the rel-6 layout, with the port cells at their pins and the models written with each gate
+input timed alone (runs/ports-1.rst, runs/timer-1.rst), every shift group agrees with the flat
+block within 0.6 ps in setup and 0.1 ps in hold at SS, TT and FF, and ``handoff-model`` passes
+all six sessions. All 32 scan ports are timed in every shift session of ``handoff-sdc``. The
+shift models are written into libraries of their own, ``kelvin_aru_shift_<corner>``.
+
 Not checked
 ===========
 
-* Sign-off's shift mode and ``constraints/shift.sdc`` are unchanged. The proposed form was not
+* Sign-off's shift mode and ``constraints/shift.sdc`` are unchanged. The hand-off form was not
   run through the ECO or sign-off.
 * ``scan_en`` has no budget in shift, so its arcs to the clock gates are in the models but are
   not timed at any level.
@@ -212,8 +222,6 @@ Not checked
   netlist must scope them to the instance. No such top was timed.
 * The model's 3.8 ps at the ``scan_out`` ports with ``scan_en`` free at the scan_out gates was
   traced no further than the slew at the gates' output.
-* The shift models carry the library name of the functional ones (``kelvin_aru_<corner>``), which
-  ``write_timing_model.tcl`` sets, so a session must not load both.
 * The shift arrival tables were not derived again. Both modes take the functional ones, as
   before.
 * The SRAM arcs of every model rest on the typical-only SRAM views and are estimates.

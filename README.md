@@ -2,44 +2,48 @@
 
 Kelvin-ARU is a checksum-verified all-reduce unit. One unit sits at each scale-up link port of a training accelerator. It adds an upstream partial sum to the local contribution, sixteen BF16 elements a beat, at one beat per cycle of a 1.0 GHz core clock, and sends the sum downstream. Three checksum trees watch the upstream input, the local input and the output. At the end of each chunk the verdict unit compares the output checksum with the sum of the input checksums against a tolerance taken from the chunk's own exponents, and a flagged chunk is replayed from the held inputs. The block is one flat ASAP7 level, `kelvin_aru`, with 59,387 standard cells after synthesis and 14 SRAM macros, timed in a functional and a scan-shift mode, with a power grid fed from package bumps.
 
-![Routed layout of kelvin_aru, 219.5 x 146.3 um, standard cells coloured by unit (rel-4, the same layout as release 1.0)](doc/layout.png)
+![Routed layout of kelvin_aru, 219.5 x 146.3 um, standard cells coloured by unit (rel-6, release 1.1)](doc/layout.png)
 
 ## Targets and results
 
-Release 1.0 is the layout rel-5, built by `make signoff` from a clean checkout at commit `be744f0` with an empty `build/`. Slack, clock and electrical figures are from the whole sign-off run signoff-5 in that `make signoff` (`runs/`), unless the Run column names one of the project's own checks, which ran on the same layout in the same `make signoff`. rel-5 is byte for byte the routed DEF of rel-4 (`runs/signoff-4.rst`), and every figure below equals rel-4's. Figures that rest on the SRAM abstracts (the fakeram timing views are typical only, and their power is the specification's per-macro figure) are estimates.
+Release 1.1 is the layout rel-6, built by `make signoff` from a clean checkout at commit `5038a41` with an empty `build/`. Slack, clock and electrical figures are from the whole sign-off run signoff-6 in that `make signoff` (`runs/`), unless the Run column names one of the project's own checks, which ran on the same layout. Figures that rest on the SRAM abstracts (the fakeram timing views are typical only, and their power is the specification's per-macro figure) are estimates.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Setup, func, SS, 5% OCV, 30 ps uncertainty | >= 0 | +37.4 ps (worst over modes) | signoff-5 slack |
-| Hold, func and shift, every corner, 10 ps uncertainty | >= 0 | +9.1 ps (worst over modes and corners) | signoff-5 slack |
-| Scan shift at 100 MHz, setup at SS | >= 0 | +831.5 ps | signoff-5 slack |
-| Core clock insertion delay at SS | <= 350 ps | 286.4 ps | `make clock-skew` on rel-5 |
-| Core clock skew at SS, registers and SRAM clock pins | <= 80 ps | 45.0 ps | `make clock-skew` on rel-5 |
-| SLVT share of standard cells | <= 32% | 10.0% (6,585 of 66,136) | `make check-slvt` on rel-5 |
-| Static IR drop at peak workload power (3% at 1.25 times peak) | <= 2.4% a rail | VDD 2.20%, VSS 1.78% (estimate) | signoff-5 ir |
-| Die area (outline locked at RTL freeze) | <= 32,124 um2 | 32,123 um2 (219.51 x 146.34 um) | signoff-5 goals |
-| Starting utilization | 52% | 52.0% | `make check-utilization` on rel-5 |
-| Final utilization | | 54.0% | `make check-utilization` on rel-5 |
-| Throughput, 128-beat chunks, all streams at full rate | >= 1000 beats per kilocycle | 1000 | signoff-5 bench, `+test=workload` |
-| Upstream accept to downstream sum | <= 8 cycles | 5 | signoff-5 bench, `+test=workload` |
-| Last beat to verdict event | <= 24 cycles | 17 (19 under random back pressure) | signoff-5 bench; `+test=backpressure` |
-| Macro area, 14 macros | >= 6,420 um2 | 6,420.5 um2 | signoff-5 goals |
-| Synthesized cells | <= 150,000 (1.5 times the limits' 100,000) | 59,387, of which 12,134 flops | rel-5 synthesis |
-| Signal layers, supply layers | M1 to M7, M8 and M9 | met | signoff-5 routing |
-| Router violations, DRC and LVS | none beyond a stock block's | 0 router violations; drc and lvs pass (sampled windows, black-box macros) | signoff-5 routing, drc, lvs |
-| Workload power at SS | | 98.9 mW (estimate) | signoff-5 power |
+| Setup, func, SS, 5% OCV, 30 ps uncertainty | >= 0 | +33.4 ps (worst over modes) | signoff-6 slack |
+| Hold, func and shift, every corner, 10 ps uncertainty | >= 0 | +8.8 ps (worst over modes and corners) | signoff-6 slack |
+| Scan shift at 100 MHz, setup at SS | >= 0 | +831.1 ps | signoff-6 slack |
+| Core clock insertion delay at SS | <= 350 ps | 269.1 ps | `make clock-skew` on rel-6 |
+| Core clock skew at SS, registers and SRAM clock pins | <= 80 ps | 43.8 ps | `make clock-skew` on rel-6 |
+| SLVT share of standard cells | <= 32% | 7.9% (5,256 of 66,419) | `make check-slvt` on rel-6 |
+| Static IR drop at peak workload power (3% at 1.25 times peak) | <= 2.4% a rail | VDD 2.20%, VSS 1.79% (estimate) | signoff-6 ir |
+| Die area (outline locked at RTL freeze) | <= 32,124 um2 | 32,123 um2 (219.51 x 146.34 um) | signoff-6 goals |
+| Starting utilization | 52% | 52.0% | `make check-utilization` on rel-6 |
+| Final utilization | | 54.2% | `make check-utilization` on rel-6 |
+| Port cell to pin, every signal port | <= 10 um | 4.42 um (`pclk`'s tree root); 2.67 um for the cells the flow places | `make port-cells` on rel-6 |
+| Net between pin and port cell | | at most 4.6 um and 0.48 fF | `make port-nets` on rel-6, sign-off's extraction |
+| Throughput, 128-beat chunks, all streams at full rate | >= 1000 beats per kilocycle | 1000 | signoff-6 bench, `+test=workload` |
+| Upstream accept to downstream sum | <= 8 cycles | 5 | signoff-6 bench, `+test=workload` |
+| Last beat to verdict event | <= 24 cycles | 17 (19 under random back pressure) | signoff-6 bench; `+test=backpressure` |
+| Macro area, 14 macros | >= 6,420 um2 | 6,420.5 um2 | signoff-6 goals |
+| Synthesized cells | <= 150,000 (1.5 times the limits' 100,000) | 59,387, of which 12,134 flops | rel-6 synthesis |
+| Signal layers, supply layers | M1 to M7, M8 and M9 | met | signoff-6 routing |
+| Router violations, DRC and LVS | none beyond a stock block's | 0 router violations; drc and lvs pass (sampled windows, black-box macros) | signoff-6 routing, drc, lvs |
+| Workload power at SS | | 99.2 mW (estimate) | signoff-6 power |
 
 The first estimate of 50,000 cells at `LANES` 16 left out most of the three checksum trees and their accumulators, which take 53% of the synthesized cells and do not scale with the lanes. `LANES` 8 gave only 4% fewer cells and would miss the locked throughput goal, so `LANES` stays 16 (`runs/synth-1.rst`). The specification now gives the measured size, unit by unit (`doc/unit_size.rst`, `make unit-size`).
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is signed off at commit `be744f0`, with one item of the hand-off open. From a clean checkout with `build/` empty, `make signoff` rebuilt the layout to GDS and the whole run signoff-5 ended with `SIGNOFF PASS kelvin_aru: 30 passed; not applicable: frozen, antenna, levels, faults`. On the same build `make release` (`signoff run signoff/kelvin_aru.toml --release`) ended with the same verdict line. The project's own checks gave 8 passed and 1 failed: `handoff-model` fails and stands in `signoff/pending`.
+Release 1.1 is signed off with the hand-off complete. From a clean checkout of `5038a41` with `build/` empty, `make signoff` rebuilt the layout to GDS and the whole run signoff-6 ended with `SIGNOFF PASS kelvin_aru: 30 passed; not applicable: frozen, antenna, levels, faults`, and its own checks gave 9 passed, 0 failed. On the same build, at commit `7e27341`, whose changes touch only the hand-off views and their checks, `make checks handoff` gave 11 passed, 0 failed and `make release` (`signoff run signoff/kelvin_aru.toml --release`) ended with the same verdict line. `signoff/pending` holds no row. Release 1.0 rebuilds from commit `be744f0` (`doc/release.rst`).
 
-| Open item | Figure | Cause |
-|---|---|---|
-| `handoff-model`: DMA hold through the timing models | reads 2.9 ps (SS, FF) and 3.2 ps (TT) better than the flat block on the group's worst port, up to 6.1 ps at one pin; downstream hold 5.8 ps worse at SS | The models hold each pin's routed net as a lumped capacitance, and the DMA pins under the staging SRAMs carry up to 14 fF to their first cell. The router, which writes the models, times some port paths up to 11 ps apart from OpenSTA. |
+What changed from 1.0 (records in `runs/`):
 
-The integration notes ask the top for 7 ps more hold slack at the `dma_*` inputs when it times them through the models, or for flat timing of that interface. `runs/handoff-1.rst` has the comparison, and `runs/signoff-4.rst` the report's lines and worst paths of the same layout.
+- Every port cell is fixed at its pin before timing repair (`flow/port_cells.tcl`), and `scan_en` and `test_mode` have port buffers of their own. The longest pin net fell from 248.7 um and 33.2 fF (`rst_n`; 13.6 fF at the DMA pins) to 4.6 um and 0.48 fF; the floorplan and scan check in CI and the own check `port-cells` hold every port cell within 10 um of its pin (`runs/ports-1.rst`).
+- The timing models are written with each gate input timed alone, as OpenSTA and sign-off time it; the router's default read `up_data[83]` hold 11 ps low (`runs/timer-1.rst`). `handoff-model`, which failed in 1.0 on DMA hold, passes at SS, TT and FF, with every group within 0.6 ps of the flat block.
+- The hand-off shift SDCs hold `scan_en` at the scan flops and the scan_out gates, so plain OpenSTA times all 32 scan ports (12 of 16 `scan_in` and 11 of 16 `scan_out` were untimed), and shift-mode models are new views, checked as the functional ones (`runs/shift-1.rst`).
+- A top routes to all 933 signal pins of the abstract with no violation, and `handoff-access` checks it (`runs/access-1.rst`).
+- Setup slack fell from +37.4 to +33.4 ps (on a lane adder) and hold from +9.1 to +8.8 ps (at FF), and power rose from 98.9 to 99.2 mW; clock insertion fell from 286.4 to 269.1 ps and the SLVT share from 10.0% to 7.9%. The placement moved with the fixed port cells; the 1.0 layout is not kept, because its port nets are what 1.1 corrects and every target is still met.
 
 ### Hand-off views
 
@@ -49,10 +53,11 @@ The integration notes ask the top for 7 ps more hold slack at the `dma_*` inputs
 |---|---|
 | `kelvin_aru.gds`, `kelvin_aru.lef`, `kelvin_aru.v`, `kelvin_aru.spef`, `kelvin_aru.bumps` | all (one set of RC rules) |
 | `kelvin_aru_ss.lib`, `_tt.lib`, `_ff.lib` | SS, TT, FF, functional mode |
+| `kelvin_aru_shift_ss.lib`, `_tt.lib`, `_ff.lib` | SS, TT, FF, scan shift |
 | `kelvin_aru_func_<corner>.sdc`, `kelvin_aru_shift_<corner>.sdc` | SS, TT, FF |
 | `kelvin_aru_ir.png`, `kelvin_aru_ir.csv` | SS, 1.25 times peak power |
 
-The hand-off SDCs state the port budgets as plain delays and read in a plain timing session with no warning. In the functional mode they give the port slacks of the block's own constraints within 0.001 ps at every corner, and no port reads more than 0.46 ps better than in sign-off's timing (`handoff-sdc`). The abstract holds its 933 signal pins to their edges and layers and its supply pins to the twelve bumps, and reads back with no warning (`handoff-abstract`).
+The hand-off SDCs state the port budgets as plain delays and read in a plain timing session with no warning. In the functional mode they give the port slacks of the block's own constraints within 1 ps at every corner, and no port reads more than 1 ps better than in sign-off's timing (`handoff-sdc`). The abstract holds its 933 signal pins to their edges and layers and its supply pins to the twelve bumps, and reads back with no warning (`handoff-abstract`).
 
 The static IR map at 1.25 times the peak power (`make handoff`, drawn from the run's voltage data by `scripts/ir_map.py`) peaks at 17.3 mV on VDD, against 18.9 mV (3%).
 
@@ -62,20 +67,17 @@ What sign-off and the hand-off checks did not judge or only estimated:
 
 - `antenna` had nothing to judge: the ASAP7 technology LEF holds no antenna rules, so the sign-off's check_antennas has no ratio to hold any net to. Nothing stands in for it; the router did not repair antennas either, since it has no rules to repair to.
 - The DRC deck runs on a sample of the die's windows (66 of 330 windows of 10 um, the sign-off's own draw), and the fakeram macros are black boxes with their LEF pins in DRC and LVS. ASAP7 has no LVS deck, so LVS traces the GDS metal and vias to the cells' pins with no device extraction.
-- `rtl` is not a full proof: 510 of 37,759 compare points rest on random cycles. `equiv` is a proof, with `scan_en` and `test_mode` at 0.
+- `rtl` is not a full proof: 509 of 37,759 compare points rest on random cycles. `equiv` is a proof, with `scan_en` and `test_mode` at 0.
 - Mode shift was not searched for crossings.
 - Slack at the macros, power and IR drop rest on the typical-only SRAM abstracts and are estimates, as do the SRAM arcs of every timing model.
-- In scan shift, OpenSTA leaves the chains through gated registers untimed (12 of 16 `scan_in` and 11 of 16 `scan_out`), with the hand-off SDCs as with the block's own, because the kit's clock gate passes no rising edge with its test enable held high. Sign-off times them. There is no scan shift timing model.
-- The resets are not compared through the models, since their bound ignores the clock latency that the arcs hold.
-- The abstract blocks M1 to M9 over the whole die, pins included, and no top-level route to its pins was tried.
+- The resets are not compared through the models, since their bound ignores the clock latency that the arcs hold. `scan_en` has no shift budget, so its arcs to the clock gates are in the shift models but timed nowhere.
+- The cell filters of the hand-off shift SDCs name the block's own cells; a top must scope them to its instance, and no such top was timed. The pin-access top was routed with the router and OpenROAD alone, with each port facing its pin, and without the M9 supply pins.
 
-The flow's own timing now matches sign-off's: extraction runs in OpenROAD's extractor with the kit's cut resistances, as sign-off does, and on the 100 worst endpoints of each mode hold at FF agrees within 0.4 ps (`runs/corr-1.rst`). The ECO keeps 9 ps of hold, so that 8 ps remain for flat timing at the chip top. The scan chains are ordered by clock leaf once the tree is built, which took the hold buffers on scan inputs from 4,447 to 364 and the layout from 69,315 to 66,136 cells (`runs/order-1.rst`). The worst path of each path class is in `runs/signoff-4.rst`, on the same layout.
+The flow's extraction matches sign-off's (`runs/corr-1.rst`). The ECO keeps 9 ps of hold, so that 8 ps remain for flat timing at the chip top. The scan chains are ordered by clock leaf once the tree is built (`runs/order-1.rst`). The worst path of each path class of release 1.0 is in `runs/signoff-4.rst`.
 
-Weaknesses that the checks do not show: 316 hold buffers remain where a chain passes between clock leaves, since the leaf groups are ordered by position and not by arrival; a few functional setup endpoints read up to 10 ps worse in the flow's timing than in sign-off's, for a reason not traced; the router's timing of output-port paths reads 12 to 23 ps worse than sign-off's, also not traced (the slacks on record are sign-off's); one mutant survives (argued equivalent in `doc/verification.rst`).
+Weaknesses that the checks do not show: the router's own stages still time two inputs of a gate on one net as switching together, which is the more pessimistic reading in setup and hold, and read reference-pin output delays 19 to 25 ps more pessimistically than sign-off (`runs/timer-1.rst`); hold buffers remain where a chain passes between clock leaves, since the leaf groups are ordered by position and not by arrival; one mutant survives (argued equivalent in `doc/verification.rst`).
 
-![Cell and wire density of the final layout (rel-4)](runs/density.png)
-
-The cell density peaks along the south edge in the DMA input and local tree, and the wire density in the output tree and accumulator between the hold SRAMs and the staging banks; the global route of rel-4 had no edge over its real capacity.
+![Cell and wire density of the final layout (rel-6)](runs/density.png)
 
 ## RTL freeze
 
@@ -83,7 +85,7 @@ The RTL was frozen at commit `776adba` ("Hold back newer chunks until a retried 
 
 ## Using the repository
 
-The test command is `make test`, which is what CI runs (`.ci/run`). It runs the sign-off command's lock, design, bench, coverage and mutant checks, the testbench in the four-state simulator, the model and script tests, synthesis and the flow through detailed placement (which fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply), the equivalence proof of the placed netlist against the RTL, the early sign-off on the placed DEF and the floorplan and scan check. It takes about 20 minutes on 8 threads.
+The test command is `make test`, which is what CI runs (`.ci/run`). It runs the sign-off command's lock, design, bench, coverage and mutant checks, the testbench in the four-state simulator, the model and script tests, synthesis and the flow through detailed placement (which fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply), the equivalence proof of the placed netlist against the RTL, the early sign-off on the placed DEF and the floorplan and scan check, which holds every port cell within 10 um of its pin. It takes about 20 minutes on 8 threads.
 
 | Target | What it builds or runs |
 |---|---|
@@ -93,8 +95,9 @@ The test command is `make test`, which is what CI runs (`.ci/run`). It runs the 
 | `make picture`, `make unit-size` | Layout and density pictures; the size table by unit |
 | `make gds final-timing` | Clock tree, scan order by clock leaf, timing repair, routing, ECO, extraction, GDS and the final timing reports |
 | `make signoff` | Everything above, then the whole sign-off run and the project's own checks and hand-off views |
-| `make checks` | SLVT share, utilization, clock insertion and skew, four-state X check, scan shift through all chains, scan chain order on the routed layout, the hand-off SDCs, timing models and abstract |
-| `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF, SDC per mode and corner, bump view and IR map in `build/handoff/` |
+| `make checks` | SLVT share, utilization, clock insertion and skew, four-state X check, scan shift through all chains, scan chain order and port cells on the routed layout, the hand-off SDCs, timing models, abstract and pin access |
+| `make handoff` | GDS, LEF, Liberty per mode and corner, netlist, SPEF, SDC per mode and corner, bump view and IR map in `build/handoff/` |
+| `make port-nets` | Length and capacitance of every port's pin net, from the whole sign-off run's extraction |
 | `make release` | The release run, `signoff run --release`, on the same build |
 | `make pin-table`, `make clock-table` | The generated pin and clock arrival tables of the integration notes |
 | `make bench`, `make bench-sim` | The twelve testbench runs in Verilator and in the four-state simulator |
@@ -114,6 +117,6 @@ The project needs the installed sign-off command `signoff`, which is the project
 | `tools/` | Everything that names the team's tools: the make include, the synthesis script, the equivalence job |
 | `flow/` | The layout stages, the settings by stage and the bump table |
 | `scripts/` | The project's own checks, GDS merge and hand-off writers |
-| `signoff/` | The locked limits, the sign-off configuration and the open items (`pending`) |
+| `signoff/` | The locked limits, the sign-off configuration and the open items (`pending`, empty at release 1.1) |
 | `doc/` | Specification (`plan.rst`), interface, numerics, integration, models, verification, hand-off and the design review |
 | `runs/` | The run table and a record of each run that decided something |
