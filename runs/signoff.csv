@@ -2,16 +2,16 @@ name,figure,value
 kelvin_aru,bench_beats_per_kilocycle,1000
 kelvin_aru,bench_port_latency_cycles,5
 kelvin_aru,bench_verdict_latency_cycles,17
-kelvin_aru,cell_area_um2,9946.08
+kelvin_aru,cell_area_um2,10009.5
 kelvin_aru,core_area_um2,30561.3
 kelvin_aru,die_area_um2,32123.1
 kelvin_aru,excepted_endpoints,314
 kelvin_aru,exceptions,16
-kelvin_aru,hold_slack_ns,0.009055
+kelvin_aru,hold_slack_ns,0.008757
 kelvin_aru,max_delays_ns,1
 kelvin_aru,period_ns,1
-kelvin_aru,power_mw,98.9479
-kelvin_aru,setup_slack_ns,0.037386
+kelvin_aru,power_mw,99.2435
+kelvin_aru,setup_slack_ns,0.033406
 kelvin_aru,synth_cells,59387
 kelvin_aru,timed_endpoints,51032
-kelvin_aru,wire_length_um,472562
+kelvin_aru,wire_length_um,479656
