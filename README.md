@@ -35,7 +35,7 @@ The first estimate of 50,000 cells at `LANES` 16 left out most of the three chec
 
 ## Release 1.1
 
-Release 1.1 is signed off with the hand-off complete. From a clean checkout of `5038a41` with `build/` empty, `make signoff` rebuilt the layout to GDS and the whole run signoff-6 ended with `SIGNOFF PASS kelvin_aru: 30 passed; not applicable: frozen, antenna, levels, faults`, and its own checks gave 9 passed, 0 failed. On the same build, at commit `7e27341`, whose changes touch only the hand-off views and their checks, `make checks handoff` gave 11 passed, 0 failed and `make release` (`signoff run signoff/kelvin_aru.toml --release`) ended with the same verdict line. `signoff/pending` holds no row. Release 1.0 rebuilds from commit `be744f0` (`doc/release.rst`).
+Release 1.1 is signed off with the hand-off complete. From a clean checkout of `5038a41` with `build/` empty, `make signoff` rebuilt the layout to GDS and the whole run signoff-6 ended with `SIGNOFF PASS kelvin_aru: 30 passed; not applicable: frozen, antenna, levels, faults`, and its own checks gave 9 passed, 0 failed. On the same build, at commit `7e27341`, whose changes touch only the hand-off views and their checks, `make checks handoff` gave 11 passed, 0 failed and `make release` (`signoff run signoff/kelvin_aru.toml --release`) ended with the same verdict line. A whole run with `--record` on the same build, signoff-7, wrote the moved figures into `runs/signoff.csv` (`runs/signoff-6.rst`). `signoff/pending` holds no row. Release 1.0 rebuilds from commit `be744f0` (`doc/release.rst`).
 
 What changed from 1.0 (records in `runs/`):
 
