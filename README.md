@@ -43,7 +43,7 @@ What changed from 1.0 (records in `runs/`):
 - The timing models are written with each gate input timed alone, as OpenSTA and sign-off time it; the router's default read `up_data[83]` hold 11 ps low (`runs/timer-1.rst`). `handoff-model`, which failed in 1.0 on DMA hold, passes at SS, TT and FF, with every group within 0.6 ps of the flat block.
 - The hand-off shift SDCs hold `scan_en` at the scan flops and the scan_out gates, so plain OpenSTA times all 32 scan ports (12 of 16 `scan_in` and 11 of 16 `scan_out` were untimed), and shift-mode models are new views, checked as the functional ones (`runs/shift-1.rst`).
 - A top routes to all 933 signal pins of the abstract with no violation, and `handoff-access` checks it (`runs/access-1.rst`).
-- Setup slack fell from +37.4 to +33.4 ps (on a lane adder) and hold from +9.1 to +8.8 ps (at FF), and power rose from 98.9 to 99.2 mW; clock insertion fell from 286.4 to 269.1 ps and the SLVT share from 10.0% to 7.9%. The placement moved with the fixed port cells; the 1.0 layout is not kept, because its port nets are what 1.1 corrects and every target is still met.
+- Setup slack fell from +37.4 to +33.4 ps (on a lane adder) and hold from +9.1 to +8.8 ps (at FF), and power rose from 98.9 to 99.2 mW; clock insertion fell from 286.4 to 269.1 ps and the SLVT share from 10.0% to 7.9%. The port groups' setup slack fell as well (events from +219.6 to +146.1 ps, upstream from +71.4 to +67.0 ps), since the wire that ran between pin and port buffer now runs behind the buffer. The placement moved with the fixed port cells; the 1.0 layout is not kept, because its port nets are what 1.1 corrects and every target is still met.
 
 ### Hand-off views
 
