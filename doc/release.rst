@@ -37,6 +37,13 @@ the outline are those of 1.0. What changes for integration:
   arrival at the port registers is 248.5 ps at SS (1.0: 261.8 ps), see
   doc/clock_arrival.rst. Every view of 1.0 must be replaced by its 1.1 copy.
 
+The commits from ``7e27341`` to ``5f8693c`` change views' checks, pictures,
+records and documents; none changes the RTL, the constraints or a flow stage.
+To rebuild release 1.1, check out ``5038a41``, or any commit up to
+``5f8693c``, and run ``make signoff`` with ``build/`` empty. Release 1.2 adds
+its ECO on top of this flow, and its checkout still rebuilds the 1.1 layout
+first.
+
 Release 1.0
 ===========
 
