@@ -683,9 +683,13 @@ Counters
 Each counter is 32 bits wide and saturates at 0xFFFFFFFF. An event counter
 counts events as they are sent on ``evt_valid``. A write with any data and
 all four strobes clears the counter. When an increment falls in the same
-cycle as that write, the write wins and the increment is lost. A verdict
-with both flags increments both ``CNT_FRAMING`` and ``CNT_ORDER``. Replay
-verdicts repeat the flags of their chunk but do not count them again.
+core cycle as that write, the counter reads 1 afterwards: the write clears
+the old count and the increment is counted, also at saturation. This holds
+from release 1.2. In releases 1.0 and 1.1 the write wins, the counter reads 0
+and the increment is lost, so a driver that reads and clears a counter during
+traffic can miss one event a clear. A verdict with both flags increments
+both ``CNT_FRAMING`` and ``CNT_ORDER``. Replay verdicts repeat the flags of
+their chunk but do not count them again.
 
 Error injection
 ---------------
@@ -772,7 +776,8 @@ Requests that meet
      - The read waits one cycle and returns the entry's value after the
        write.
    * - Counter write and an increment of that counter in the same cycle
-     - The write wins. The counter reads 0 and the increment is lost.
+     - The counter reads 1 (release 1.2). In releases 1.0 and 1.1 the write
+       wins, the counter reads 0 and the increment is lost.
    * - Injection register write and its firing in the same cycle
      - The write wins.
    * - Register write while a chunk is open
