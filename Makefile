@@ -297,21 +297,22 @@ early: $(LAYOUT)/6_dplace.def
 	signoff run $(SIGNOFF_CONFIG) --early $(LAYOUT)/6_dplace.def
 
 # The whole run reads the routed DEF and GDS that [files] names in the configuration.
-# The project's own checks and the hand-off views follow, since the IR map reads this run. The
-# views are built even where a check fails.
+# The frozen layout of release 1.1 is signed off and checked first, with its views in a folder of
+# its own. The ECO of release 1.2 is then built on it, signed off and checked, and the hand-off
+# views are written from it. The views are built even where a check fails.
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
+FROZEN_CHECK_VARIABLES = HANDOFF=$(BUILD)/frozen/handoff CHECKS=$(BUILD)/frozen/checks
 
 signoff: $(LAYOUT)/final.def $(LAYOUT)/final.gds
 	status=0; signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) || status=$$?; \
-	$(MAKE) --no-print-directory checks || status=1; \
-	$(MAKE) --no-print-directory handoff || status=1; \
+	$(MAKE) --no-print-directory checks $(FROZEN_CHECK_VARIABLES) || status=1; \
+	$(MAKE) --no-print-directory eco1 || status=1; \
+	$(MAKE) --no-print-directory eco1-signoff || status=1; \
+	$(MAKE) --no-print-directory eco1-checks || status=1; \
+	$(MAKE) --no-print-directory eco1-handoff || status=1; \
+	$(MAKE) --no-print-directory eco1-abstract || status=1; \
 	exit $$status
-
-# The release run applies the release bars to the same build, in a folder of its own so that the
-# whole run's reports stay for the hand-off views.
-release: $(LAYOUT)/final.def $(LAYOUT)/final.gds
-	signoff run $(SIGNOFF_CONFIG) --release -j $(THREADS) --out $(BUILD)/signoff-release
 
 # simulation
 BENCH_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
@@ -352,7 +353,7 @@ model:
 
 # continuous integration
 # The unit testbenches take about eleven minutes and run outside CI, with make unit.
-CI_STEPS := signoff-function bench-sim model-test synth place equivalence early check-floorplan
+CI_STEPS := signoff-function eco1-function bench-sim eco1-bench model-test synth place equivalence early check-floorplan
 
 ci:
 	@passed=0; failed=0; \
@@ -377,5 +378,7 @@ clean:
 
 include mk/checks.mk
 include mk/access.mk
+include tools/eco.mk
+include mk/eco.mk
 
 FORCE:

@@ -125,15 +125,17 @@ From the patch:
      - 0
      - every frozen cell is locked while the new ones are placed
    * - ``nets_rerouted``
-     - 25
-     - the 17 tapped nets (8 ``keep``, 8 increments, the reset) and the 8
-       ``old_next`` nets whose register pin moves to the patch
+     - 50
+     - the 25 new nets, the 17 tapped nets (8 ``keep``, 8 increments, the
+       reset) and the 8 ``old_next`` nets whose register pin moves to the
+       patch
 
 ``signoff/kelvin_aru_eco1.toml`` holds these as goals, with a ``[frozen]``
 table that keeps ports, pins, pin order, outline, clock tree, placement and
-logic, and the wiring of M8, V8 and M9, and names the 25 patch cells as the
-only exceptions. The router may reroute a neighbour to clear a spacing rule;
-any such net counts against ``nets_rerouted``.
+logic, and the wiring of M8, V8 and M9, and names the eight registers that the
+patch cells feed as the only exceptions, since sign-off reports a change of
+logic at the register whose next state changes. A neighbour that the router
+moved to make way would count against ``nets_rerouted``.
 
 Layout
 ======
@@ -145,7 +147,8 @@ cell locked and stops if a frozen cell moved, removes the wires of the nets
 that lost a pin, routes incrementally (global, then detailed), fills the rows
 and connects the supply again. A net that only gains an input keeps its wires
 and gets a branch to the new pin, since routing it again would move its whole
-tree. The result is ``build/eco1/layout/10_eco1.odb`` with its DEF, and
+tree. Every other routed net is given to the router as a net that comes first,
+so that it is not moved to make way for the new wires. The result is ``build/eco1/layout/10_eco1.odb`` with its DEF, and
 ``final.def`` and ``final.gds`` beside them.
 
 ``make eco1-timing`` times the frozen and the ECO layout in four sessions

@@ -6,8 +6,11 @@ FINAL_DEF ?= $(LAYOUT)/final.def
 FINAL_GDS ?= $(LAYOUT)/final.gds
 START_DEF ?= $(LAYOUT)/3_scan.def
 SCAN_CHAINS ?= $(LAYOUT)/scan_chains_ordered.txt
+FINAL_SPEF ?= $(LAYOUT)/9_eco.spef
+FINAL_SPEF_DEF ?= $(LAYOUT)/9_eco.def
 GATE_NETLIST ?= $(HANDOFF)/kelvin_aru.v
-IR_DIR ?= $(BUILD)/signoff/kelvin_aru/ir
+SIGNOFF_RUN ?= $(BUILD)/signoff/kelvin_aru
+IR_DIR ?= $(SIGNOFF_RUN)/ir
 CHECK_THREADS ?= 4
 
 export SIM_XPROP SIM_SCAN
@@ -48,10 +51,10 @@ check-utilization:
 	$(PYTHON) scripts/check_utilization.py --start $(START_DEF) --final $(FINAL_DEF)
 
 # The tree is timed on the flow's extraction of the final layout, the one sign-off's matches.
-clock-skew: $(LAYOUT)/9_eco.spef
+clock-skew: $(FINAL_SPEF)
 	@mkdir -p $(CHECKS)/clock
 	rm -f $(CHECKS)/clock/arrivals.txt
-	BUILD_DIR=$(BUILD) DESIGN_IN=$(FINAL_DEF) SPEF_IN=$(LAYOUT)/9_eco.spef REPORT=$(CHECKS)/clock/arrivals.txt \
+	BUILD_DIR=$(BUILD) DESIGN_IN=$(FINAL_DEF) SPEF_IN=$(FINAL_SPEF) REPORT=$(CHECKS)/clock/arrivals.txt \
 	    $(PNR_RUN) scripts/clock_skew.tcl 2>&1 | tee $(CHECKS)/clock/clock_skew.log
 	$(PYTHON) scripts/clock_skew.py $(CHECKS)/clock/arrivals.txt
 
@@ -71,16 +74,16 @@ port-cells:
 
 # worst setup and hold path of each path class, from the whole sign-off run's timing
 WORST := $(BUILD)/worst_paths
-SIGNOFF_TIMING := $(BUILD)/signoff/kelvin_aru/timing
+SIGNOFF_TIMING := $(SIGNOFF_RUN)/timing
 WORST_SESSIONS := func_ss func_ff shift_ss shift_ff
 
 worst-paths: private THREADS = 2
-worst-paths: $(FINAL_DEF) $(LAYOUT)/9_eco.spef
+worst-paths: $(FINAL_DEF) $(FINAL_SPEF)
 	@mkdir -p $(WORST)
 	$(PYTHON) scripts/worst_paths.py --timing $(SIGNOFF_TIMING) --run $(RUN_NAME) --pairs $(WORST)/pairs.tsv
 	for session in $(WORST_SESSIONS); do \
 	    MODE=$${session%_*} CORNER=$${session#*_} BUILD_DIR=$(BUILD) DESIGN_IN=$(FINAL_DEF) \
-	        SPEF_IN=$(LAYOUT)/9_eco.spef PAIRS_IN=$(WORST)/pairs.tsv REPORT_OUT=$(WORST)/paths_$$session.rpt \
+	        SPEF_IN=$(FINAL_SPEF) PAIRS_IN=$(WORST)/pairs.tsv REPORT_OUT=$(WORST)/paths_$$session.rpt \
 	        $(PNR_RUN) scripts/report_paths.tcl > $(WORST)/paths_$$session.log 2>&1 || exit 1; \
 	done
 	$(PYTHON) scripts/worst_paths.py --timing $(SIGNOFF_TIMING) --run $(RUN_NAME) \
@@ -104,10 +107,10 @@ $(HANDOFF)/kelvin_aru.lef $(HANDOFF)/kelvin_aru.v &: $(FINAL_DEF) scripts/write_
 	test -s $(HANDOFF)/kelvin_aru.lef
 	test -s $(HANDOFF)/kelvin_aru.v
 
-# The final layout is a copy of the ECO's, whose extraction matches sign-off's.
-$(HANDOFF)/kelvin_aru.spef: $(LAYOUT)/9_eco.spef $(FINAL_DEF)
+# The SPEF is the final layout's extraction, the one that matches sign-off's.
+$(HANDOFF)/kelvin_aru.spef: $(FINAL_SPEF) $(FINAL_DEF)
 	@mkdir -p $(@D)
-	cmp -s $(LAYOUT)/9_eco.def $(FINAL_DEF)
+	cmp -s $(FINAL_SPEF_DEF) $(FINAL_DEF)
 	cp $< $@
 
 # The timing views are written from constraints without the driving cell, whose delay would
