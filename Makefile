@@ -232,19 +232,22 @@ $(BUILD)/timing/done: $(BUILD)/timing/inputs.sha256
 	touch $@
 
 # layout pictures, drawn by KLayout from the final DEF: cells by unit for the README, and cell and
-# wire density for runs/. RUN_NAME names the run in their titles.
+# wire density for runs/. RUN_NAME names the run in their titles, and PICTURE_DEF the layout
+# (the ECO's is build/eco1/layout/final.def).
 RUN_NAME ?= $(notdir $(realpath $(BUILD)))
 CELL_LEFS := $(filter-out %tech_1x_201209.lef,$(GDS_LEFS))
 
+PICTURE_DEF ?= $(LAYOUT)/final.def
+
 picture: doc/layout.png runs/density.png
 
-$(BUILD)/picture/inputs.sha256: FORCE $(LAYOUT)/final.def
-	$(call record_inputs,$(RUN_NAME),scripts/draw_layout.py scripts/draw_density.py scripts/unit_map.py $(LAYOUT)/final.def)
+$(BUILD)/picture/inputs.sha256: FORCE $(PICTURE_DEF)
+	$(call record_inputs,$(RUN_NAME),scripts/draw_layout.py scripts/draw_density.py scripts/unit_map.py $(PICTURE_DEF))
 
 doc/layout.png runs/density.png &: $(BUILD)/picture/inputs.sha256
-	$(KLAYOUT_PYTHON) scripts/draw_layout.py --def $(LAYOUT)/final.def --lef $(CELL_LEFS) --run $(RUN_NAME) \
+	$(KLAYOUT_PYTHON) scripts/draw_layout.py --def $(PICTURE_DEF) --lef $(CELL_LEFS) --run $(RUN_NAME) \
 	    --png doc/layout.png 2>&1 | tee $(BUILD)/picture/layout.log
-	$(KLAYOUT_PYTHON) scripts/draw_density.py --def $(LAYOUT)/final.def --lef $(CELL_LEFS) \
+	$(KLAYOUT_PYTHON) scripts/draw_density.py --def $(PICTURE_DEF) --lef $(CELL_LEFS) \
 	    --tech-lef $(ASAP7)/lef/asap7_tech_1x_201209.lef --run $(RUN_NAME) --png runs/density.png \
 	    2>&1 | tee $(BUILD)/picture/density.log
 	test -s doc/layout.png

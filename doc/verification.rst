@@ -198,8 +198,43 @@ What the bench cannot check
   ``LANES`` 8.
 * The exact cycle of a read that meets a verdict write. The bench sees only
   that each read returns the entry before or after the write.
-* A counter write that meets its increment, and counter saturation.
+* A counter write that meets its increment, and counter saturation. The unit
+  testbench of the APB crossing and register file (tests/unit/tb_apb_crossing.sv)
+  covers both, since it drives the increments and sees the core-side
+  accesses. In release 1.2 its ``counter_clear`` and ``counter_clear_reset``
+  tests check the new outcome (see below).
 * The leading-one search of an output beat tolerance below bit 11. The grid
   sum of every beat holds the weight 2^11 of its largest term (with no
   element present, the tree term is that term), so a fault there has no
   effect at the ports.
+
+Release 1.2 counter change
+==========================
+
+The counter change of release 1.2 is carried as ``eco/counter_clear.patch``,
+and ``make eco1-bench`` runs the unit testbenches of the patched copy in
+``build/eco1/src``. Its ``counter_clear`` test makes a clearing write meet an
+increment on each of the eight counters, four times each, from a count part
+way up, from 0xFFFFFFFE and from saturation, and with the other counters
+counting in the same cycle. A monitor on the register file's ports counts the
+increments in the cycle of each clearing write, in the cycle before and in the
+cycle after, prints the counts, and fails the run on a counter that had none
+of one kind. The counter must read 1 after a collision, 0 when the increment
+came one cycle early and 1 when it came one cycle late. ``counter_clear_reset``
+releases ``rst_n`` at 20 points around a colliding write on each counter and
+expects 0 while the write falls in reset, and 1 after.
+
+On the unpatched RTL the two tests fail with 40 and 86 mismatches, and on the
+patched RTL every unit run and the twelve top-level runs pass.
+``make eco1-mutants`` (eco/mutate_counter_clear.sh) builds 13 mutants of the
+changed lines: the reset and clear conditions stuck or inverted, the loaded
+value stuck, inverted, taken from the old count or from the next counter, the
+priority of reset and clear swapped, and the reset loading the increment. The
+unit testbench kills all 13. The script also runs the top-level ``+test=apb``
+run on a mutant that survives the unit runs. It was seen to fail on a mutant
+that changes nothing.
+
+Not checked: the saturation cases force the counter through the hierarchy,
+the sweep of the reset release assumes the crossing's present latency, and a
+read that meets an increment is not made to happen.
+

@@ -72,6 +72,9 @@ CHECKER_PREFIXES = [
 # Cells the flow adds under plain names, placed by their connections
 FLOW_NAMES = re.compile(r"^((hold|rebuffer|remap|input|output|load_slew|split|wire|max_length|max_cap|clone)\d+|port_buf_\w+)$")
 ANONYMOUS = re.compile(r"^_\d+_$")
+
+# Cells of the release 1.2 ECO, which feed bit 0 of the register file's counters
+ECO_NAMES = re.compile(r"^eco_clear_\w+$")
 SCAN_NAMES = re.compile(r"^scan_")
 
 PORT_UNITS = [
@@ -98,6 +101,8 @@ def unit_of_name(name):
     """Unit of a cell by its hierarchical name, or None for a cell without one."""
     if ANONYMOUS.match(name) or FLOW_NAMES.match(name):
         return None
+    if ECO_NAMES.match(name):
+        return TOP_LEVEL["regfile"]
     top = re.split(r"[.\[$]", name, maxsplit=1)[0]
     if top == "checksum_checker":
         rest = name[len(top) + 1:]
