@@ -15,3 +15,19 @@ kelvin_aru,setup_slack_ns,0.033406
 kelvin_aru,synth_cells,59387
 kelvin_aru,timed_endpoints,51032
 kelvin_aru,wire_length_um,479656
+kelvin_aru_eco1,bench_beats_per_kilocycle,1000
+kelvin_aru_eco1,bench_port_latency_cycles,5
+kelvin_aru_eco1,bench_verdict_latency_cycles,17
+kelvin_aru_eco1,cell_area_um2,10011.6
+kelvin_aru_eco1,core_area_um2,30561.3
+kelvin_aru_eco1,die_area_um2,32123.1
+kelvin_aru_eco1,excepted_endpoints,314
+kelvin_aru_eco1,exceptions,16
+kelvin_aru_eco1,hold_slack_ns,0.008757
+kelvin_aru_eco1,max_delays_ns,1
+kelvin_aru_eco1,period_ns,1
+kelvin_aru_eco1,power_mw,99.244
+kelvin_aru_eco1,setup_slack_ns,0.033406
+kelvin_aru_eco1,synth_cells,59352
+kelvin_aru_eco1,timed_endpoints,51032
+kelvin_aru_eco1,wire_length_um,479851

@@ -1,0 +1,137 @@
+==============================================
+clear-a to clear-e: the counter clear ECO
+==============================================
+
+The runs were made in the development build p3, which ``make`` rebuilt from the 1.1 flow of
+``5f8693c`` on 8 threads. p3's frozen layout was signed off whole (signoff-8, ``SIGNOFF PASS
+kelvin_aru: 30 passed; not applicable: frozen, antenna, levels, faults``), with its own checks
+11 passed, 0 failed. Every ECO run starts from p3's ``build/layout/9_eco.odb`` and is timed by
+``make eco1-timing`` against it on the sign-off extractor's parasitics (doc/eco.rst).
+
+Logic
+=====
+
+The patched RTL synthesized with the frozen script to 59,352 cells (frozen 59,387; the netlist
+differs throughout, as a new synthesis does). With the data inputs of ``regfile.counter[0][0]``
+to ``[7][0]`` cut free, the equivalence checker proved the two syntheses equal at every other
+register and output in 7 s; uncut, it failed at exactly those eight::
+
+    Verdict: EQUIVALENT (exit 0): ... mode strict, register by register ...
+    diagnosis: points that differ, with registers paired by name or behaviour (8):
+      regfile.counter[2][0]$_DFFE_PP_:data, regfile.counter[4][0]$_DFFE_PP_:data, ...
+    differing_points: exactly the 8 listed registers differ
+
+``differing_points.py`` failed when only seven registers were listed ("regfile.counter[7][0]
+differs and is not listed"). The patch applied to p3's routed netlist was proved equal to the
+patched synthesis with ``scan_en`` at 0 in 9 s; the unpatched routed netlist against the same
+synthesis failed at the eight registers.
+
+Attempts
+========
+
+Each attempt was judged by the endpoint comparison: no endpoint whose worst path stays outside
+the patch may lose more than 1 ps of setup slack at SS or hold slack at FF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 46 44
+
+   * - Run
+     - Patch and routing
+     - Result
+   * - clear-a
+     - 16 cells: NOR2x1 of ``keep`` and the increment QN, AO21x1 with ``!reset`` from the
+       INVx2 in the reset tree. Wires of every touched net removed and routed again.
+     - Every reset path lost about 30 ps, e.g. ``drain_valid[1]`` 613.2 to 583.2 ps: the
+       INVx2 went from 18.8 to 26.2 fF and its slew from 109 to 147 ps. The SI pins behind the
+       increment registers lost 25 to 32 ps (QN 3.7 to 8.1 fF at 5.6 ps per fF).
+   * - clear-b
+     - 25 cells: each reused net tapped once by a 0.5 fF input beside its loads, the reset
+       copied by a BUFx2 from the reset tree's root. Wires removed as in clear-a.
+     - Up to 9 ps lost on reset paths: routing the root net again moved its tree
+       (``rebuffer3124`` 46.0 to 49.9 ps). Output ports lost up to 9.7 ps in the router's
+       timing through a change of the reference register alone.
+   * - clear-c
+     - clear-b, with the tapped nets keeping their wires and gaining a branch.
+     - One endpoint outside the patch lost 3.4 ps: ``small_aligned_1[2]`` SI, whose driver
+       net ``_006970_`` gained 0.8 fF of coupling to the new ``eco_miss_3``. One neighbour,
+       ``_043514_``, had its pin access moved. Sign-off: nets_rerouted 51.
+   * - clear-d
+     - clear-c with a free track beside the new wires (``create_ndr`` spacing 3 times).
+     - On all new nets 82 nets were routed again and register-read paths lost 2.9 ps. On the
+       nine long ones 48, among them a clock net. On ``eco_miss_3`` alone 30, worst outside
+       loss 0.999 ps. Not used.
+   * - clear-e
+     - clear-c, with every other routed net held (``detailed_route -first_nets``).
+     - 25 frozen nets routed again, exactly those whose pins changed. Worst loss outside the
+       patch 0.994 ps (func SS). Used.
+
+clear-e
+=======
+
+::
+
+    eco1: 71148 cells in the frozen layout, fillers aside
+    eco1: 25 cells added, 17 nets tapped, 33 nets rewired or new, 8 wires removed
+    eco1: 69938 routed nets held
+    eco1: 0 router violations left
+
+No frozen cell moved. The worst slack of the block did not move in any session: func SS
++32.34 ps, hold at FF +9.05 ps, shift SS +831.12 ps, as on the frozen layout.
+
+.. list-table:: Endpoints against the frozen layout (``make eco1-timing``)
+   :header-rows: 1
+
+   * - Session
+     - Endpoints
+     - Worst loss outside the patch
+     - Over 1 ps through patch nets
+     - Worst patch endpoint, before and after
+   * - func SS setup
+     - 25,484
+     - 0.994 ps, ``regfile.signature_wait`` D
+     - 170, worst 4.85 ps
+     - ``counter[4][0]`` 155.2 to 125.3 ps
+   * - func FF hold
+     - 25,481
+     - 0.157 ps
+     - none
+     - ``counter[6][0]`` 31.3 to 43.8 ps
+   * - shift SS setup
+     - 25,513
+     - 0.582 ps
+     - 93, worst 4.85 ps
+     - ``counter[4][0]`` 9155.2 to 9125.3 ps
+   * - shift FF hold
+     - 25,511
+     - 0.157 ps
+     - none
+     - ``counter[6][0]`` 31.3 to 43.8 ps
+
+The endpoints that lost more than 1 ps all have their worst path through a net that the patch
+taps: the SI pin behind each increment register (4.2 to 4.9 ps, 8 endpoints, since an SDFHx1 QN
+gains about 2.8 ps for a 0.5 fF input), 77 reset paths in the functional mode through the reset
+root (up to 3.1 ps), and the bits of the counters whose ``keep`` net was tapped (2.0 to 2.5 ps).
+All keep more than 100 ps of setup slack at SS. The patch's own endpoints keep 122 ps of setup
+and 42 ps of hold, so no repair was needed.
+
+Sign-off
+========
+
+signoff-9 judged clear-c with a first configuration: ``frozen`` failed because its ``except``
+named patch cells, while sign-off reports a change of logic at the register that the cells
+feed, and ``goals`` failed on bounds of 16 cells and 41 nets, taken before the patch had its
+taps and before it was known that sign-off counts new nets as rerouted (51 with the moved
+neighbour). signoff-10 judged clear-e with the configuration as committed, with ``--record``::
+
+    PASS  frozen       11 of 11 items passed
+            note: logic: frozen.except allows 8 changes
+    PASS  goals        10 of 10 items passed
+    SIGNOFF PASS kelvin_aru_eco1: 30 passed; not applicable: antenna, levels, faults, record
+
+Its figures: cells_added 25, cells_removed 0, cells_resized 0, cells_moved 0, nets_rerouted 50;
+setup +33.4 ps and hold +8.8 ps as on the frozen layout; wire length 479,851 um (frozen
+479,656 um); power 99.24 mW (estimate). The project's checks on the ECO layout
+(``make eco1-checks``) gave 11 passed, 0 failed, and its LEF and bump view are byte for byte
+those of the frozen layout (``make eco1-abstract``).
+
