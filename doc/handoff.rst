@@ -2,10 +2,15 @@
 Hand-off views and project checks
 =================================
 
-Kelvin-ARU goes to chip integration as a hard block. ``make handoff`` builds its views in
-``build/handoff/`` from the routed layout (``build/layout/final.def`` and ``final.gds``) and from
-the IR data that a whole sign-off run leaves in ``build/signoff/kelvin_aru/ir/``. Every view is
-rebuilt when the layout changes, and none of them is committed.
+Kelvin-ARU goes to chip integration as a hard block. From release 1.2 the block is the ECO
+layout, and ``make eco1-handoff`` builds its views in ``build/handoff/`` from
+``build/eco1/layout/final.def`` and ``final.gds``, its extraction, and the IR data that the
+ECO's whole sign-off run leaves in ``build/signoff/kelvin_aru_eco1/ir/``. ``make handoff``
+builds the same views from the release 1.1 layout (``build/layout/``) and its sign-off run;
+``make signoff`` writes those into ``build/frozen/handoff/``. Every view is rebuilt when the
+layout changes, and none of them is committed. ``make eco1-checks`` runs the project's checks
+below on the ECO layout, and ``make eco1-abstract`` fails unless its LEF and bump view equal
+the 1.1 ones.
 
 Views
 =====

@@ -2,12 +2,63 @@
 Kelvin-ARU release notes
 ==========================
 
-Release 1.1 hands Kelvin-ARU to chip integration as a hard block,
+Release 1.2 hands Kelvin-ARU to chip integration as a hard block,
 ``kelvin_aru``, 219.51 by 146.34 um, with 14 SRAM macros inside. It is
 signed off in the functional mode at 1.0 GHz and in scan shift at 100 MHz, at
 the SS, TT and FF corners of the ASAP7 kit. The integration notes
 (doc/integration.rst) give the clock, port, reset, supply and margin rules that
 go with the views.
+
+Release 1.2
+===========
+
+Release 1.2 changes one behaviour of the event counters, as an ECO on the
+routed layout of release 1.1. It is the layout rel-7-eco1, built by ``make
+signoff`` from a clean checkout of ``fe11bca`` and judged by ``make release``
+on the same build (runs/release-3.rst). doc/eco.rst describes the patch.
+
+For software:
+
+* A clearing write to ``CNT_*`` that meets an increment of the same counter
+  in one core cycle leaves the counter at 1, also when it was saturated.
+  Releases 1.0 and 1.1 leave it at 0, so a driver that reads and clears
+  ``CNT_RETRY`` or ``CNT_FAILED`` during traffic can miss one event a clear
+  there. Note that events between the read and the clearing write are still
+  cleared with the count, as before, since a read and a clear are two APB
+  accesses. Registers, reset values, strobes, saturation and every other
+  outcome are those of 1.1 (doc/interface.rst).
+
+For integration:
+
+* The abstract and the bump view are byte for byte those of 1.1, so the top's
+  floorplan, pin routes and supply need no change.
+* The netlist, the GDS, the SPEF, the timing models, the hand-off SDCs and the
+  IR map change and must replace their 1.1 copies. The ECO adds 25 cells
+  beside the counters in the register file and routes 50 nets; no port, pin,
+  clock tree cell or placed cell of 1.1 moved.
+* Port timing is that of 1.1 within 1 ps of data arrival. The clock arrival
+  to balance (doc/clock_arrival.rst) is unchanged at 0.1 ps.
+
+The commits that rebuild each release:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 66
+
+   * - Release
+     - Commit
+     - Notes
+   * - 1.2
+     - ``fe11bca``
+     - ``make signoff`` builds the 1.1 layout in ``build/layout``, signs it
+       off with its views in ``build/frozen/handoff``, then the ECO in
+       ``build/eco1/layout`` with the 1.2 views in ``build/handoff``.
+   * - 1.1
+     - ``5038a41``
+     - Any commit up to ``5f8693c`` rebuilds the same layout and views.
+   * - 1.0
+     - ``be744f0``
+     - The layout flow changed in 1.1, so only this commit gives 1.0.
 
 Release 1.1
 ===========
@@ -57,9 +108,11 @@ gives the 1.0 views.
 Views
 =====
 
-``make signoff`` builds every view from a clean checkout into
-``build/handoff/``, after the whole sign-off run, and ``make handoff`` builds
-them again from an existing layout and sign-off run. No view is committed.
+``make signoff`` builds every view of the release 1.2 layout from a clean
+checkout into ``build/handoff/``, after the ECO's whole sign-off run, and
+``make eco1-handoff`` builds them again from an existing ECO layout and
+sign-off run. The views of the 1.1 layout that the same run signs off first
+go to ``build/frozen/handoff/``. No view is committed.
 
 .. list-table::
    :header-rows: 1

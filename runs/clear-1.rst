@@ -135,3 +135,277 @@ setup +33.4 ps and hold +8.8 ps as on the frozen layout; wire length 479,851 um 
 (``make eco1-checks``) gave 11 passed, 0 failed, and its LEF and bump view are byte for byte
 those of the frozen layout (``make eco1-abstract``).
 
+Worst paths by class
+====================
+
+``make worst-paths`` on both layouts, from each sign-off run's own timing. Every class between the
+block's own registers keeps its worst slack exactly. The classes whose worst path starts at an
+input port gained 0.6 to 0.7 ps of setup (the reset synchronizers from ``rst_n``, and in shift
+the tree and lane classes). The port classes moved by the same amount in each direction: inputs +0.7 ps in
+setup and -0.3 ps in hold, outputs -1.8 to -1.9 ps in setup and +0.2 to +0.3 ps in hold. That
+is the budgets' reference, not the paths: the constraints count every ``clk`` budget from the
+register whose clock arrival lies nearest the mean, and the mean moved by a fraction of a ps,
+so the reference became ``staging.read_data[14]`` instead of ``out_buffer.store[2].entry[212]``.
+The data arrival at every output port moved by less than 1 ps (``make eco1-timing``, which
+compares ports by arrival). The patch's own endpoints, the eight ``regfile.counter[i][0]``
+registers, belong to no class; their slacks are in the table above.
+
+.. list-table:: Worst path of each class, frozen layout (p3, signoff-8) and ECO layout (clear-e, signoff-10), from make worst-paths, slack in ps
+   :header-rows: 1
+
+   * - Mode
+     - Class
+     - Check
+     - Frozen
+     - ECO
+   * - func
+     - accumulation loop
+     - setup SS
+     - 33.4
+     - 33.4
+   * - func
+     - accumulation loop
+     - hold FF
+     - 10.7
+     - 10.7
+   * - func
+     - checksum tree
+     - setup SS
+     - 46.9
+     - 46.9
+   * - func
+     - checksum tree
+     - hold FF
+     - 9.4
+     - 9.4
+   * - func
+     - lane array
+     - setup SS
+     - 34.5
+     - 34.5
+   * - func
+     - lane array
+     - hold FF
+     - 9.1
+     - 9.1
+   * - func
+     - SRAM read
+     - setup SS
+     - 585.9
+     - 585.9
+   * - func
+     - SRAM read
+     - hold FF
+     - 144.8
+     - 144.8
+   * - func
+     - SRAM write
+     - setup SS
+     - 393.6
+     - 393.6
+   * - func
+     - SRAM write
+     - hold FF
+     - 8.8
+     - 8.8
+   * - func
+     - upstream inputs
+     - setup SS
+     - 67.0
+     - 67.7
+   * - func
+     - upstream inputs
+     - hold FF
+     - 10.3
+     - 10.0
+   * - func
+     - DMA inputs
+     - setup SS
+     - 159.6
+     - 160.3
+   * - func
+     - DMA inputs
+     - hold FF
+     - 11.8
+     - 11.5
+   * - func
+     - dn_ready input
+     - setup SS
+     - 41.7
+     - 42.4
+   * - func
+     - dn_ready input
+     - hold FF
+     - 42.3
+     - 42.0
+   * - func
+     - downstream outputs
+     - setup SS
+     - 133.8
+     - 132.0
+   * - func
+     - downstream outputs
+     - hold FF
+     - 59.6
+     - 59.9
+   * - func
+     - up_ready and dma_ready outputs
+     - setup SS
+     - 194.4
+     - 192.5
+   * - func
+     - up_ready and dma_ready outputs
+     - hold FF
+     - 88.5
+     - 88.8
+   * - func
+     - event outputs
+     - setup SS
+     - 146.1
+     - 144.2
+   * - func
+     - event outputs
+     - hold FF
+     - 51.7
+     - 51.9
+   * - func
+     - reset synchronizers
+     - setup SS
+     - 561.2
+     - 561.9
+   * - func
+     - reset synchronizers
+     - hold FF
+     - 12.7
+     - 12.7
+   * - func
+     - APB crossing bound
+     - setup SS
+     - 831.1
+     - 831.1
+   * - shift
+     - accumulation loop
+     - setup SS
+     - 9033.4
+     - 9033.4
+   * - shift
+     - accumulation loop
+     - hold FF
+     - 10.7
+     - 10.7
+   * - shift
+     - checksum tree
+     - setup SS
+     - 5792.1
+     - 5792.7
+   * - shift
+     - checksum tree
+     - hold FF
+     - 9.4
+     - 9.4
+   * - shift
+     - lane array
+     - setup SS
+     - 5716.9
+     - 5717.6
+   * - shift
+     - lane array
+     - hold FF
+     - 9.1
+     - 9.1
+   * - shift
+     - SRAM read
+     - setup SS
+     - 9585.9
+     - 9585.9
+   * - shift
+     - SRAM read
+     - hold FF
+     - 144.8
+     - 144.8
+   * - shift
+     - SRAM write
+     - setup SS
+     - 9393.6
+     - 9393.6
+   * - shift
+     - SRAM write
+     - hold FF
+     - 8.8
+     - 8.8
+   * - shift
+     - upstream inputs
+     - setup SS
+     - 5567.0
+     - 5567.7
+   * - shift
+     - upstream inputs
+     - hold FF
+     - 10.3
+     - 10.0
+   * - shift
+     - DMA inputs
+     - setup SS
+     - 5559.6
+     - 5560.3
+   * - shift
+     - DMA inputs
+     - hold FF
+     - 11.8
+     - 11.5
+   * - shift
+     - dn_ready input
+     - setup SS
+     - 5591.7
+     - 5592.4
+   * - shift
+     - dn_ready input
+     - hold FF
+     - 42.3
+     - 42.0
+   * - shift
+     - downstream outputs
+     - setup SS
+     - 5707.8
+     - 5707.1
+   * - shift
+     - downstream outputs
+     - hold FF
+     - 59.6
+     - 59.9
+   * - shift
+     - up_ready and dma_ready outputs
+     - setup SS
+     - 5707.9
+     - 5707.2
+   * - shift
+     - up_ready and dma_ready outputs
+     - hold FF
+     - 88.5
+     - 88.8
+   * - shift
+     - event outputs
+     - setup SS
+     - 5746.0
+     - 5745.3
+   * - shift
+     - event outputs
+     - hold FF
+     - 51.7
+     - 51.9
+   * - shift
+     - reset synchronizers
+     - setup SS
+     - 9860.8
+     - 9860.8
+   * - shift
+     - reset synchronizers
+     - hold FF
+     - 12.7
+     - 12.7
+   * - shift
+     - APB crossing bound
+     - setup SS
+     - 831.1
+     - 831.1
+
