@@ -15,3 +15,7 @@ define eq_expect_difference
 	cd $$(realpath $(1)) && { $(EQ_RUN) --config job.yaml; test $$? -eq 1; }
 	$(PYTHON) tools/eqcheck/differing_points.py --report $(1)/report.json $(foreach register,$(2),--expect '$(register)')
 endef
+
+# The ECO stage's router options, sourced through ECO_ROUTE_SETUP
+ECO_ROUTE_SETUP = tools/eco_route.tcl
+export ECO_ROUTE_SETUP
