@@ -74,9 +74,15 @@ puts "eco1: [llength $added] cells added, [llength $tapped] nets tapped, [llengt
 global_route -end_incremental
 
 # Route with every other net held
-# The router moves routed nets to make way for new wires unless they come first. Without this
-# it shifted a neighbour's pin access and ran a new wire beside a scan net behind a weak register
-# output, which then lost 3.4 ps (runs/eco-1.rst).
+# The router may move routed nets to make way for new wires. Without a hold it shifted a
+# neighbour's pin access and ran a new wire beside a scan net behind a weak register output,
+# which then lost 3.4 ps (runs/clear-1.rst). The router's own hold comes from ECO_ROUTE_SETUP.
+proc held_route_options {nets} {
+  return {}
+}
+if {[env_or ECO_ROUTE_SETUP ""] ne ""} {
+  source $::env(ECO_ROUTE_SETUP)
+}
 set rewired_names [lmap net $rewired {$net getName}]
 set held {}
 foreach net [$block getNets] {
@@ -87,7 +93,7 @@ foreach net [$block getNets] {
 puts "eco1: [llength $held] routed nets held"
 set drc_report $report_dir/eco1_drc.rpt
 detailed_route -output_drc $drc_report -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1 \
-  -first_nets $held
+  {*}[held_route_options $held]
 
 # Fill and connect the supply again
 filler_placement $filler_cells

@@ -6,7 +6,7 @@ ECO_LAYOUT := $(ECO)/layout
 ECO_PATCH := eco/counter_clear.patch
 ECO_TABLE := eco/counter_clear.tsv
 ECO_CONFIG := signoff/kelvin_aru_eco1.toml
-ECO_SCRIPTS := eco/patch.tcl eco/netlist.tcl eco/counter_clear.tcl
+ECO_SCRIPTS := eco/patch.tcl eco/netlist.tcl eco/counter_clear.tcl $(ECO_ROUTE_SETUP)
 ECO_RTL := $(addprefix $(ECO_SOURCE)/,$(RTL_FILES))
 ECO_REGISTERS = $(shell awk -F'\t' 'NF == 4 && !/^\#/ {sub(/\$$.*/, "", $$2); print $$2}' $(ECO_TABLE))
 ECO_SESSIONS := func_ss func_ff shift_ss shift_ff

@@ -14,11 +14,9 @@ Logic
 The patched RTL synthesized with the frozen script to 59,352 cells (frozen 59,387; the netlist
 differs throughout, as a new synthesis does). With the data inputs of ``regfile.counter[0][0]``
 to ``[7][0]`` cut free, the equivalence checker proved the two syntheses equal at every other
-register and output in 7 s; uncut, it failed at exactly those eight::
+register and output in 7 s; uncut, it failed at exactly those eight (its lines are in
+tools/logs/eco-1.txt)::
 
-    Verdict: EQUIVALENT (exit 0): ... mode strict, register by register ...
-    diagnosis: points that differ, with registers paired by name or behaviour (8):
-      regfile.counter[2][0]$_DFFE_PP_:data, regfile.counter[4][0]$_DFFE_PP_:data, ...
     differing_points: exactly the 8 listed registers differ
 
 ``differing_points.py`` failed when only seven registers were listed ("regfile.counter[7][0]
@@ -62,7 +60,7 @@ the patch may lose more than 1 ps of setup slack at SS or hold slack at FF.
        nine long ones 48, among them a clock net. On ``eco_miss_3`` alone 30, worst outside
        loss 0.999 ps. Not used.
    * - clear-e
-     - clear-c, with every other routed net held (``detailed_route -first_nets``).
+     - clear-c, with every other routed net held by the router (tools/eco_route.tcl).
      - 25 frozen nets routed again, exactly those whose pins changed. Worst loss outside the
        patch 0.994 ps (func SS). Used.
 
