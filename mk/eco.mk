@@ -13,7 +13,7 @@ ECO_SESSIONS := func_ss func_ff shift_ss shift_ff
 ECO_HOLD_MARGIN := 9
 
 .PHONY: eco1 eco1-source eco1-synth eco1-logic eco1-netlist eco1-layout eco1-timing eco1-bench eco1-mutants \
-        eco1-function eco1-signoff eco1-checks eco1-handoff eco1-abstract
+        eco1-function eco1-signoff eco1-checks eco1-handoff eco1-abstract eco1-picture
 
 eco1: eco1-bench eco1-mutants eco1-logic eco1-netlist eco1-timing $(ECO_LAYOUT)/final.def $(ECO_LAYOUT)/final.gds
 
@@ -189,6 +189,11 @@ eco1-function: $(ECO)/design.json
 # own so that the whole run's reports stay for the hand-off views.
 release: $(ECO)/synth/kelvin_aru.v $(ECO_LAYOUT)/final.def $(ECO_LAYOUT)/final.gds
 	signoff run $(ECO_CONFIG) --release -j $(THREADS) --out $(BUILD)/signoff-release
+
+# picture of the ECO's cells and the registers that they join, for runs/
+eco1-picture: $(ECO_LAYOUT)/final.def
+	$(KLAYOUT_PYTHON) scripts/draw_eco.py --def $(ECO_LAYOUT)/final.def --lef $(CELL_LEFS) --table $(ECO_TABLE) \
+	    --run $(RUN_NAME) --png runs/eco-cells.png
 
 # whole sign-off of the ECO layout
 eco1-signoff: $(ECO)/synth/kelvin_aru.v $(ECO_LAYOUT)/final.def $(ECO_LAYOUT)/final.gds
