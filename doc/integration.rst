@@ -180,9 +180,10 @@ Hold margin
 -----------
 
 The block keeps at least 8 ps of hold slack at FF on every internal path
-(+8.8 ps in the release 1.1 run), because flat timing at the chip top reads a
-block's internal hold 4 to 6 ps worse than the block alone. The top must not
-use this margin. Hold at the ports is the top's to close against the budgets.
+(+8.8 ps in the release 1.1 and 1.2 runs), because flat timing at the chip
+top reads a block's internal hold 4 to 6 ps worse than the block alone. The
+top must not use this margin. Hold at the ports is the top's to close against
+the budgets.
 
 Pins
 ====

@@ -123,7 +123,14 @@ it in a development build; p2's routed DEF is byte for byte rel-6's.
 - ``access-1.rst`` and ``access-corner.png``: a top routed to every signal pin of the abstract.
 - ``signoff-6.rst``: the whole run and the release run on rel-6, release 1.1, with the project's
   checks.
-- ``density.png``: cell density and routed wire density of rel-6 on 5 um bins
+- ``clear-1.rst``: the counter clear ECO of release 1.2 in the development build p3, which
+  rebuilt the 1.1 layout: the register and patch netlist proofs, five ECO attempts (clear-a to
+  clear-e) judged by the endpoint comparison against the frozen layout, the ECO's sign-off runs
+  signoff-9 and signoff-10, and the worst path of each class before and after.
+- ``release-3.rst``: release 1.2, ``make signoff`` from a clean checkout (rel-7 and its ECO,
+  rel-7-eco1) and the release run, with the project's checks on both layouts.
+- ``density.png``: cell density and routed wire density of rel-7-eco1 on 5 um bins, with the same
+  peaks and bins as rel-6
   (``make picture``). Cell density peaks at 0.91 on the south edge in the DMA input, where the
   DMA port cells now stand in the first rows, and 8 of the 11 bins at or above the 99th
   percentile lie along that edge. Wire density peaks at 1.10 in the output tree and accumulator
