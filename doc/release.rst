@@ -15,7 +15,8 @@ Release 1.2
 Release 1.2 changes one behaviour of the event counters, as an ECO on the
 routed layout of release 1.1. It is the layout rel-7-eco1, built by ``make
 signoff`` from a clean checkout of ``fe11bca`` and judged by ``make release``
-on the same build (runs/release-3.rst). doc/eco.rst describes the patch.
+at ``f5895b3`` on the same build, whose ECO stage wrote the same layout again
+(runs/release-3.rst). doc/eco.rst describes the patch.
 
 For software:
 
@@ -49,8 +50,8 @@ The commits that rebuild each release:
      - Commit
      - Notes
    * - 1.2
-     - ``fe11bca``
-     - ``make signoff`` builds the 1.1 layout in ``build/layout``, signs it
+     - ``f5895b3``
+     - ``fe11bca`` gives the same layouts. ``make signoff`` builds the 1.1 layout in ``build/layout``, signs it
        off with its views in ``build/frozen/handoff``, then the ECO in
        ``build/eco1/layout`` with the 1.2 views in ``build/handoff``.
    * - 1.1
