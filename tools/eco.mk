@@ -19,3 +19,8 @@ endef
 # The ECO stage's router options, sourced through ECO_ROUTE_SETUP
 ECO_ROUTE_SETUP = tools/eco_route.tcl
 export ECO_ROUTE_SETUP
+
+# Copy a netlist without scan_out, for a job whose other netlist has it tied off or lacks it
+define eq_drop_scan_out
+	$(PYTHON) tools/eqcheck/drop_port.py scan_out $(1) $(2)
+endef
