@@ -82,8 +82,8 @@ $(ECO)/netlist/passed: $(ECO)/netlist/inputs.sha256
 	mkdir -p $(ECO)/netlist/in
 	BUILD_DIR=$(ECO) ODB_IN=$(LAYOUT)/9_eco.odb NETLIST_OUT=$(ECO)/netlist/patched.v \
 	    $(PNR_RUN) eco/netlist.tcl 2>&1 | tee $(ECO)/netlist/patch.log
-	$(PYTHON) tools/eqcheck/drop_port.py scan_out $(ECO)/synth/kelvin_aru.v $(ECO)/netlist/in/golden.v
-	$(PYTHON) tools/eqcheck/drop_port.py scan_out $(ECO)/netlist/patched.v $(ECO)/netlist/in/candidate.v
+	$(call eq_drop_scan_out,$(ECO)/synth/kelvin_aru.v,$(ECO)/netlist/in/golden.v)
+	$(call eq_drop_scan_out,$(ECO)/netlist/patched.v,$(ECO)/netlist/in/candidate.v)
 	$(call eq_pair_prepare,$(ECO)/netlist,scan_en: 0)
 	$(call eq_prove,$(ECO)/netlist)
 	touch $@
