@@ -12,7 +12,9 @@ and change records, pictures and documents. On the same build at ``f5895b3`` the
 again, since its inputs changed, and wrote a DEF byte for byte the same; no other stage ran.
 ``make release`` (``signoff run signoff/kelvin_aru_eco1.toml --release``) then judged that
 commit on the same build (release-3). ``record`` passed in signoff-12 and release-3 against the
-rows that signoff-10 wrote.
+rows that signoff-10 wrote. The commits after ``f5895b3`` change this record, the README and
+the make plumbing of the patch netlist proof (``make eco1-netlist``, which passed again in the
+development build); none changes a layout stage or the sign-off configuration.
 
 ::
 
