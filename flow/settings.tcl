@@ -22,15 +22,24 @@ set_thread_count [env_or THREADS 8]
 
 # Libraries
 set tech_lef $platform/lef/asap7_tech_1x_201209.lef
-set cell_lefs [list \
-  $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef \
-  $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef]
+# Threshold flavours. The flow places LVT and SLVT cells only. The power recovery ECO of release
+# 1.3 swaps cells to RVT, so every session on its layout names RVT as well (CELL_FLAVORS).
+set cell_flavors [env_or CELL_FLAVORS "LVT SLVT"]
+set flavor_suffix [dict create LVT L SLVT SL RVT R]
+foreach flavor $cell_flavors {
+  if {![dict exists $flavor_suffix $flavor]} {
+    error "settings: unknown cell flavour '$flavor' in CELL_FLAVORS"
+  }
+}
+set cell_lefs [lmap flavor $cell_flavors {
+  format %s/lef/asap7sc7p5t_28_%s_1x_220121a.lef $platform [dict get $flavor_suffix $flavor]
+}]
 set macro_lefs [list \
   $platform/lef/fakeram_256x64.lef \
   $platform/lef/fakeram7_128x64.lef]
 
 set slow_libs {}
-foreach flavor {LVT SLVT} {
+foreach flavor $cell_flavors {
   foreach group {AO_%s_SS_nldm_211120.lib.gz INVBUF_%s_SS_nldm_220122.lib.gz
                  OA_%s_SS_nldm_211120.lib.gz SEQ_%s_SS_nldm_220123.lib
                  SIMPLE_%s_SS_nldm_211120.lib.gz} {

@@ -774,7 +774,7 @@ def check_netlist(design, masters, path):
 def lef_paths(settings_path):
     platform = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7", "lef")
     names = ["asap7sc7p5t_28_L_1x_220121a.lef", "asap7sc7p5t_28_SL_1x_220121a.lef",
-             "fakeram_256x64.lef", "fakeram7_128x64.lef"]
+             "asap7sc7p5t_28_R_1x_220121a.lef", "fakeram_256x64.lef", "fakeram7_128x64.lef"]
     return [os.path.join(platform, name) for name in names]
 
 

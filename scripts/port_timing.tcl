@@ -8,7 +8,7 @@ set top kelvin_aru
 # Read one corner's libraries
 set flavor_files {AO_%s_%s_nldm_211120.lib.gz INVBUF_%s_%s_nldm_220122.lib.gz OA_%s_%s_nldm_211120.lib.gz
                   SEQ_%s_%s_nldm_220123.lib SIMPLE_%s_%s_nldm_211120.lib.gz}
-foreach flavor {LVT SLVT} {
+foreach flavor {LVT SLVT RVT} {
   foreach group $flavor_files {
     read_liberty $platform/lib/NLDM/asap7sc7p5t_[format $group $flavor [string toupper $corner]]
   }
