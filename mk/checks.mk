@@ -1,7 +1,7 @@
 # Project checks and hand-off views
 
 CHECKS := $(BUILD)/checks
-HANDOFF := $(BUILD)/handoff
+HANDOFF ?= $(BUILD)/frozen/handoff
 FINAL_DEF ?= $(LAYOUT)/final.def
 FINAL_GDS ?= $(LAYOUT)/final.gds
 START_DEF ?= $(LAYOUT)/3_scan.def
@@ -24,7 +24,7 @@ HANDOFF_VIEWS := $(addprefix $(HANDOFF)/kelvin_aru,.gds .lef .v .spef .bumps _ir
                   $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _shift_$(corner).lib) \
                   $(foreach session,$(HANDOFF_SESSIONS),_$(session).sdc))
 
-.PHONY: checks $(OWN_CHECKS) handoff worst-paths pin-table clock-table clean-checks
+.PHONY: checks $(OWN_CHECKS) views worst-paths pin-table clock-table clean-checks
 
 # Run the router sessions of these targets on fewer threads, beside the flow's own jobs. The
 # variable is private, so that a flow stage that they pull in keeps its own thread count.
@@ -93,7 +93,7 @@ worst-paths: $(FINAL_DEF) $(FINAL_SPEF)
 HANDOFF_TIMING := $(CHECKS)/handoff/timing
 STA_RUN := sta -no_init -no_splash -exit
 
-handoff: $(HANDOFF_VIEWS)
+views: $(HANDOFF_VIEWS)
 	@ls -l $(HANDOFF_VIEWS)
 
 $(HANDOFF)/kelvin_aru.gds: $(FINAL_GDS)
@@ -120,13 +120,25 @@ $(CHECKS)/handoff/model.sdc: $(SDC_FUNC)
 	sed '/^[[:space:]]*set_driving_cell/d' $< > $@
 	! grep -q set_driving_cell $@
 
+# Leakage and workload power of each corner for the models, from the whole sign-off run's layout,
+# extraction and workload activity, with the corner's cell views. The SRAM views have one corner.
+POWER_CORNER_LOGS := $(foreach corner,$(HANDOFF_CORNERS),$(CHECKS)/handoff/power_$(corner).log)
+
+$(POWER_CORNER_LOGS): $(CHECKS)/handoff/power_%.log: $(FINAL_DEF) scripts/power_groups.tcl
+	@mkdir -p $(@D)
+	SIGNOFF_RUN=$(SIGNOFF_RUN) CORNER=$* $(EXTRACT_RUN) scripts/power_groups.tcl > $@.new 2>&1
+	grep '^power_groups: corner' $@.new
+	mv $@.new $@
+
 # Write each corner's view in a session of its own, or the fast view takes the slow clock-to-output.
 $(HANDOFF)/kelvin_aru_%.lib: $(FINAL_DEF) $(HANDOFF)/kelvin_aru.spef $(CHECKS)/handoff/model.sdc scripts/write_timing_model.tcl \
-        $(MODEL_TIMER_SETUP)
+        $(MODEL_TIMER_SETUP) $(CHECKS)/handoff/power_%.log scripts/model_power.py
 	BUILD_DIR=$(BUILD) DESIGN_IN=$(FINAL_DEF) CORNER=$* MODEL=$@ MODEL_SDC=$(CHECKS)/handoff/model.sdc \
 	    SPEF_IN=$(HANDOFF)/kelvin_aru.spef \
 	    $(PNR_RUN) scripts/write_timing_model.tcl 2>&1 | tee $(CHECKS)/handoff/model_$*.log
 	test -s $@
+	$(PYTHON) scripts/model_power.py --model $@ --totals $(CHECKS)/handoff/power_$*.log --corner $* \
+	    --limits signoff/kelvin_aru.limits.toml
 
 # The shift views are written from each corner's hand-off shift constraints without the driving
 # cell. Those hold scan_en on the scan path alone, since held at the port it would reach the clock
@@ -142,12 +154,15 @@ $(SHIFT_MODEL_SDCS): $(CHECKS)/handoff/model_shift_%.sdc: $(HANDOFF)/kelvin_aru_
 	! grep -q 'set_case_analysis 1 \[get_ports scan_en\]' $@
 
 $(SHIFT_MODELS): $(HANDOFF)/kelvin_aru_shift_%.lib: $(FINAL_DEF) $(HANDOFF)/kelvin_aru.spef \
-        $(CHECKS)/handoff/model_shift_%.sdc scripts/write_timing_model.tcl $(MODEL_TIMER_SETUP)
+        $(CHECKS)/handoff/model_shift_%.sdc scripts/write_timing_model.tcl $(MODEL_TIMER_SETUP) \
+        $(CHECKS)/handoff/power_%.log scripts/model_power.py
 	BUILD_DIR=$(BUILD) DESIGN_IN=$(FINAL_DEF) CORNER=$* MODEL=$@ MODEL_SDC=$(CHECKS)/handoff/model_shift_$*.sdc \
 	    MODEL_LIBRARY=kelvin_aru_shift_$* \
 	    SPEF_IN=$(HANDOFF)/kelvin_aru.spef \
 	    $(PNR_RUN) scripts/write_timing_model.tcl 2>&1 | tee $(CHECKS)/handoff/model_shift_$*.log
 	test -s $@
+	$(PYTHON) scripts/model_power.py --model $@ --totals $(CHECKS)/handoff/power_$*.log --corner $* \
+	    --limits signoff/kelvin_aru.limits.toml --leakage-only
 
 # Time the block's ports with its own functional constraints, one corner a session, and record
 # the clock arrival at the reference register that each budget counts from. Both modes take these
@@ -269,6 +284,18 @@ handoff-model: $(foreach corner,$(HANDOFF_CORNERS),$(MODEL_CHECK)/model_func_$(c
 	        failed=$$((failed + 1)); \
 	    fi; \
 	    cat $(MODEL_CHECK)/compare_shift_$$corner.log; \
+	done; \
+	for corner in $(HANDOFF_CORNERS); do \
+	    for mode in func shift; do \
+	        echo "== handoff-model: power $$mode $$corner"; \
+	        if $(PYTHON) scripts/compare_model_power.py --model-log $(MODEL_CHECK)/time_model_$${mode}_$$corner.log \
+	                --totals $(CHECKS)/handoff/power_$$corner.log --limits signoff/kelvin_aru.limits.toml \
+	                $$([ $$mode = shift ] && echo --leakage-only); then \
+	            passed=$$((passed + 1)); \
+	        else \
+	            failed=$$((failed + 1)); \
+	        fi; \
+	    done; \
 	done; \
 	cat $(MODEL_CHECK)/insertion.tsv; \
 	echo "handoff-model: $$passed passed, $$failed failed"; \

@@ -185,11 +185,6 @@ eco1-mutants: $(ECO)/design.json
 eco1-function: $(ECO)/design.json
 	signoff run $(ECO_CONFIG) --only design,bench -j $(THREADS) --out $(BUILD)/signoff-eco1-function
 
-# The release run applies the release bars to the ECO layout on the same build, in a folder of its
-# own so that the whole run's reports stay for the hand-off views.
-release: $(ECO)/synth/kelvin_aru.v $(ECO_LAYOUT)/final.def $(ECO_LAYOUT)/final.gds
-	signoff run $(ECO_CONFIG) --release -j $(THREADS) --out $(BUILD)/signoff-release
-
 # picture of the ECO's cells and the registers that they join, for runs/
 eco1-picture: $(ECO_LAYOUT)/final.def
 	$(KLAYOUT_PYTHON) scripts/draw_eco.py --def $(ECO_LAYOUT)/final.def --lef $(CELL_LEFS) --table $(ECO_TABLE) \
@@ -202,17 +197,17 @@ eco1-signoff: $(ECO)/synth/kelvin_aru.v $(ECO_LAYOUT)/final.def $(ECO_LAYOUT)/fi
 # The project's checks and the hand-off views of the ECO layout
 ECO_CHECK_VARIABLES = FINAL_DEF=$(ECO_LAYOUT)/final.def FINAL_GDS=$(ECO_LAYOUT)/final.gds \
     FINAL_SPEF=$(ECO_LAYOUT)/10_eco1.spef FINAL_SPEF_DEF=$(ECO_LAYOUT)/10_eco1.def \
-    SIGNOFF_RUN=$(BUILD)/signoff/kelvin_aru_eco1 CHECKS=$(ECO)/checks
+    SIGNOFF_RUN=$(BUILD)/signoff/kelvin_aru_eco1 CHECKS=$(ECO)/checks HANDOFF=$(ECO)/handoff
 
 eco1-checks:
 	$(MAKE) --no-print-directory checks $(ECO_CHECK_VARIABLES)
 
 eco1-handoff:
-	$(MAKE) --no-print-directory handoff $(ECO_CHECK_VARIABLES)
+	$(MAKE) --no-print-directory views $(ECO_CHECK_VARIABLES)
 
 # The ECO leaves the abstract and the bump view as release 1.1 has them. The 1.1 views are those
 # that make signoff writes into build/frozen/handoff.
 eco1-abstract:
-	cmp $(BUILD)/frozen/handoff/kelvin_aru.lef $(HANDOFF)/kelvin_aru.lef
-	cmp $(BUILD)/frozen/handoff/kelvin_aru.bumps $(HANDOFF)/kelvin_aru.bumps
+	cmp $(BUILD)/frozen/handoff/kelvin_aru.lef $(ECO)/handoff/kelvin_aru.lef
+	cmp $(BUILD)/frozen/handoff/kelvin_aru.bumps $(ECO)/handoff/kelvin_aru.bumps
 	@echo "eco1-abstract: the LEF and the bump view equal those of the frozen layout"

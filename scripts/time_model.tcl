@@ -112,4 +112,8 @@ foreach clock {clk pclk} {
   report_checks -path_group $clock -digits 3 -format full_clock_expanded
   report_checks -path_group $clock -path_delay min -digits 3 -format full_clock_expanded
 }
+# Read back the power that the model carries, with the clocks at their constrained periods
+set power [sta::instance_power [get_cells $instance] [sta::cmd_scene]]
+puts [format "time_model: power of %s internal %.4f leakage %.4f mW" $instance \
+  [expr {[lindex $power 0] * 1e3}] [expr {[lindex $power 2] * 1e3}]]
 puts "time_model: done"
