@@ -235,7 +235,7 @@ $(BUILD)/timing/done: $(BUILD)/timing/inputs.sha256
 # wire density for runs/. RUN_NAME names the run in their titles, and PICTURE_DEF the layout
 # (the ECO's is build/eco1/layout/final.def).
 RUN_NAME ?= $(notdir $(realpath $(BUILD)))
-CELL_LEFS := $(filter-out %tech_1x_201209.lef,$(GDS_LEFS))
+CELL_LEFS := $(filter-out %tech_1x_201209.lef,$(GDS_LEFS)) $(ASAP7)/lef/asap7sc7p5t_28_R_1x_220121a.lef
 
 PICTURE_DEF ?= $(LAYOUT)/final.def
 
@@ -305,7 +305,7 @@ early: $(LAYOUT)/6_dplace.def
 # views are written from it. The views are built even where a check fails.
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
-FROZEN_CHECK_VARIABLES = HANDOFF=$(BUILD)/frozen/handoff CHECKS=$(BUILD)/frozen/checks
+FROZEN_CHECK_VARIABLES = CHECKS=$(BUILD)/frozen/checks
 
 signoff: $(LAYOUT)/final.def $(LAYOUT)/final.gds
 	status=0; signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) || status=$$?; \
@@ -315,6 +315,11 @@ signoff: $(LAYOUT)/final.def $(LAYOUT)/final.gds
 	$(MAKE) --no-print-directory eco1-checks || status=1; \
 	$(MAKE) --no-print-directory eco1-handoff || status=1; \
 	$(MAKE) --no-print-directory eco1-abstract || status=1; \
+	$(MAKE) --no-print-directory eco2 || status=1; \
+	$(MAKE) --no-print-directory eco2-signoff || status=1; \
+	$(MAKE) --no-print-directory eco2-checks || status=1; \
+	$(MAKE) --no-print-directory eco2-handoff || status=1; \
+	$(MAKE) --no-print-directory eco2-abstract || status=1; \
 	exit $$status
 
 # simulation
@@ -356,7 +361,7 @@ model:
 
 # continuous integration
 # The unit testbenches take about eleven minutes and run outside CI, with make unit.
-CI_STEPS := signoff-function eco1-function bench-sim eco1-bench model-test synth place equivalence early check-floorplan
+CI_STEPS := signoff-function eco1-function eco2-function bench-sim eco1-bench model-test synth place equivalence early check-floorplan
 
 ci:
 	@passed=0; failed=0; \
@@ -383,5 +388,6 @@ include mk/checks.mk
 include mk/access.mk
 include tools/eco.mk
 include mk/eco.mk
+include mk/eco2.mk
 
 FORCE:

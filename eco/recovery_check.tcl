@@ -1,0 +1,106 @@
+# Power recovery floors, one mode and corner
+
+source flow/settings.tcl
+
+set mode [env_or MODE ""]
+set corner [env_or CORNER ""]
+if {$mode ni {func shift} || $corner ni {ss ff}} {
+  error "recovery_check: MODE must be func or shift and CORNER ss or ff, not '$mode' '$corner'"
+}
+foreach name {ODB_IN SPEF_IN BEFORE SWAPS FLOOR ODB_OUT REVERTS_OUT} {
+  if {[env_or $name ""] eq ""} {
+    error "recovery_check: $name is not set"
+  }
+}
+set floor $::env(FLOOR)
+
+# The 1.2 slacks are written to 1 fs, so a slack that equals one reads up to half of that lower.
+set resolution 0.001
+set delay [expr {$corner eq "ss" ? "max" : "min"}]
+
+# Read the layout at one corner
+read_libraries $corner
+read_db $::env(ODB_IN)
+read_routed_timing [expr {$mode eq "func" ? $sdc_func : $sdc_shift}] $::env(SPEF_IN)
+sta::set_delay_calc_incremental_tolerance 0.0
+
+# Read the 1.2 slacks and the swaps
+set before [dict create]
+set handle [open $::env(BEFORE)]
+while {[gets $handle line] >= 0} {
+  lassign [split $line \t] name kind value
+  if {$kind eq "slack"} {
+    dict set before $name $value
+  }
+}
+close $handle
+set original [dict create]
+set handle [open $::env(SWAPS)]
+while {[gets $handle line] >= 0} {
+  if {[string match #* $line]} continue
+  lassign [split $line \t] name from to
+  dict set original $name $from
+}
+close $handle
+puts "recovery_check: $mode $corner: [dict size $before] endpoints of 1.2, [dict size $original] swaps, floor $floor ps"
+
+# Endpoints under their bound
+proc failing {} {
+  set found {}
+  dict for {name old} $::before {
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+      error "recovery_check: endpoint $name is not in the layout"
+    }
+    set slack [get_property $pin slack_$::delay]
+    if {$slack eq "" || [string is alpha $slack]} continue
+    if {$slack < min($::floor, $old) - $::resolution} {
+      lappend found [list $pin $slack $old]
+    }
+  }
+  return $found
+}
+
+# Undo the swaps on the worst path of each failing endpoint
+# Every register and macro endpoint must keep min(FLOOR, its 1.2 slack). Where one falls under,
+# each swapped cell on its worst path goes back to its 1.2 flavour, and the endpoints are timed
+# again, until none falls under.
+set reverted {}
+for {set round 1} {$round <= 20} {incr round} {
+  set found [failing]
+  puts "recovery_check: $mode $corner round $round: [llength $found] endpoints under their bound"
+  if {![llength $found]} break
+  set undone 0
+  foreach entry $found {
+    lassign $entry pin slack old
+    set path [find_timing_paths -to $pin -path_delay $delay -group_path_count 1]
+    foreach point [get_property $path points] {
+      set cell [get_cells -quiet -of_objects [get_property $point pin]]
+      if {$cell eq ""} continue
+      set name [get_full_name $cell]
+      if {![dict exists $original $name] || [get_property $cell ref_name] eq [dict get $original $name]} continue
+      replace_cell $cell [dict get $original $name]
+      lappend reverted [list $name [dict get $original $name] [get_full_name $pin] $slack $old]
+      incr undone
+    }
+  }
+  if {!$undone} {
+    error "recovery_check: $mode $corner: [llength $found] endpoints under their bound with no swapped cell on their worst path, such as [get_full_name [lindex $found 0 0]] at [lindex $found 0 1] ps"
+  }
+}
+if {[llength [failing]]} {
+  error "recovery_check: $mode $corner: endpoints still under their bound after 20 rounds"
+}
+
+# Record the reverted cells
+set out [open $::env(REVERTS_OUT) a]
+foreach entry $reverted {
+  lassign $entry name master endpoint slack old
+  puts $out [format "%s\t%s\t%s\t%s\t%.3f\t%.3f" $name $master ${mode}_$corner $endpoint $slack $old]
+}
+close $out
+puts "recovery_check: $mode $corner: [llength $reverted] cells back to their 1.2 flavour"
+puts [format "recovery_check: $mode $corner: worst %s slack %.3f ps" $delay [expr {[sta::worst_slack_cmd $delay] * 1e12}]]
+write_db $::env(ODB_OUT)
+write_def [file rootname $::env(ODB_OUT)].def
+puts "recovery_check: wrote $::env(ODB_OUT)"
