@@ -61,11 +61,56 @@ proc failing {} {
   return $found
 }
 
+# Swapped cells that drive a pin over the slew guard
+proc slew_drivers {} {
+  tee -variable text -quiet {report_check_types -max_slew -violators -digits 3}
+  set drivers {}
+  foreach line [split $text \n] {
+    if {![string match *VIOLATED* $line]} continue
+    set pin [get_pins -quiet [lindex $line 0]]
+    if {$pin eq "" || ![string is double -strict [lindex $line 2]]} {
+      error "recovery_check: unparsed slew line: $line"
+    }
+    if {[get_property $pin direction] ne "output"} {
+      set pin [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    }
+    foreach driver $pin {
+      set cell [get_cells -of_objects $driver]
+      set name [get_full_name $cell]
+      if {[dict exists $::original $name] && [get_property $cell ref_name] ne [dict get $::original $name]} {
+        lappend drivers [list $cell [lindex $line 0] [lindex $line 2]]
+      }
+    }
+  }
+  return $drivers
+}
+
+# Undo the swaps that drive a pin over the slew guard
+# A higher threshold drives more slowly, so a swapped cell on a long net can break the limit of
+# 320 ps that sign-off holds every pin to. The guard stands 20 ps under it, for the difference
+# between the timers. Pins over the guard behind an unswapped driver are release 1.2's own.
+set_max_transition 300 [current_design]
+set reverted {}
+for {set round 1} {$round <= 20} {incr round} {
+  set found [slew_drivers]
+  puts "recovery_check: $mode $corner slew round $round: [llength $found] pins over the slew guard behind a swapped cell"
+  if {![llength $found]} break
+  foreach entry $found {
+    lassign $entry cell pin slew
+    set name [get_full_name $cell]
+    if {[get_property $cell ref_name] eq [dict get $original $name]} continue
+    replace_cell $cell [dict get $original $name]
+    lappend reverted [list $name [dict get $original $name] slew $pin $slew]
+  }
+}
+if {[llength [slew_drivers]]} {
+  error "recovery_check: $mode $corner: swapped cells still drive pins over the slew guard after 20 rounds"
+}
+
 # Undo the swaps on the worst path of each failing endpoint
 # Every register and macro endpoint must keep min(FLOOR, its 1.2 slack). Where one falls under,
 # each swapped cell on its worst path goes back to its 1.2 flavour, and the endpoints are timed
 # again, until none falls under.
-set reverted {}
 for {set round 1} {$round <= 20} {incr round} {
   set found [failing]
   puts "recovery_check: $mode $corner round $round: [llength $found] endpoints under their bound"
@@ -80,7 +125,7 @@ for {set round 1} {$round <= 20} {incr round} {
       set name [get_full_name $cell]
       if {![dict exists $original $name] || [get_property $cell ref_name] eq [dict get $original $name]} continue
       replace_cell $cell [dict get $original $name]
-      lappend reverted [list $name [dict get $original $name] [get_full_name $pin] $slack $old]
+      lappend reverted [list $name [dict get $original $name] slack [get_full_name $pin] $slack]
       incr undone
     }
   }
@@ -95,8 +140,8 @@ if {[llength [failing]]} {
 # Record the reverted cells
 set out [open $::env(REVERTS_OUT) a]
 foreach entry $reverted {
-  lassign $entry name master endpoint slack old
-  puts $out [format "%s\t%s\t%s\t%s\t%.3f\t%.3f" $name $master ${mode}_$corner $endpoint $slack $old]
+  lassign $entry name master reason pin value
+  puts $out [format "%s\t%s\t%s\t%s\t%s\t%.3f" $name $master ${mode}_$corner $reason $pin $value]
 }
 close $out
 puts "recovery_check: $mode $corner: [llength $reverted] cells back to their 1.2 flavour"

@@ -22,15 +22,15 @@ keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement", "log
 layers = ["M8", "V8", "M9"]
 
 # ECO targets (doc/power_recovery.rst): the threshold swap adds, removes and moves no cell and
-# routes no net; it changes the flavour of 50,706 cells, and the workload power at SS falls to
-# 97.52 mW in the stage's estimate, against 99.24 mW on release 1.2.
+# routes no net. It changes the flavour of 50,630 cells, and the workload power at SS falls to
+# about 97.52 mW (signoff-13, on the first recovery layout), against 99.24 mW on release 1.2.
 [[goal]]
 figure = "power_mw"
 max = 97.6
 
 [[goal]]
 figure = "cells_resized"
-max = 50706
+max = 50630
 
 [[goal]]
 figure = "cells_added"
