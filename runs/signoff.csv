@@ -31,3 +31,19 @@ kelvin_aru_eco1,setup_slack_ns,0.033406
 kelvin_aru_eco1,synth_cells,59352
 kelvin_aru_eco1,timed_endpoints,51032
 kelvin_aru_eco1,wire_length_um,479851
+kelvin_aru_eco2,bench_beats_per_kilocycle,1000
+kelvin_aru_eco2,bench_port_latency_cycles,5
+kelvin_aru_eco2,bench_verdict_latency_cycles,17
+kelvin_aru_eco2,cell_area_um2,10011.6
+kelvin_aru_eco2,core_area_um2,30561.3
+kelvin_aru_eco2,die_area_um2,32123.1
+kelvin_aru_eco2,excepted_endpoints,314
+kelvin_aru_eco2,exceptions,16
+kelvin_aru_eco2,hold_slack_ns,0.009042
+kelvin_aru_eco2,max_delays_ns,1
+kelvin_aru_eco2,period_ns,1
+kelvin_aru_eco2,power_mw,97.5202
+kelvin_aru_eco2,setup_slack_ns,0.035599
+kelvin_aru_eco2,synth_cells,59352
+kelvin_aru_eco2,timed_endpoints,51032
+kelvin_aru_eco2,wire_length_um,479851
