@@ -164,7 +164,7 @@ eco2-power:
 	    --clock-cells $(RECOVERY_LAYOUT)/clock_cells.txt \
 	    --before $(RECOVERY_POWER)/kelvin_aru_eco1.tsv --after $(RECOVERY_POWER)/kelvin_aru_eco2.tsv \
 	    --report-before $(BUILD)/signoff/kelvin_aru_eco1/report.json \
-	    --report-after $(BUILD)/signoff/kelvin_aru_eco2/report.json --out $(RECOVERY_POWER)/breakdown.rst
+	    --report-after $(BUILD)/signoff/kelvin_aru_eco2/report.json --out $(RECOVERY_POWER)/breakdown.txt
 
 # the recovery configuration's design and bench checks, for CI
 eco2-function: $(ECO)/design.json
