@@ -2,15 +2,15 @@
 Hand-off views and project checks
 =================================
 
-Kelvin-ARU goes to chip integration as a hard block. From release 1.2 the block is the ECO
-layout, and ``make eco1-handoff`` builds its views in ``build/handoff/`` from
-``build/eco1/layout/final.def`` and ``final.gds``, its extraction, and the IR data that the
-ECO's whole sign-off run leaves in ``build/signoff/kelvin_aru_eco1/ir/``. ``make handoff``
-builds the same views from the release 1.1 layout (``build/layout/``) and its sign-off run;
-``make signoff`` writes those into ``build/frozen/handoff/``. Every view is rebuilt when the
-layout changes, and none of them is committed. ``make eco1-checks`` runs the project's checks
-below on the ECO layout, and ``make eco1-abstract`` fails unless its LEF and bump view equal
-the 1.1 ones.
+Kelvin-ARU goes to chip integration as a hard block. From release 1.3 the block is the power
+recovery layout, and ``make handoff`` (``make eco2-handoff``) builds its views in
+``build/handoff/`` from ``build/eco2/layout/final.def`` and ``final.gds``, its extraction, and
+the IR data and workload activity that its whole sign-off run leaves in
+``build/signoff/kelvin_aru_eco2/``. ``make eco1-handoff`` builds the views of the 1.2 layout in
+``build/eco1/handoff/``, and ``make signoff`` writes those of the 1.1 layout into
+``build/frozen/handoff/``. Every view is rebuilt when the layout changes, and none of them is
+committed. ``make eco2-checks`` runs the project's checks below on the 1.3 layout, and ``make
+eco2-abstract`` fails unless its LEF and bump view equal the 1.1 ones.
 
 Views
 =====
@@ -24,7 +24,8 @@ Views
    * - ``kelvin_aru.gds``
      - Copy of the final GDS. The SRAM macros are black boxes with their LEF pins.
    * - ``kelvin_aru.lef``
-     - Abstract with the signal pins, the supply pins and every used layer blocked over the die
+     - Abstract with the signal pins, the supply pins and every used layer blocked over the die,
+       except the RVT implants, so that the view stays that of release 1.1
    * - ``kelvin_aru_ss.lib``, ``_tt.lib``, ``_ff.lib``
      - Functional timing models at SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C)
    * - ``kelvin_aru_shift_ss.lib``, ``_tt.lib``, ``_ff.lib``
@@ -52,6 +53,12 @@ the shift models from each corner's hand-off shift constraints, both with the
 delay to every arc. The clock tree is propagated and the parasitics are those of
 ``kelvin_aru.spef``. The writer sources the timer settings that ``MODEL_TIMER_SETUP`` names
 (tools/README.rst), which time each input of a gate alone, as OpenSTA does.
+
+Every model then gets the block's leakage at its corner as ``cell_leakage_power``, and each
+functional model gets the workload's dynamic energy a cycle on ``clk``, half on each edge, as a
+scalar ``internal_power`` (``scripts/model_power.py``). Both come from a power run of the corner
+on the whole sign-off run's layout, extraction and workload activity (``scripts/power_groups.tcl``),
+with the SRAMs' fixed figures of the specification added to the dynamic energy.
 
 Path exceptions given with ``-through`` or ``-to`` do not enter the models, so the models can be
 tighter than the block. The SRAM views have one corner only, so the SRAM arcs of the
@@ -172,9 +179,10 @@ and the matching exit code. A check whose input is missing or cannot be read fai
      - hand-off netlist, SPEF and SDCs, the sign-off run's timing
    * - Timing models
      - hold never more than 1 ps optimistic, setup and hold within 5 ps, by port group, in both
-       modes; every scan chain timed at both ends
+       modes; every scan chain timed at both ends; the power read back through each model
+       within 1% of the block's leakage and workload power at its corner
      - ``handoff-model``
-     - hand-off models and SDCs, the flat block's port timing
+     - hand-off models and SDCs, the flat block's port timing, the corner's power run
    * - Abstract and bump view
      - pins on their edges and layers, supply pins on the bumps, clean read-back
      - ``handoff-abstract``

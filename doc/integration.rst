@@ -180,7 +180,7 @@ Hold margin
 -----------
 
 The block keeps at least 8 ps of hold slack at FF on every internal path
-(+8.8 ps in the release 1.1 and 1.2 runs), because flat timing at the chip
+(+9.0 ps in the release 1.3 run, +8.8 ps in 1.1 and 1.2), because flat timing at the chip
 top reads a block's internal hold 4 to 6 ps worse than the block alone. The
 top must not use this margin. Hold at the ports is the top's to close against
 the budgets.
@@ -213,9 +213,45 @@ per-macro SRAM power and are estimates.
 Power
 =====
 
-The block draws 99.24 mW at SS in the sustained workload, with every stream
-at full rate. The SRAMs count 36 mW of it at the specification's per-macro
-figures, so the total is an estimate.
+The block draws 97.52 mW at SS in the sustained workload of release 1.3, with
+every stream at full rate (1.2 drew 99.24 mW). Of that, 75.56 mW is in the
+SRAMs: 36 mW at the specification's per-macro figures and 39.56 mW from the
+kit's SRAM views, whose clock pin energy does not depend on the access. The
+clock tree and its gates draw 4.38 mW, the registers 9.73 mW and the logic
+7.85 mW. The power recovery of release 1.3 is described in
+doc/power_recovery.rst.
+
+The timing models carry the block's power for a top's power analysis. Each
+functional model puts the workload's dynamic energy on ``clk``, half on each
+edge, and every model gives the block's leakage as ``cell_leakage_power``.
+With ``clk`` at 1.0 GHz a top reads back the figures below, within 1%
+(``make eco2-checks``, handoff-model). The SRAM views have one corner, so
+their 1.81 mW of leakage and their clock pin energy are the same at every
+corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 25 25 30
+
+   * - Corner
+     - Workload power
+     - Leakage
+     - Dynamic energy on ``clk``
+   * - SS
+     - 97.52 mW
+     - 2.43 mW
+     - 95.1 pJ a cycle
+   * - TT
+     - 101.81 mW
+     - 1.89 mW
+     - 99.9 pJ a cycle
+   * - FF
+     - 109.78 mW
+     - 1.86 mW
+     - 107.9 pJ a cycle
+
+The TT and FF figures take the SS run's workload activity with each corner's
+cell views.
 
 Estimates
 =========

@@ -238,3 +238,14 @@ Not checked: the saturation cases force the counter through the hierarchy,
 the sweep of the reset release assumes the crossing's present latency, and a
 read that meets an increment is not made to happen.
 
+Release 1.3 power recovery
+==========================
+
+The power recovery of release 1.3 changes no function, so no testbench
+changed. Sign-off's ``equiv`` proves the recovery layout equal to the patched
+synthesis of release 1.2, and its bench, gate-level and ``rtl`` checks run
+on it as on 1.2. The project's own checks that the recovery adds were each
+seen to fail on a bad input: ``check_floors.py`` on the stage's output before
+the endpoint check existed, and the models' power read-back on a power run
+with 2 mW taken off (runs/power-1.rst).
+
