@@ -2,45 +2,73 @@
 Kelvin-ARU release notes
 ==========================
 
-Release 1.2 hands Kelvin-ARU to chip integration as a hard block,
+Release 1.3 hands Kelvin-ARU to chip integration as a hard block,
 ``kelvin_aru``, 219.51 by 146.34 um, with 14 SRAM macros inside. It is
 signed off in the functional mode at 1.0 GHz and in scan shift at 100 MHz, at
 the SS, TT and FF corners of the ASAP7 kit. The integration notes
 (doc/integration.rst) give the clock, port, reset, supply and margin rules that
 go with the views.
 
-Release 1.2
+Release 1.3
 ===========
 
-Release 1.2 changes one behaviour of the event counters, as an ECO on the
-routed layout of release 1.1. It is the layout rel-7-eco1, built by ``make
-signoff`` from a clean checkout of ``fe11bca`` and judged by ``make release``
-at ``f5895b3`` on the same build, whose ECO stage wrote the same layout again
-(runs/release-3.rst). doc/eco.rst describes the patch.
+Release 1.3 is the routed layout of release 1.2 with a power recovery ECO,
+which swaps cells to a higher threshold flavour of the same footprint where
+their slack allows it. It changes no wire, placement, port or function. The
+swaps are held to the worst setup and hold of release 1.2 (+33.4 ps at SS,
++8.8 ps at FF). It is the layout rel-8-eco2, built by ``make signoff`` from a
+clean checkout of ``32e6dd0`` (moved to ``5e23d04``, which changes only the
+abstract writer, before any view was written) and judged by ``make release``
+on the same build (runs/release-4.rst). doc/power_recovery.rst describes the
+ECO.
 
-For software:
+For integration
+---------------
 
-* A clearing write to ``CNT_*`` that meets an increment of the same counter
-  in one core cycle leaves the counter at 1, also when it was saturated.
-  Releases 1.0 and 1.1 leave it at 0, so a driver that reads and clears
-  ``CNT_RETRY`` or ``CNT_FAILED`` during traffic can miss one event a clear
-  there. Note that events between the read and the clearing write are still
-  cleared with the count, as before, since a read and a clear are two APB
-  accesses. Registers, reset values, strobes, saturation and every other
-  outcome are those of 1.1 (doc/interface.rst).
+The block's workload power at SS and its leakage at each corner of the models
+are given below. They rest on the typical-only SRAM views and the
+specification's per-macro SRAM power, so they are estimates. Release 1.2 drew
+99.2 mW at SS (estimate) in the same workload. The Liberty models now carry
+the power: each functional model puts the workload's dynamic energy on
+``clk``, and every model gives the leakage (doc/integration.rst, Power). Of
+the leakage, 1.81 mW is the SRAM views' at every corner.
 
-For integration:
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
 
-* The abstract and the bump view are byte for byte those of 1.1, so the top's
-  floorplan, pin routes and supply need no change.
-* The netlist, the GDS, the SPEF, the timing models, the hand-off SDCs and the
-  IR map change and must replace their 1.1 copies. The ECO adds 25 cells
-  beside the counters in the register file and routes 50 nets; no port, pin,
-  clock tree cell or placed cell of 1.1 moved.
-* Port timing is that of 1.1 within 1 ps of data arrival. The clock arrival
-  to balance (doc/clock_arrival.rst) is unchanged at 0.1 ps.
+   * - Figure
+     - Release 1.3
+   * - Workload power at SS
+     - 97.52 mW
+   * - Leakage at SS
+     - 2.43 mW
+   * - Leakage at TT
+     - 1.89 mW
+   * - Leakage at FF
+     - 1.86 mW
 
-The commits that rebuild each release:
+Views
+-----
+
+The LEF and the bump view are byte for byte those of 1.1, so the top's
+floorplan, pin routes and supply need no change. The Liberty models, the
+netlist, the SPEF, the GDS and the SDCs are rewritten from the new layout and
+must replace their 1.2 copies, as must the IR map and its data (VDD drops
+2.18% at the workload's power, against 2.20% on 1.2). The abstract leaves out
+the RVT implant layers, which the recovery's cells use, so that it stays the
+1.1 view. Timing at the ports changes within the budgets, and the clock
+arrival at the port registers moves by under 1 ps (doc/clock_arrival.rst).
+``make signoff`` writes the views into ``build/handoff``, those of the 1.2
+layout into ``build/eco1/handoff`` and those of the 1.1 layout into
+``build/frozen/handoff``. ``make eco2-handoff`` writes them again from a built
+recovery layout and its sign-off run.
+
+Rebuilding earlier releases
+---------------------------
+
+You can rebuild an earlier release by checking out its commit and running
+``make signoff`` with ``build/`` empty.
 
 .. list-table::
    :header-rows: 1
@@ -50,10 +78,12 @@ The commits that rebuild each release:
      - Commit
      - Notes
    * - 1.2
-     - ``f5895b3``
-     - ``fe11bca`` gives the same layouts. ``make signoff`` builds the 1.1 layout in ``build/layout``, signs it
-       off with its views in ``build/frozen/handoff``, then the ECO in
-       ``build/eco1/layout`` with the 1.2 views in ``build/handoff``.
+     - ``fe11bca``
+     - Built from this commit and judged at ``f5895b3``, which gives the same
+       layouts. ``make signoff`` builds the 1.1 layout in ``build/layout``,
+       signs it off with its views in ``build/frozen/handoff``, then the ECO
+       in ``build/eco1/layout`` with the 1.2 views in ``build/handoff``
+       (a checkout of 1.3 puts them in ``build/eco1/handoff``).
    * - 1.1
      - ``5038a41``
      - Any commit up to ``5f8693c`` rebuilds the same layout and views.
@@ -61,13 +91,206 @@ The commits that rebuild each release:
      - ``be744f0``
      - The layout flow changed in 1.1, so only this commit gives 1.0.
 
+Release 1.2
+===========
+
+Release 1.2 changes one behaviour of the event counters. Because ``rtl/`` and
+the 1.1 flow are frozen, the change is an ECO on the routed layout of release
+1.1. It is the layout rel-7-eco1, built by ``make signoff`` from a clean
+checkout of ``fe11bca`` and judged by ``make release`` at ``f5895b3`` on the
+same build, whose ECO stage wrote the same layout again (runs/release-3.rst).
+doc/eco.rst describes the patch.
+
+For software
+------------
+
+* A clearing write to ``CNT_*`` that meets an increment of the same counter
+  in one core cycle leaves the counter at 1, also when it was saturated.
+  Releases 1.0 and 1.1 leave it at 0, so a driver that reads and clears
+  ``CNT_RETRY`` or ``CNT_FAILED`` during traffic can miss one event a clear
+  there. Note that events between the read and the clearing write are still
+  cleared with the count, as before, since a read and a clear are two APB
+  accesses. Registers, reset values, strobes, saturation and every other
+  outcome are those of 1.1 (doc/interface.rst, Counters).
+
+For integration
+---------------
+
+* The abstract and the bump view are byte for byte those of 1.1
+  (``make eco1-abstract``), so the top's floorplan, pin routes and supply
+  need no change.
+* The netlist, the GDS, the SPEF, the timing models, the hand-off SDCs and the
+  IR map change and must replace their 1.1 copies. The ECO adds 25 cells
+  beside the counters in the register file and routes 50 nets. No port, pin,
+  clock tree cell or placed cell of 1.1 moved.
+* Port timing is that of 1.1 within 1 ps of data arrival. The clock arrival
+  to balance (doc/clock_arrival.rst) is unchanged at 0.1 ps.
+
+The ECO
+-------
+
+* ``eco/counter_clear.patch`` holds the RTL change and the unit testbench's
+  ``counter_clear`` and ``counter_clear_reset`` tests, which count every
+  collision on each of the eight counters and fail on the unpatched RTL (40
+  and 86 mismatches). ``make eco1-mutants`` kills all 13 mutants of the
+  changed lines. The twelve top-level runs and every other unit run pass on
+  the patched RTL.
+* The patched RTL, synthesized with the frozen script, equals the frozen
+  synthesis at every register but bit 0 of the eight counters, and differs at
+  exactly those (``make eco1-logic``). The patch on the frozen routed netlist,
+  25 cells that reuse its nets, is proved equal to the patched synthesis
+  before any layout (``make eco1-netlist``).
+* ``eco/counter_clear.tcl`` adds the 25 cells with every 1.1 cell locked and
+  routes only the nets whose pins change, holding every other routed net.
+  Sign-off's ``frozen`` check judged the result, as the table below shows.
+* No endpoint outside the patch lost more than 1 ps. The 170 endpoints behind
+  the nets that the patch taps lost 1.0 to 4.9 ps and keep over 100 ps of
+  setup slack. runs/clear-1.rst gives them and the worst path of each path
+  class before and after the ECO.
+* The ECO's own targets are goals of ``signoff/kelvin_aru_eco1.toml``, which
+  includes the locked limits unchanged.
+
+Sign-off
+--------
+
+From a clean checkout of ``fe11bca`` with ``build/`` empty, ``make signoff``
+rebuilt the 1.1 layout (rel-7), whose whole run signoff-11 ended with this
+line::
+
+    SIGNOFF PASS kelvin_aru: 30 passed; not applicable: frozen, antenna, levels, faults
+
+It then built the ECO, whose whole run signoff-12 ended with this one::
+
+    SIGNOFF PASS kelvin_aru_eco1: 31 passed; not applicable: antenna, levels, faults
+
+The project's checks gave 11 passed, 0 failed on each layout. The changes at
+``f5895b3`` move the router's hold into ``tools/`` and touch records and
+documents. On the same build at that commit, the ECO stage wrote the same DEF
+again, and ``make release`` judged it with the same line as signoff-12. The
+release run is
+``signoff run signoff/kelvin_aru_eco1.toml --release``.
+``signoff/pending`` held no row.
+
+The figures of release 1.2 that release 1.3 replaces are given below, from
+signoff-12 unless the Run column names one of the project's checks, which ran
+on the same layout. Die area, macro area, the bench figures and the layers
+read the same in signoff-12 as in the README's table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 18 30 18
+
+   * - Target
+     - Limit
+     - Release 1.2
+     - Run
+   * - Setup, func, SS, 5% OCV, 30 ps uncertainty
+     - >= 0
+     - +33.4 ps (worst over modes)
+     - signoff-12 slack
+   * - Hold, func and shift, every corner, 10 ps uncertainty
+     - >= 0
+     - +8.8 ps (worst over modes and corners)
+     - signoff-12 slack
+   * - Scan shift at 100 MHz, setup at SS
+     - >= 0
+     - +831.1 ps
+     - signoff-12 slack
+   * - Core clock insertion delay at SS
+     - <= 350 ps
+     - 269.1 ps
+     - ``make eco1-checks`` (clock-skew)
+   * - Core clock skew at SS, registers and SRAM clock pins
+     - <= 80 ps
+     - 43.8 ps
+     - ``make eco1-checks`` (clock-skew)
+   * - SLVT share of standard cells
+     - <= 32%
+     - 7.9% (5,256 of 66,444)
+     - ``make eco1-checks`` (check-slvt)
+   * - Static IR drop at peak workload power (3% at 1.25 times peak)
+     - <= 2.4% a rail
+     - VDD 2.20%, VSS 1.79% (estimate)
+     - signoff-12 ir
+   * - Starting utilization
+     - 52%
+     - 52.0%
+     - ``make eco1-checks`` (check-utilization)
+   * - Final utilization
+     -
+     - 54.2%
+     - ``make eco1-checks`` (check-utilization)
+   * - Port cell to pin, every signal port
+     - <= 10 um
+     - 4.42 um (``pclk``'s tree root), 2.67 um for the cells the flow places
+     - ``make eco1-checks`` (port-cells)
+   * - Router violations, DRC and LVS
+     - none beyond a stock block's
+     - 0 router violations, drc and lvs pass (sampled windows, black-box
+       macros)
+     - signoff-12 routing, drc, lvs
+   * - Workload power at SS
+     -
+     - 99.2 mW (estimate)
+     - signoff-12 power
+   * - ECO: cells added, removed, resized, moved
+     - 25, 0, 0, 0 (doc/eco.rst)
+     - 25, 0, 0, 0
+     - signoff-12 frozen and goals
+   * - ECO: nets routed
+     - <= 50
+     - 50 (the 25 frozen nets whose pins changed and the 25 new ones)
+     - signoff-12 frozen and goals
+   * - ECO: endpoint slack lost outside the patch
+     - <= 1 ps
+     - 0.994 ps (func SS)
+     - ``make eco1-timing``
+   * - ECO: 1.1 frozen in ports, pins, pin order, outline, clock tree,
+       placement, logic, M8 to M9
+     - kept
+     - kept, 8 registers excepted (bit 0 of each counter)
+     - signoff-12 frozen
+
+Views
+-----
+
+At release 1.2, ``make signoff`` built every view of the 1.2 layout from a
+clean checkout into ``build/handoff/``, after the ECO's whole sign-off run,
+and ``make eco1-handoff`` built them again from an existing ECO layout and
+sign-off run. From release 1.3 the 1.2 views go to ``build/eco1/handoff/``.
+The views of the 1.1 layout that the same run signs off first go to
+``build/frozen/handoff/``.
+
+The hand-off checks passed on the 1.2 views. The hand-off SDCs read in a plain
+timing session with no warning. In the functional mode they give the port
+slacks of the block's own constraints within 1 ps at every corner, and no port
+reads more than 1 ps better than in sign-off's timing (``handoff-sdc``). The
+abstract holds its 933 signal pins to their edges and layers and its supply
+pins to the twelve bumps, and reads back with no warning
+(``handoff-abstract``).
+
+The static IR map at 1.25 times the peak power (``make eco1-handoff``, drawn
+from the run's voltage data by ``scripts/ir_map.py``) peaks at 17.3 mV on VDD,
+against 18.9 mV (3%), as in 1.1.
+
+.. figure:: ir_map.png
+
+   Static IR map at 1.25 times peak power, VDD and VSS (rel-6 hand-off)
+
+.. figure:: ../runs/density.png
+
+   Cell and wire density of the final layout (rel-7-eco1)
+
 Release 1.1
 ===========
 
 Release 1.1 is the layout rel-6, built by ``make signoff`` from a clean
 checkout of ``5038a41`` and judged by ``make release`` at ``7e27341``, whose
 changes since ``5038a41`` touch only the views and their checks. The RTL and
-the outline are those of 1.0. What changes for integration:
+the outline are those of 1.0. It was signed off with the hand-off complete.
+
+For integration
+---------------
 
 * Every signal port has one cell of its own within 4.5 um of its pin, and
   every pin net carries at most 4.6 um of wire and 0.48 fF (1.0: up to
@@ -84,13 +307,80 @@ the outline are those of 1.0. What changes for integration:
   ``scan_out`` gates instead of at the port, so that plain OpenSTA times all
   32 scan ports. Their cell filters name the block's own cells.
 * The abstract is unchanged in form. A top with a port facing each of its 933
-  signal pins routes with no violation (runs/access-1.rst).
+  signal pins routes with no violation, and ``handoff-access`` checks it
+  (runs/access-1.rst).
 * The clock arrival to balance moves with the new tree: the mean ``clk``
   arrival at the port registers is 248.5 ps at SS (1.0: 261.8 ps), see
   doc/clock_arrival.rst. Every view of 1.0 must be replaced by its 1.1 copy.
 
+Changes in the flow
+-------------------
+
+The records are in runs/.
+
+* Every port cell is fixed at its pin before timing repair
+  (``flow/port_cells.tcl``), and ``scan_en`` and ``test_mode`` have port
+  buffers of their own. The floorplan and scan check in CI and the project's
+  check ``port-cells`` hold every port cell within 10 um of its pin
+  (runs/ports-1.rst).
+* The timing models are written with each gate input timed alone, as OpenSTA
+  and sign-off time it, because the router's default read the hold of
+  ``up_data[83]`` 11 ps low (runs/timer-1.rst). ``handoff-model``, which
+  failed in 1.0 on DMA hold, passes at SS, TT and FF.
+* With ``scan_en`` held at the port, 12 of the 16 ``scan_in`` and 11 of the
+  16 ``scan_out`` ports were untimed. The shift-mode models are checked as the
+  functional ones are (runs/shift-1.rst).
+* The placement moved with the fixed port cells. The 1.0 layout is not kept,
+  because its port nets are what 1.1 corrects and every target is still met.
+
+The figures moved as below. The port groups' setup slack fell because the
+wire that ran between pin and port buffer now runs behind the buffer.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Figure
+     - Release 1.0
+     - Release 1.1
+   * - Setup slack (on a lane adder)
+     - +37.4 ps
+     - +33.4 ps
+   * - Hold slack (at FF)
+     - +9.1 ps
+     - +8.8 ps
+   * - Workload power at SS (estimate)
+     - 98.9 mW
+     - 99.2 mW
+   * - Core clock insertion delay at SS
+     - 286.4 ps
+     - 269.1 ps
+   * - SLVT share
+     - 10.0%
+     - 7.9%
+   * - Setup slack, events port group
+     - +219.6 ps
+     - +146.1 ps
+   * - Setup slack, upstream port group
+     - +71.4 ps
+     - +67.0 ps
+
+Sign-off
+--------
+
+From a clean checkout of ``5038a41`` with ``build/`` empty, ``make signoff``
+rebuilt the layout to GDS, and the whole run signoff-6 ended with this line::
+
+    SIGNOFF PASS kelvin_aru: 30 passed; not applicable: frozen, antenna, levels, faults
+
+The project's checks gave 9 passed, 0 failed. On the same build at
+``7e27341``, ``make checks handoff`` gave 11 passed, 0 failed, and
+``make release`` ended with the same verdict line. Its release run is
+``signoff run signoff/kelvin_aru.toml --release``. A whole run with ``--record`` on the same build, signoff-7,
+wrote the moved figures into runs/signoff.csv (runs/signoff-6.rst).
+
 The commits from ``7e27341`` to ``5f8693c`` change views' checks, pictures,
-records and documents; none changes the RTL, the constraints or a flow stage.
+records and documents. None changes the RTL, the constraints or a flow stage.
 To rebuild release 1.1, check out ``5038a41``, or any commit up to
 ``5f8693c``, and run ``make signoff`` with ``build/`` empty. Release 1.2 adds
 its ECO on top of this flow, and its checkout still rebuilds the 1.1 layout
@@ -99,21 +389,38 @@ first.
 Release 1.0
 ===========
 
-Release 1.0 was built and judged at commit ``be744f0``; the commits after
-it up to ``b106a00`` change records and notes, and let ``make signoff``
-build the views where an own check fails; none changes the layout. To
-rebuild release 1.0, check out ``be744f0`` and run ``make signoff`` with
-``build/`` empty. Release 1.1 changes the layout flow, so only that commit
-gives the 1.0 views.
+Release 1.0 was built and judged at commit ``be744f0``. The commits after it
+up to ``b106a00`` change records and notes, and let ``make signoff`` build the
+views where a check of the project fails. None changes the layout. To rebuild
+release 1.0, check out ``be744f0`` and run ``make signoff`` with ``build/``
+empty. Release 1.1 changes the layout flow, so only that commit gives the 1.0
+views.
+
+The RTL was frozen at commit ``776adba`` ("Hold back newer chunks until a
+retried chunk gives back its slot"), after the first whole sign-off runs asked
+for their last changes, and the outline was frozen with it.
+
+The first estimate of 50,000 cells at ``LANES`` 16 left out most of the three
+checksum trees and their accumulators, which take 53% of the synthesized cells
+and do not scale with the lanes. ``LANES`` 8 gave only 4% fewer cells and
+would miss the locked throughput goal, so ``LANES`` stays 16
+(runs/synth-1.rst). The specification now gives the measured size, unit by
+unit (doc/unit_size.rst, ``make unit-size``).
+
+The flow's extraction matches sign-off's (runs/corr-1.rst). The flow's ECO
+stage keeps 9 ps of hold, so that 8 ps remain for flat timing at the chip
+top. The scan chains are ordered by clock leaf once the tree is built
+(runs/order-1.rst). The worst path of each path class is in
+runs/signoff-4.rst.
 
 Views
 =====
 
-``make signoff`` builds every view of the release 1.2 layout from a clean
-checkout into ``build/handoff/``, after the ECO's whole sign-off run, and
-``make eco1-handoff`` builds them again from an existing ECO layout and
-sign-off run. The views of the 1.1 layout that the same run signs off first
-go to ``build/frozen/handoff/``. No view is committed.
+Each release hands over the views below, built by ``make signoff`` from a
+clean checkout. No view is committed. doc/handoff.rst gives their formats and
+checks. The integration notes (doc/integration.rst) give the clock arrival to
+balance at each corner, the port table, the budgets, the internal hold margin,
+the block's share of the IR budget and the power.
 
 .. list-table::
    :header-rows: 1

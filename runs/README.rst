@@ -59,6 +59,8 @@ rel-6    clock tree      func   +26.7    0         +22.3 / +5.0   n/a       n/a 
 rel-6    global route    func   +20.6    0         +21.5 / +5.6   0         n/a  16,565
 rel-6    ECO             func   +32.3    0         +23.4 / +9.0   0         0    16,567
 rel-6    ECO             shift  +831.1   0         +23.4 / +9.0   0         0    16,567
+power-c  recovery ECO    func   +35.6    0         +24.9 / +9.0   0         0    n/a
+power-c  recovery ECO    shift  +766.6   0         +24.9 / +9.0   0         0    n/a
 =======  ==============  =====  =======  ========  =============  ========  ===  ========
 
 The placed rows come from ``make timing``. place-1 kept only its worst negative slack, so its
@@ -129,8 +131,16 @@ it in a development build; p2's routed DEF is byte for byte rel-6's.
   signoff-9 and signoff-10, and the worst path of each class before and after.
 - ``release-3.rst``: release 1.2, ``make signoff`` from a clean checkout (rel-7 and its ECO,
   rel-7-eco1) and the release run, with the project's checks on both layouts.
-- ``density.png``: cell density and routed wire density of rel-7-eco1 on 5 um bins, with the same
-  peaks and bins as rel-6
+- ``power-1.rst``: the power recovery ECO of release 1.3 in p3 (power-a to power-c): the
+  breakdown and what-ifs, the clock gates that a naming mismatch let through, the endpoint
+  check, the slew failure of signoff-13, and the timing and slack distribution before and after.
+- ``flavours.png``: the cells of the release 1.3 layout by threshold flavour (``make
+  eco2-picture``). The cells that keep LVT or SLVT gather in the checksum trees and
+  accumulators, the lane adders and the port cells along the west and east edges.
+- ``release-4.rst``: release 1.3, ``make signoff`` from a clean checkout (rel-8, its 1.2 ECO
+  rel-8-eco1 and the recovery rel-8-eco2) and the release run, with the project's checks.
+- ``density.png``: cell density and routed wire density of rel-8-eco2 on 5 um bins, with the same
+  peaks and bins as rel-6 and rel-7-eco1
   (``make picture``). Cell density peaks at 0.91 on the south edge in the DMA input, where the
   DMA port cells now stand in the first rows, and 8 of the 11 bins at or above the 99th
   percentile lie along that edge. Wire density peaks at 1.10 in the output tree and accumulator
@@ -138,6 +148,10 @@ it in a development build; p2's routed DEF is byte for byte rel-6's.
   lie in that unit. The global route had no edge over its real capacity. In the IR map at 1.25
   times the workload's power (rel-6 hand-off), VDD drops most at the signature SRAM in the
   northeast, 2.75% (17.3 mV), and VSS most at staging bank 0, 2.23% (14.1 mV).
+
+The power-c rows are sign-off's own timing of the power recovery layout (signoff-14), since the
+recovery changes no wire and its own endpoint check times each mode and corner on the same
+extraction; the design area is that of the 1.2 layout, as a threshold swap keeps every outline.
 
 The routed rows come from ``make eco final-timing``. Sign-off's own timing (``--only slack,electrical``)
 gave setup +31.6 ps at SS and hold +2.9 ps at FF for eco-3, and +26.6 ps and +4.0 ps for eco-4,
