@@ -15,6 +15,28 @@ run's figure to the microwatt::
     power_groups: corner SS internal 52.3315 switching 7.9746 leakage 2.9379 mW
     power_breakdown: .../kelvin_aru_eco1.tsv: 99.244 mW, as the run's figure
 
+The groups of signoff-12 (mW; internal, switching, leakage, total), as ``make eco2-power``
+printed them::
+
+    Macros (their views) | 37.656, 0.101, 1.805, 39.561
+    Macros (fixed figures) | 36.000, 0.000, 0.000, 36.000
+    Register clock pins | 5.846, 0.000, 0.000, 5.846
+    Registers | 3.241, 1.091, 0.345, 4.677
+    Clock tree buffers | 1.978, 2.220, 0.176, 4.374
+    Logic: Output tree and accumulator | 0.971, 1.037, 0.168, 2.176
+    Logic: Local tree and accumulator | 0.684, 0.683, 0.097, 1.465
+    Logic: Up tree and accumulator | 0.555, 0.671, 0.096, 1.323
+    Logic: Lane array | 0.512, 0.553, 0.056, 1.121
+    Functional hold buffers | 0.206, 0.252, 0.015, 0.473
+    Port buffers | 0.165, 0.284, 0.013, 0.462
+    Clock gates | 0.022, 0.007, 0.005, 0.034
+    Scan hold buffers | 0.006, 0.003, 0.001, 0.011
+    LVT | 61188, 11.725, 5.079, 0.682
+    SLVT | 5256, 2.951, 2.795, 0.452
+
+The other eleven units' logic draws 1.721 mW together (doc/power_recovery.rst has every group
+before and after).
+
 A first attempt with the kit's SRAM views in place of the run's own read 0.1 mW less switching
 power, so the script reads the run's views. What-ifs on the same inputs, outside the flow, with
 no timing bound: every standard cell outside the SRAMs at RVT gives 96.37 mW (-2.87 mW: logic
