@@ -13,7 +13,17 @@ FLOW_HOME ?= /opt/orfs/flow
 
 include tools/flow.mk
 
-RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+# A speed grade builds the patched sources of release 1.2 (DESIGN_JSON) at its own core clock
+# period (CLK_PERIOD_PS, which the constraints read) with its own layout settings (GRADE_TCL), in
+# a build folder of its own (mk/fast.mk). Unset, the specification's 1000 ps and the 1.1 flow stand.
+DESIGN_JSON ?= design.json
+RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
+ifdef CLK_PERIOD_PS
+export CLK_PERIOD_PS
+endif
+ifdef GRADE_TCL
+export GRADE_TCL
+endif
 SDC_FUNC := constraints/func.sdc
 SDC_SHIFT := constraints/shift.sdc
 NETLIST := $(BUILD)/synth/kelvin_aru.v
@@ -34,7 +44,7 @@ all: place
 # again, only when the content of an input or one of the named settings changes.
 define record_inputs
 	@mkdir -p $(@D)
-	@{ echo "$(1)"; sha256sum $(2); } > $@.new
+	@{ echo "$(1)$(if $(CLK_PERIOD_PS), CLK_PERIOD_PS=$(CLK_PERIOD_PS))"; sha256sum $(2); } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs changed: $@"; fi
 endef
 
@@ -42,7 +52,7 @@ endef
 synth: $(NETLIST)
 
 $(BUILD)/synth/inputs.sha256: FORCE
-	$(call record_inputs,LANES=$(LANES),tools/synth.tcl tools/flow.mk design.json $(RTL_FILES) $(SDC_FUNC))
+	$(call record_inputs,LANES=$(LANES),tools/synth.tcl tools/flow.mk $(DESIGN_JSON) $(RTL_FILES) $(SDC_FUNC))
 
 $(NETLIST): $(BUILD)/synth/inputs.sha256
 	rm -rf $(BUILD)/synth/stages
@@ -70,7 +80,7 @@ STAGE_TCL := $(FLOORPLAN_TCL) $(PDN_TCL) $(SCAN_SWAP_TCL) $(GLOBAL_PLACE_TCL) $(
              $(DETAIL_PLACE_TCL) $(CTS_TCL) $(SCAN_ORDER_TCL) $(CTS_REPAIR_TCL) $(GLOBAL_ROUTE_TCL) $(ROUTE_TCL) $(ECO_TCL) $(EXTRACT_TCL) \
              $(TIMING_TCL) $(FINAL_TIMING_TCL)
 FLOW_SHARED := $(filter-out $(STAGE_TCL),$(wildcard flow/*.tcl flow/*.csv))
-LAYOUT_INPUTS := $(FLOW_SHARED) $(SDC_FUNC) $(SDC_SHIFT) $(NETLIST)
+LAYOUT_INPUTS := $(FLOW_SHARED) $(GRADE_TCL) $(SDC_FUNC) $(SDC_SHIFT) $(NETLIST)
 
 # Run one stage script from ODB_IN to its target.
 define run_stage
@@ -389,5 +399,6 @@ include mk/access.mk
 include tools/eco.mk
 include mk/eco.mk
 include mk/eco2.mk
+include mk/fast.mk
 
 FORCE:

@@ -1,7 +1,14 @@
 # Kelvin-ARU functional mode
 
 # clk
-create_clock -name clk -period 1000 [get_ports clk]
+# The core clock's period in ps comes from CLK_PERIOD_PS, which a speed grade sets (doc/plan.rst,
+# Speed grades). The specification's 1000 ps stands where it is unset.
+if {[info exists ::env(CLK_PERIOD_PS)]} {
+    set clk_period $::env(CLK_PERIOD_PS)
+} else {
+    set clk_period 1000
+}
+create_clock -name clk -period $clk_period [get_ports clk]
 
 # pclk
 create_clock -name pclk -period 10000 [get_ports pclk]
@@ -82,18 +89,20 @@ set_output_delay {*}$apb_outside -min 0 $apb_out
 
 # resets
 # Both resets are asynchronous and enter 3-flop synchronizers, so they get a bound of one core
-# period instead of a setup check, and no hold check. The zero input delays only give the
+# period instead of a setup check, and no hold check. The bound follows the period: a release
+# must reach every first stage within one cycle of clk. The zero input delays only give the
 # ports a clock for the timer.
 set_input_delay {*}$outside 0 [get_ports rst_n]
 set_input_delay {*}$apb_outside 0 [get_ports presetn]
-set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n presetn}]
+set_max_delay $clk_period -ignore_clock_latency -from [get_ports {rst_n presetn}]
 set_false_path -hold -from [get_ports {rst_n presetn}]
 
 # clk and pclk crossings
 # The clocks are asynchronous. The APB request, acknowledge and held data cross through 2-flop
 # synchronizers or are held stable while sampled, so each path is bounded to one core period
-# and has no hold check.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
+# and has no hold check. The bound follows the period: held data must settle within the first
+# cycle of clk, before the synchronized request that qualifies it can rise.
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]

@@ -70,8 +70,14 @@ set_output_delay {*}$apb_outside -min 0 $apb_out
 
 # clk and pclk crossings
 # The clocks stay asynchronous in this mode. Chains never mix them, and the functional crossings
-# keep the bound of one core period, with no hold check.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
+# keep the bound of one functional core period, with no hold check. CLK_PERIOD_PS is that period
+# for a speed grade (doc/plan.rst, Speed grades), and the specification's 1000 ps where it is unset.
+if {[info exists ::env(CLK_PERIOD_PS)]} {
+    set core_period $::env(CLK_PERIOD_PS)
+} else {
+    set core_period 1000
+}
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]

@@ -632,3 +632,180 @@ port buffers, repair buffers, and the hold buffers, most of them on
 functional paths into the output buffer and the DMA input. Taps and fillers
 come on top. LVT is the base flavour, and SLVT is used only where slack needs
 it, at most 32% of cells.
+
+Speed grades
+============
+
+Release 1.4 adds a 1.1 GHz grade of the block for the accelerator's faster
+bin: the function of release 1.2, synthesized and laid out afresh at a core
+clock period of 909 ps, with every other target of this specification
+unchanged and the same ports, pin shapes, pin order, outline, bump table and
+M8/M9 grid as release 1.1, so that the chip top swaps it in without change.
+The port budgets stay in ns and take a larger share of the shorter period.
+``pclk`` and scan shift stay at 100 MHz. The constraints take the period of
+``clk`` from ``CLK_PERIOD_PS`` (1000 ps where unset), and so do the bounds of
+one core period on the reset inputs and the APB crossings, since their reason
+is one cycle of ``clk``: a reset release must reach every first synchronizer
+stage within it, and held APB data must settle before the synchronized
+request that qualifies it can rise. Everything else in the constraints is
+independent of the period.
+
+What 909 ps leaves each class
+-----------------------------
+
+Each path class loses the 91 ps of the period at the same cell delays, since
+every budget in the constraints is a fixed number of ps. The table starts
+from the worst setup path of each class on release 1.2 (sign-off's timing of
+the layout before the power recovery, which spent slack on purpose; 1.3 for
+comparison) and subtracts 91 ps. The need is what the class must gain to keep
+5 ps of setup slack at SS.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 9 9 11 9 38
+
+   * - Class
+     - 1.2 (ps)
+     - 1.3 (ps)
+     - At 909 ps
+     - Need
+     - How the path is made up on 1.2, and what gains it
+   * - accumulation loop
+     - 33.4
+     - 35.6
+     - -57.6
+     - 63
+     - clock-to-Q 72 ps, 23 cells 844 ps, fanout up to 30; the frozen
+       pipeline fixes the loop. SLVT and sizing on the loop's cells: the
+       synthesis at 909 ps maps the loop with SLVT from the start.
+   * - lane array
+     - 34.5
+     - 35.6
+     - -56.5
+     - 62
+     - clock-to-Q 88 ps, 25 cells 821 ps (3 full adders); SLVT and sizing,
+       as above.
+   * - checksum tree
+     - 46.9
+     - 35.6
+     - -44.1
+     - 49
+     - clock-to-Q 86 ps, 26 cells 814 ps (5 full-adder or majority cells);
+       SLVT and sizing.
+   * - upstream inputs
+     - 67.7
+     - 37.5
+     - -23.3
+     - 28
+     - budget 500 ps, 16 cells 347 ps, skew to the port reference -33 ps;
+       SLVT on the input cone behind the fixed port cells. The port cells
+       stay at the pins (doc/plan.rst, Port cells).
+   * - ``dn_ready`` input
+     - 42.4
+     - 39.5
+     - -48.6
+     - 54
+     - budget 550 ps, 6 cells 230 ps with one hold buffer of 34 ps, into the
+       output buffer's clock gate enables, whose gate clock arrives 115 to
+       118 ps before the mean (gate setup 36 ps). SLVT and sizing on the 6
+       cells (about 40 ps), the hold buffer off this path where the 42 ps of
+       hold slack on ``dn_ready`` allows, and the gates' clock taken later
+       in the tree (useful skew) within the 80 ps skew target.
+   * - DMA inputs
+     - 160.3
+     - 90.9
+     - 69.3
+     - none
+     - budget 400 ps, 5 cells 240 ps.
+   * - downstream outputs
+     - 132.0
+     - 103.4
+     - 41.0
+     - none
+     - budget 550 ps, 5 cells 215 ps from the reset synchronizer.
+   * - ``up_ready``, ``dma_ready``
+     - 192.5
+     - 101.0
+     - 101.5
+     - none
+     - budget 400 ps.
+   * - event outputs
+     - 144.2
+     - 93.5
+     - 53.2
+     - none
+     - budget 450 ps.
+   * - SRAM write, SRAM read
+     - 393.6, 585.9
+     - 299.7, 709.0
+     - 302.6, 494.9
+     - none
+     - the SRAM views' own times do not change with the period.
+   * - reset synchronizers
+     - 561.9
+     - 534.5
+     - 470.9
+     - none
+     - the bound follows the period: 909 ps from a port arrival of 268 ps.
+   * - APB crossing bound
+     - 831.1
+     - 766.6
+     - 740.1
+     - none
+     - the bound follows the period.
+
+The register-to-register classes need about 60 ps on paths of 23 to 26
+cells, a quarter of a cell delay each. A SLVT cell is about a fifth faster
+than its LVT twin at SS, so threshold flavour and sizing alone can give it:
+synthesis at 909 ps estimates the netlist's worst path at +18 ps with 27.1%
+of its cells SLVT, against +7 ps and 19.4% at 1000 ps (``make fast-synth``).
+The layout's repair then swaps SLVT back to LVT where slack allows, as it
+did in release 1.1 (11,090 SLVT cells synthesized, 5,256 routed), so the
+routed share is expected well under the 32% limit. Macro places and the
+floorplan stay as in release 1.1 unless the first layout shows a path class
+limited by wire; none of the classes above is (their wire delays are under
+20 ps). The clock tree stays the stock builder's with the SRAM clock pins on
+the register tree; useful skew is used only for the ``dn_ready`` gate
+enables, and only if sizing leaves them short.
+
+Hold stays at 9 ps at FF after the last repair (the integration notes promise
+8 ps at the chip top). Shorter cell delays shorten hold paths too, so the
+grade is expected to take more hold buffers than 1.1 at the same margin.
+
+Power and IR drop at 1.1 GHz
+----------------------------
+
+The estimate scales release 1.2's breakdown (runs/power-1.rst; workload
+activity, SS): the specification's per-macro figures (36.00 mW) and the
+leakage (2.94 mW, 1.81 of it the SRAM views') stay, and every dynamic part,
+the SRAM views' clock-pin energy included, scales with the clock.
+
+==============================  ===========  ===========
+Part (mW)                       1.2, 1 GHz   1.1 GHz
+==============================  ===========  ===========
+SRAM, per-macro figures         36.00        36.00
+SRAM views, dynamic             37.75        41.53
+SRAM views, leakage             1.81         1.81
+Cells, dynamic                  22.55        24.81
+Cells, leakage                  1.13         1.6
+Total                           99.24        105.8
+==============================  ===========  ===========
+
+The cells' leakage grows with the SLVT share: an SLVT inverter leaks about
+six times its LVT twin at SS (38.8 against 6.2 nW), and the grade's
+synthesis has 5,185 more SLVT cells than release 1.2's, about 0.5 mW. These
+figures rest on the SRAM abstracts' views and are estimates.
+
+The static drop was 2.199% at 99.24 mW (1.2) and 2.175% at 97.52 mW (1.3):
+0.0136% for each mW that the logic saves, well under the mean 0.0222% per mW,
+since the worst drop lies beside the SRAMs. Scaled with the mean, 105.8 mW
+gives 2.34%; with the marginal figure, 2.29%. Either way the grade sits
+within 0.1% of the 2.4% limit. What keeps it under, in this order:
+
+1. The power recovery rule of release 1.3 (doc/power_recovery.rst) as a stage
+   of the grade's flow: cells with setup slack to spare swap to RVT, with the
+   same floors. On 1.2 it saved 1.72 mW and 0.023% of drop; at 909 ps fewer
+   cells have slack to spare.
+2. Denser straps below M8, if the routed grade still reads over 2.35% after
+   the recovery. M8 and M9 stay as release 1.1's, since the bump view and the
+   chip top's grid depend on them.

@@ -306,3 +306,9 @@ set m8_resistance 8.4e-3
 set m9_resistance 8.9e-3
 set macro_power {fakeram_256x64 4.0e-3 fakeram7_128x64 2.0e-3}
 set input_activity 0.2
+
+# A speed grade's own settings (mk/fast.mk) override the ones above.
+if {[info exists ::env(GRADE_TCL)] && $::env(GRADE_TCL) ne ""} {
+  puts "settings: grade settings from $::env(GRADE_TCL)"
+  source $::env(GRADE_TCL)
+}
