@@ -215,8 +215,11 @@ Power
 
 The block draws 97.52 mW at SS in the sustained workload of release 1.3, with
 every stream at full rate (1.2 drew 99.24 mW). Of that, 75.56 mW is in the
-SRAMs: 36 mW at the specification's per-macro figures and 39.56 mW from the
-kit's SRAM views, whose clock pin energy does not depend on the access. The
+SRAMs: 36.00 mW at the specification's per-macro figures (4 mW for each
+256x64 and 2 mW for each 128x64), which sign-off adds to what the views give,
+and 39.56 mW from the kit's SRAM views: 37.66 mW of internal energy on their clock
+pins, which does not depend on the access, 0.10 mW of switching on their
+output nets and 1.81 mW of leakage (signoff-17's power/instances.tsv). The
 clock tree and its gates draw 4.38 mW, the registers 9.73 mW and the logic
 7.85 mW. The power recovery of release 1.3 is described in
 doc/power_recovery.rst.
@@ -256,8 +259,10 @@ cell views.
 Estimates
 =========
 
-The kit's SRAM views are typical only and have no power or FF timing of
-their own. These figures rest on them and are estimates:
+The kit's SRAM views are typical only and have no FF timing of their own.
+Their power is a clock pin energy and a leakage, the same whether the macro is
+accessed or not. Sign-off adds the specification's per-macro figures (36.00 mW
+for the fourteen macros) to the 39.56 mW that the views give (see Power). These figures rest on them and are estimates:
 
 * the SRAM arcs of every timing model (the FF model's are those of SS),
 * slack on paths that start or end at an SRAM, at every corner,

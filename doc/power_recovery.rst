@@ -85,10 +85,14 @@ again with its neighbours held, for at most 0.3% of the power. Removing
 hold buffers can save at most 0.5% and reroutes the nets that they join. Both
 were left out of release 1.3.
 
-The ECO's goals in ``signoff/kelvin_aru_eco2.toml`` follow from this: no cell
-added, removed or moved, no net routed, at most 50,706 cells changed in
-flavour (the stage's count), and a workload power of at most 97.6 mW (the
-stage's own estimate is 97.52 mW).
+The ECO's goals in ``signoff/kelvin_aru_eco2.toml`` were written from the
+recovery layouts, not before them. No cell added, removed or moved and no net
+routed follow from the method, since a threshold swap keeps every footprint
+and wire. The power goal, at most 97.6 mW, comes from signoff-13 on the first
+recovery layout, which read 97.52 mW with 50,706 cells changed in flavour and
+failed on slew behind hold buffers swapped to RVT. The slew guard of the
+endpoint check (below) then undid 76 of those swaps, and the cell goal bounds
+the 50,630 cells that the final stage changes.
 
 The swap rule
 =============
