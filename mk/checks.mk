@@ -179,7 +179,8 @@ $(HANDOFF_TIMING)/block_func_%.tsv $(HANDOFF_TIMING)/arrival_%.tsv &: $(HANDOFF)
 # Write the hand-off constraints with the budgets as plain delays, and time the ports with them
 define handoff_session
 $(HANDOFF)/kelvin_aru_$(1)_$(2).sdc: $(HANDOFF_TIMING)/arrival_$(2).tsv constraints/$(1).sdc scripts/handoff_sdc.py
-	$(PYTHON) scripts/handoff_sdc.py --sdc constraints/$(1).sdc --arrivals $$< --corner $(2) --out $$@
+	$(PYTHON) scripts/handoff_sdc.py --sdc constraints/$(1).sdc --arrivals $$< --corner $(2) \
+	    --period-ps $(or $(CLK_PERIOD_PS),1000) --out $$@
 
 $(HANDOFF_TIMING)/handoff_$(1)_$(2).tsv: $(HANDOFF)/kelvin_aru_$(1)_$(2).sdc $(HANDOFF)/kelvin_aru.v \
         $(HANDOFF)/kelvin_aru.spef scripts/port_timing.tcl

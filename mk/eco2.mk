@@ -124,11 +124,6 @@ $(RECOVERY_TIMING)/passed: $(RECOVERY_SLACKS) $(foreach session,$(RECOVERY_SESSI
 eco2-signoff: $(ECO)/synth/kelvin_aru.v $(RECOVERY_LAYOUT)/final.def $(RECOVERY_LAYOUT)/final.gds
 	signoff run $(RECOVERY_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS)
 
-# The release run applies the release bars to the recovery layout on the same build, in a folder of
-# its own so that the whole run's reports stay for the hand-off views.
-release: $(ECO)/synth/kelvin_aru.v $(RECOVERY_LAYOUT)/final.def $(RECOVERY_LAYOUT)/final.gds
-	signoff run $(RECOVERY_CONFIG) --release -j $(THREADS) --out $(BUILD)/signoff-release
-
 # The project's checks and the hand-off views of the recovery layout
 RECOVERY_CHECK_VARIABLES = FINAL_DEF=$(RECOVERY_LAYOUT)/final.def FINAL_GDS=$(RECOVERY_LAYOUT)/final.gds \
     FINAL_SPEF=$(RECOVERY_LAYOUT)/12_checked.spef FINAL_SPEF_DEF=$(RECOVERY_LAYOUT)/12_checked.def \

@@ -4,17 +4,27 @@
 # (flow/grades/fast.tcl). Ports, pins, outline and the M8 and M9 grid are those of release 1.1.
 
 FAST := $(BUILD)/fast
+FAST_LAYOUT := $(FAST)/layout
 FAST_PERIOD_PS := 909
 FAST_CONFIG := signoff/kelvin_aru_fast.toml
 FAST_GRADE_TCL := flow/grades/fast.tcl
+FAST_SIGNOFF_RUN := $(BUILD)/signoff/kelvin_aru_fast
+# The grade's layout runs on 6 threads, pinned, since a stage repeats exactly only at the same
+# count, and it leaves 8 of the machine's 15 cores to the ECO chain that make signoff runs beside it.
+FAST_THREADS := 6
 FAST_MAKE = $(MAKE) --no-print-directory BUILD=$(FAST) DESIGN_JSON=$(ECO)/design.json \
-            CLK_PERIOD_PS=$(FAST_PERIOD_PS) GRADE_TCL=$(FAST_GRADE_TCL)
+            CLK_PERIOD_PS=$(FAST_PERIOD_PS) GRADE_TCL=$(FAST_GRADE_TCL) THREADS=$(FAST_THREADS)
+# The project's checks and views read the grade's layout, its whole sign-off run and the constraints
+# at its period, and write the views to a folder of their own.
+FAST_CHECK_VARIABLES = SIGNOFF_RUN=$(FAST_SIGNOFF_RUN) HANDOFF=$(FAST)/handoff
 
-.PHONY: fast fast-synth fast-place fast-cts fast-route fast-timing fast-function
+.PHONY: fast fast-synth fast-place fast-cts fast-route fast-timing fast-signoff fast-checks fast-handoff \
+        fast-abstract fast-function fast-worst-paths fast-picture eco2-release
 
 fast-synth: $(ECO)/design.json
 	$(FAST_MAKE) synth
 
+# placed timing, for judging a change at placement
 fast-place: $(ECO)/design.json
 	$(FAST_MAKE) place timing
 
@@ -24,5 +34,43 @@ fast-cts: $(ECO)/design.json
 fast-route: $(ECO)/design.json
 	$(FAST_MAKE) route
 
+# the routed grade with its last repairs, its GDS and the flow's routed timing
 fast: $(ECO)/design.json
-	$(FAST_MAKE) gds final-timing
+	$(FAST_MAKE) $(FAST_LAYOUT)/final.def $(FAST_LAYOUT)/final.gds final-timing
+
+# whole sign-off of the grade
+fast-signoff: fast
+	signoff run $(FAST_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS)
+
+fast-checks: fast
+	$(FAST_MAKE) checks $(FAST_CHECK_VARIABLES)
+
+fast-handoff: fast
+	$(FAST_MAKE) views $(FAST_CHECK_VARIABLES)
+
+fast-worst-paths: fast
+	$(FAST_MAKE) worst-paths $(FAST_CHECK_VARIABLES) RUN_NAME=$(RUN_NAME)
+
+# The grade keeps the abstract and the bump view of release 1.1.
+fast-abstract:
+	cmp $(BUILD)/frozen/handoff/kelvin_aru.lef $(FAST)/handoff/kelvin_aru.lef
+	cmp $(BUILD)/frozen/handoff/kelvin_aru.bumps $(FAST)/handoff/kelvin_aru.bumps
+	@echo "fast-abstract: the LEF and the bump view equal those of the frozen layout"
+
+# the grade's configuration, design and bench checks, for CI
+fast-function: $(ECO)/design.json
+	signoff validate $(FAST_CONFIG)
+	signoff run $(FAST_CONFIG) --only design,bench -j $(THREADS) --out $(BUILD)/signoff-fast-function
+
+# The release run applies the release bars to the grade on the same build, in a folder of its own
+# so that the whole run's reports stay for the hand-off views. eco2-release does the same for the
+# 1.0 GHz layout of release 1.3.
+release: fast
+	signoff run $(FAST_CONFIG) --release -j $(THREADS) --out $(BUILD)/signoff-release
+
+eco2-release: $(ECO)/synth/kelvin_aru.v $(RECOVERY_LAYOUT)/final.def $(RECOVERY_LAYOUT)/final.gds
+	signoff run $(RECOVERY_CONFIG) --release -j $(THREADS) --out $(BUILD)/signoff-release-eco2
+
+# picture of the grade's cells by unit, for the README
+fast-picture: $(FAST_LAYOUT)/final.def
+	$(MAKE) --no-print-directory picture PICTURE_DEF=$(FAST_LAYOUT)/final.def RUN_NAME=$(RUN_NAME)

@@ -9,6 +9,8 @@ import sys
 CORNER_NAMES = {"ss": "SS", "tt": "TT", "ff": "FF"}
 DELAY = re.compile(r"^(\s*)(set_input_delay|set_output_delay) \{\*\}\$(\w+)(?: (-max|-min))? (-?[0-9.]+) (.+)$")
 BUDGET = re.compile(r"^\s*set (\w+) \[at_mean_arrival (\w+)\]\s*$")
+PERIOD_BLOCK = re.compile(r"^if \{\[info exists ::env\(CLK_PERIOD_PS\)\]\} \{\s*$")
+PERIOD_SET = re.compile(r"^\s*set (\w+) (\$::env\(CLK_PERIOD_PS\)|[0-9.]+)\s*$")
 SCAN_ENABLE_HIGH = re.compile(r"^(\s*)set_case_analysis 1 \[get_ports scan_en\]\s*$")
 SCAN_PATH_SELECTS = ('[get_pins -of_objects [get_cells -filter "ref_name =~ SDF*"] -filter "lib_pin_name == SE"]',
                      "[get_pins scan_out_gate_*/A]")
@@ -49,15 +51,33 @@ def scan_enable_on_scan_path(indent):
     ] + [f"{indent}set_case_analysis 1 {pins}" for pins in SCAN_PATH_SELECTS]
 
 
-def convert(lines, arrivals, corner, source):
+def convert(lines, arrivals, corner, source, period_ps):
     budgets = {}
     out = []
     skip_block = False
+    period_block = None
     for number, line in enumerate(lines, 1):
         text = line.rstrip("\n")
         if skip_block:
             if text.strip() == "}":
                 skip_block = False
+            continue
+        # The core period that the build was made for replaces the choice between CLK_PERIOD_PS
+        # and the default, so that the hand-off constraints need no environment.
+        if period_block is not None:
+            match = PERIOD_SET.match(text)
+            if match:
+                period_block.append(match.group(1))
+            elif text not in ("}", "} else {"):
+                raise ValueError(f"{source}:{number}: unexpected line in the CLK_PERIOD_PS block: {text}")
+            if text == "}":
+                if len(period_block) != 2 or len(set(period_block)) != 1:
+                    raise ValueError(f"{source}:{number}: the CLK_PERIOD_PS block sets no single variable")
+                out.append(f"set {period_block[0]} {period_ps:g}")
+                period_block = None
+            continue
+        if PERIOD_BLOCK.match(text):
+            period_block = []
             continue
         if text.startswith("if {[info exists ::clock_tree_built]"):
             out.append("set_propagated_clock [all_clocks]")
@@ -96,6 +116,8 @@ def convert(lines, arrivals, corner, source):
         if any(f"${variable}" in text for variable in budgets):
             raise ValueError(f"{source}:{number}: budget variable used outside a port delay: {text}")
         out.append(text)
+    if period_block is not None:
+        raise ValueError(f"{source}: the CLK_PERIOD_PS block does not end")
     if not budgets:
         raise ValueError(f"{source}: no budget clock found")
     return out
@@ -106,6 +128,8 @@ def main():
     parser.add_argument("--sdc", required=True)
     parser.add_argument("--arrivals", required=True)
     parser.add_argument("--corner", required=True, choices=sorted(CORNER_NAMES))
+    parser.add_argument("--period-ps", type=float, required=True,
+                        help="the core clock period of the build, which stands for CLK_PERIOD_PS")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -113,7 +137,7 @@ def main():
         with open(args.sdc) as handle:
             lines = handle.readlines()
         arrivals = read_arrivals(args.arrivals)
-        body = convert(lines, arrivals, args.corner, args.sdc)
+        body = convert(lines, arrivals, args.corner, args.sdc, args.period_ps)
     except (OSError, ValueError, KeyError) as error:
         print(f"handoff_sdc: FAIL: {error}")
         return 1

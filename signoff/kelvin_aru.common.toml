@@ -1,13 +1,6 @@
-# Kelvin-ARU sign-off, shared by the frozen layout and its ECOs
-
-# modes
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/shift.sdc"]
+# Kelvin-ARU sign-off, shared by the frozen layout, its ECOs and the speed grade
+# The modes, the workload and the rebuilt files follow the core clock: signoff/kelvin_aru.1ghz.toml
+# holds them at the specification's 1.0 GHz, and signoff/kelvin_aru_fast.toml at 1.1 GHz.
 
 # memories
 [[macro]]
@@ -67,11 +60,3 @@ reason = "held stable while the request is high and sampled only once the synchr
 scheme = "qualified"
 from = ["apb_bridge.response_rdata", "apb_bridge.response_error"]
 reason = "held stable while the acknowledge is high and sampled only once the synchronized acknowledge has risen"
-
-[power]
-workload = "+test=workload"
-
-# IR sources, written by the power grid stage from the bump table
-[[rebuilt]]
-committed = "signoff/power_sources.toml"
-built = "$build/layout/power_sources.toml"

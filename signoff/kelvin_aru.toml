@@ -1,6 +1,6 @@
 # Kelvin-ARU sign-off
 
-include = ["signoff/kelvin_aru.limits.toml", "signoff/power_sources.toml", "signoff/kelvin_aru.common.toml"]
+include = ["signoff/kelvin_aru.limits.toml", "signoff/power_sources.toml", "signoff/kelvin_aru.common.toml", "signoff/kelvin_aru.1ghz.toml"]
 design = "design.json"
 
 # build folders; -D build=DIR judges another build of the same sources

@@ -2,7 +2,7 @@
 # The frozen layout of release 1.1 with the counter clear patch. The design is the patched copy of
 # the sources that make eco1-source writes.
 
-include = ["signoff/kelvin_aru.limits.toml", "signoff/power_sources.toml", "signoff/kelvin_aru.common.toml"]
+include = ["signoff/kelvin_aru.limits.toml", "signoff/power_sources.toml", "signoff/kelvin_aru.common.toml", "signoff/kelvin_aru.1ghz.toml"]
 design = "$build/eco1/design.json"
 
 [vars]

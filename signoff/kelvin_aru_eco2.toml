@@ -3,7 +3,7 @@
 # threshold flavour of the same footprint. The function is that of release 1.2, so the design and
 # the synthesis are the patched ones of ECO 1.
 
-include = ["signoff/kelvin_aru.limits.toml", "signoff/power_sources.toml", "signoff/kelvin_aru.common.toml"]
+include = ["signoff/kelvin_aru.limits.toml", "signoff/power_sources.toml", "signoff/kelvin_aru.common.toml", "signoff/kelvin_aru.1ghz.toml"]
 design = "$build/eco1/design.json"
 
 [vars]

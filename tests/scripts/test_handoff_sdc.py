@@ -22,6 +22,13 @@ set_output_delay {*}$outside -max 450 [get_ports y]
 set_input_delay {*}$outside 0 [get_ports rst_n]
 """
 
+PERIOD_BLOCK = """if {[info exists ::env(CLK_PERIOD_PS)]} {
+    set clk_period $::env(CLK_PERIOD_PS)
+} else {
+    set clk_period 1000
+}
+"""
+
 SHIFT = SDC.replace("# Small block\n", "# Small block in shift\n") + """set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports test_mode]
 """
@@ -53,11 +60,12 @@ def run(script, *args):
 
 
 class HandoffSdc(unittest.TestCase):
-    def convert(self, sdc, arrivals=ARRIVALS):
+    def convert(self, sdc, arrivals=ARRIVALS, period="1000"):
         with tempfile.TemporaryDirectory() as folder:
             out = os.path.join(folder, "out.sdc")
             result = run("handoff_sdc.py", "--sdc", write(folder, "in.sdc", sdc), "--arrivals",
-                         write(folder, "arrivals.tsv", arrivals), "--corner", "ss", "--out", out)
+                         write(folder, "arrivals.tsv", arrivals), "--corner", "ss", "--period-ps", period,
+                         "--out", out)
             text = open(out).read() if os.path.exists(out) else ""
         return result, text
 
@@ -100,6 +108,25 @@ class HandoffSdc(unittest.TestCase):
 
     def test_missing_clock_fails(self):
         result, _ = self.convert(SDC, "clock\treference_pin\tearly_ps\tlate_ps\npclk\tp/CLK\t1\t2\n")
+        self.assertEqual(result.returncode, 1)
+
+    def test_grade_period_replaces_the_environment(self):
+        sdc = SDC.replace("create_clock -name clk -period 1000", PERIOD_BLOCK + "create_clock -name clk -period $clk_period")
+        result, text = self.convert(sdc, period="909")
+        self.assertEqual(result.returncode, 0)
+        self.assertIn("\nset clk_period 909\ncreate_clock -name clk -period $clk_period [get_ports clk]\n", text)
+        self.assertNotIn("CLK_PERIOD_PS", text)
+        self.assertNotIn("else", text)
+
+    def test_period_block_without_one_variable_fails(self):
+        block = PERIOD_BLOCK.replace("    set clk_period 1000\n", "    set other_period 1000\n")
+        result, _ = self.convert(SDC.replace("create_clock", block + "create_clock"), period="909")
+        self.assertEqual(result.returncode, 1)
+        self.assertIn("CLK_PERIOD_PS", result.stdout)
+
+    def test_unended_period_block_fails(self):
+        block = "if {[info exists ::env(CLK_PERIOD_PS)]} {\n    set clk_period $::env(CLK_PERIOD_PS)\n"
+        result, _ = self.convert(block, period="909")
         self.assertEqual(result.returncode, 1)
 
     def test_empty_arrivals_fail(self):

@@ -1,0 +1,44 @@
+# Kelvin-ARU sign-off, 1.1 GHz speed grade (release 1.4)
+# The function of release 1.2, synthesized and laid out afresh at a core clock period of 909 ps
+# (doc/plan.rst, Speed grades). Every limit of the specification holds unchanged, and the grade's
+# own limit bounds the period.
+
+include = ["signoff/kelvin_aru.limits.toml", "signoff/kelvin_aru_fast.limits.toml", "signoff/power_sources.toml",
+           "signoff/kelvin_aru.common.toml"]
+design = "$build/eco1/design.json"
+
+[vars]
+build = "build"
+
+[files]
+synth = "$build/fast/synth/kelvin_aru.v"
+def = "$build/fast/layout/final.def"
+gds = "$build/fast/layout/final.gds"
+
+# The constraints take the period of clk from CLK_PERIOD_PS, and the bounds of one core period
+# with it.
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+vars = { CLK_PERIOD_PS = "909" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+vars = { CLK_PERIOD_PS = "909" }
+
+# The workload runs clk at the grade's period.
+[power]
+workload = "+test=workload +period_ns=0.909"
+
+# IR sources, written by the grade's power grid stage from the same bump table
+[[rebuilt]]
+committed = "signoff/power_sources.toml"
+built = "$build/fast/layout/power_sources.toml"
+
+# A drop-in for the layout of release 1.2 at the chip top: the same ports, pin shapes, pin order,
+# outline and M8/M9 grid. The inside is laid out afresh, so no cell, net or tree is kept.
+[frozen]
+start = "$build/eco1/layout/final.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+layers = ["M8", "V8", "M9"]
