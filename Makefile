@@ -42,10 +42,12 @@ all: place
 
 # Record a stage's inputs by content in its stamp file. The stamp changes, and the stage runs
 # again, only when the content of an input or one of the named settings changes.
+# The new record has a name of its own for each shell, since the grade's chain and the ECO chain
+# of make signoff may record the same shared stage at once.
 define record_inputs
 	@mkdir -p $(@D)
-	@{ echo "$(1)$(if $(CLK_PERIOD_PS), CLK_PERIOD_PS=$(CLK_PERIOD_PS))"; sha256sum $(2); } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs changed: $@"; fi
+	@new=$@.new.$$$$; { echo "$(1)$(if $(CLK_PERIOD_PS), CLK_PERIOD_PS=$(CLK_PERIOD_PS))"; sha256sum $(2); } > $$new; \
+	if cmp -s $$new $@; then rm $$new; else mv $$new $@; echo "inputs changed: $@"; fi
 endef
 
 # synthesis
@@ -311,15 +313,20 @@ early: $(LAYOUT)/6_dplace.def
 
 # The whole run reads the routed DEF and GDS that [files] names in the configuration.
 # The frozen layout of release 1.1 is signed off and checked first, with its views in a folder of
-# its own. The ECO of release 1.2 is then built on it, signed off and checked, and the hand-off
-# views are written from it. The views are built even where a check fails.
-# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
+# its own. The ECO of release 1.2 is then built on it, signed off and checked, with its views in
+# a folder of its own, and the power recovery of release 1.3 on that, whose views are the hand-off
+# views of the 1.0 GHz block. Beside the ECO chain, on 6 threads of its own, the 1.1 GHz grade is
+# synthesized, laid out, signed off and checked, with its views in build/fast/handoff; its log
+# follows the chain's. The views are built even where a check fails.
+# SIGNOFF_FLAGS=--record writes the runs' figures to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 FROZEN_CHECK_VARIABLES = CHECKS=$(BUILD)/frozen/checks
 
 signoff: $(LAYOUT)/final.def $(LAYOUT)/final.gds
 	status=0; signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) || status=$$?; \
 	$(MAKE) --no-print-directory checks $(FROZEN_CHECK_VARIABLES) || status=1; \
+	$(MAKE) --no-print-directory eco1-source || status=1; \
+	$(MAKE) --no-print-directory fast-chain > $(BUILD)/fast-chain.log 2>&1 & fast_chain=$$!; \
 	$(MAKE) --no-print-directory eco1 || status=1; \
 	$(MAKE) --no-print-directory eco1-signoff || status=1; \
 	$(MAKE) --no-print-directory eco1-checks || status=1; \
@@ -330,6 +337,8 @@ signoff: $(LAYOUT)/final.def $(LAYOUT)/final.gds
 	$(MAKE) --no-print-directory eco2-checks || status=1; \
 	$(MAKE) --no-print-directory eco2-handoff || status=1; \
 	$(MAKE) --no-print-directory eco2-abstract || status=1; \
+	wait $$fast_chain || status=1; \
+	echo "== signoff: the 1.1 GHz grade's chain (build/fast-chain.log)"; cat $(BUILD)/fast-chain.log; \
 	exit $$status
 
 # simulation

@@ -132,6 +132,10 @@ foreach pin $sram_pins {
 }
 global_connect
 
+# Keep each clock's root buffer within the port cell bound of its pin
+source flow/port_cells.tcl
+place_clock_roots $port_cell_reach {clk pclk}
+
 # Legalize the tree and the SRAM clock buffers
 detailed_placement
 check_placement

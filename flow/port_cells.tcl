@@ -139,6 +139,72 @@ proc box_distance {x y x1 y1 x2 y2} {
   expr {max($x1 - $x, 0, $x - $x2) + max($y1 - $y, 0, $y - $y2)}
 }
 
+# Find the free site nearest a point for a cell, among the rows within reach of the point
+# Returns the distance, the row and the site's x, or nothing.
+proc nearest_free_site {x y cell rows occupied reach} {
+  set width [[$cell getMaster] getWidth]
+  set height [[$cell getMaster] getHeight]
+  set best ""
+  foreach row $rows {
+    set rbox [$row getBBox]
+    if {[box_distance $x $y [$rbox xMin] [$rbox yMin] [$rbox xMax] [$rbox yMax]] > $reach} {
+      continue
+    }
+    set along [expr {$x - $width / 2}]
+    set site [free_site $row [dict get $occupied $row] $width $along]
+    if {$site eq ""} {
+      continue
+    }
+    set distance [box_distance $x $y $site [$rbox yMin] [expr {$site + $width}] [expr {[$rbox yMin] + $height}]]
+    if {$best eq "" || $distance < [lindex $best 0]} {
+      set best [list $distance $row $site]
+    }
+  }
+  return $best
+}
+
+# Move the root buffer of each clock port that the tree builder left beyond the port cell bound
+# to the free site nearest its pin, and fix it there. The builder puts the root at the pin where
+# the sites there are free; a root within the bound stays where the builder put it.
+proc place_clock_roots {reach clocks} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set reach [expr {round($reach * $dbu)}]
+  set occupied [row_occupancy]
+  set rows [$block getRows]
+  set moved 0
+  foreach name $clocks {
+    set bterm [$block findBTerm $name]
+    set cells [port_net_cells $bterm]
+    if {[llength $cells] != 1} {
+      error "port_cells: clock port $name has [llength $cells] cells on its net, not its root buffer alone"
+    }
+    set cell [lindex $cells 0]
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set cbox [$cell getBBox]
+    set distance [box_distance $x $y [$cbox xMin] [$cbox yMin] [$cbox xMax] [$cbox yMax]]
+    if {$distance <= $reach} {
+      puts [format "port_cells: %s's root %s is %.3f um from its pin" $name [$cell getName] [expr {$distance / double($dbu)}]]
+      continue
+    }
+    set best [nearest_free_site $x $y $cell $rows $occupied $reach]
+    if {$best eq "" || [lindex $best 0] > $reach} {
+      error "port_cells: no free site within [expr {$reach / double($dbu)}] um of clock port $name"
+    }
+    lassign $best to row site
+    $cell setOrient [$row getOrient]
+    $cell setLocation $site [[$row getBBox] yMin]
+    $cell setPlacementStatus FIRM
+    dict lappend occupied $row [list $site [expr {$site + [[$cell getMaster] getWidth]}]]
+    puts [format "port_cells: %s's root %s moved from %.3f to %.3f um from its pin" $name [$cell getName] \
+      [expr {$distance / double($dbu)}] [expr {$to / double($dbu)}]]
+    incr moved
+  }
+  return $moved
+}
+
 # Place each port's cell on the free site nearest its pin, and fix it there
 # Every port cell is placed again from scratch, in order along each edge, so the result does not
 # depend on where an earlier stage left them. Rows within the reach of the pin are tried, the
@@ -187,23 +253,7 @@ proc place_port_cells {reach {skip_patterns {}}} {
     foreach entry [lsort -integer -index 0 $along_edge] {
       lassign $entry - x y bterm cell
       set width [[$cell getMaster] getWidth]
-      set height [[$cell getMaster] getHeight]
-      set best ""
-      foreach row $rows {
-        set rbox [$row getBBox]
-        if {[box_distance $x $y [$rbox xMin] [$rbox yMin] [$rbox xMax] [$rbox yMax]] > $reach} {
-          continue
-        }
-        set along [expr {$x - $width / 2}]
-        set site [free_site $row [dict get $occupied $row] $width $along]
-        if {$site eq ""} {
-          continue
-        }
-        set distance [box_distance $x $y $site [$rbox yMin] [expr {$site + $width}] [expr {[$rbox yMin] + $height}]]
-        if {$best eq "" || $distance < [lindex $best 0]} {
-          set best [list $distance $row $site]
-        }
-      }
+      set best [nearest_free_site $x $y $cell $rows $occupied $reach]
       if {$best eq "" || [lindex $best 0] > $reach} {
         error "port_cells: no free site within [expr {$reach / double($dbu)}] um of [$bterm getName]"
       }

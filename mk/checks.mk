@@ -120,6 +120,9 @@ $(CHECKS)/handoff/model.sdc: $(SDC_FUNC)
 	sed '/^[[:space:]]*set_driving_cell/d' $< > $@
 	! grep -q set_driving_cell $@
 
+# The functional models carry the workload's energy per cycle of clk at the build's period.
+MODEL_CLOCK_MHZ = $(shell $(PYTHON) -c 'print(1e6 / $(or $(CLK_PERIOD_PS),1000))')
+
 # Leakage and workload power of each corner for the models, from the whole sign-off run's layout,
 # extraction and workload activity, with the corner's cell views. The SRAM views have one corner.
 POWER_CORNER_LOGS := $(foreach corner,$(HANDOFF_CORNERS),$(CHECKS)/handoff/power_$(corner).log)
@@ -138,7 +141,7 @@ $(HANDOFF)/kelvin_aru_%.lib: $(FINAL_DEF) $(HANDOFF)/kelvin_aru.spef $(CHECKS)/h
 	    $(PNR_RUN) scripts/write_timing_model.tcl 2>&1 | tee $(CHECKS)/handoff/model_$*.log
 	test -s $@
 	$(PYTHON) scripts/model_power.py --model $@ --totals $(CHECKS)/handoff/power_$*.log --corner $* \
-	    --limits signoff/kelvin_aru.limits.toml
+	    --limits signoff/kelvin_aru.limits.toml --clock-mhz $(MODEL_CLOCK_MHZ)
 
 # The shift views are written from each corner's hand-off shift constraints without the driving
 # cell. Those hold scan_en on the scan path alone, since held at the port it would reach the clock

@@ -18,7 +18,7 @@ FAST_MAKE = $(MAKE) --no-print-directory BUILD=$(FAST) DESIGN_JSON=$(ECO)/design
 # at its period, and write the views to a folder of their own.
 FAST_CHECK_VARIABLES = SIGNOFF_RUN=$(FAST_SIGNOFF_RUN) HANDOFF=$(FAST)/handoff
 
-.PHONY: fast fast-synth fast-place fast-cts fast-route fast-timing fast-signoff fast-checks fast-handoff \
+.PHONY: fast fast-chain fast-synth fast-place fast-cts fast-route fast-timing fast-signoff fast-checks fast-handoff \
         fast-abstract fast-function fast-worst-paths fast-picture eco2-release
 
 fast-synth: $(ECO)/design.json
@@ -50,6 +50,16 @@ fast-handoff: fast
 
 fast-worst-paths: fast
 	$(FAST_MAKE) worst-paths $(FAST_CHECK_VARIABLES) RUN_NAME=$(RUN_NAME)
+
+# The grade's part of make signoff: layout, sign-off, checks and views, on the grade's threads
+fast-chain:
+	status=0; \
+	$(MAKE) --no-print-directory fast || status=1; \
+	$(MAKE) --no-print-directory fast-signoff THREADS=$(FAST_THREADS) || status=1; \
+	$(MAKE) --no-print-directory fast-checks || status=1; \
+	$(MAKE) --no-print-directory fast-handoff || status=1; \
+	$(MAKE) --no-print-directory fast-abstract || status=1; \
+	exit $$status
 
 # The grade keeps the abstract and the bump view of release 1.1.
 fast-abstract:
