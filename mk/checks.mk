@@ -47,8 +47,12 @@ checks:
 check-slvt:
 	$(PYTHON) scripts/check_slvt.py $(FINAL_DEF)
 
+# A speed grade's netlist sets its own starting utilization on the frozen outline
+# (UTILIZATION_FLAGS=--start-as-synthesized).
+UTILIZATION_FLAGS ?=
+
 check-utilization:
-	$(PYTHON) scripts/check_utilization.py --start $(START_DEF) --final $(FINAL_DEF)
+	$(PYTHON) scripts/check_utilization.py --start $(START_DEF) --final $(FINAL_DEF) $(UTILIZATION_FLAGS)
 
 # The tree is timed on the flow's extraction of the final layout, the one sign-off's matches.
 clock-skew: $(FINAL_SPEF)

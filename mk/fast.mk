@@ -16,7 +16,8 @@ FAST_MAKE = $(MAKE) --no-print-directory BUILD=$(FAST) DESIGN_JSON=$(ECO)/design
             CLK_PERIOD_PS=$(FAST_PERIOD_PS) GRADE_TCL=$(FAST_GRADE_TCL) THREADS=$(FAST_THREADS)
 # The project's checks and views read the grade's layout, its whole sign-off run and the constraints
 # at its period, and write the views to a folder of their own.
-FAST_CHECK_VARIABLES = SIGNOFF_RUN=$(FAST_SIGNOFF_RUN) HANDOFF=$(FAST)/handoff
+# The grade starts at the utilization that its netlist gives on the frozen outline, not at 52%.
+FAST_CHECK_VARIABLES = SIGNOFF_RUN=$(FAST_SIGNOFF_RUN) HANDOFF=$(FAST)/handoff UTILIZATION_FLAGS=--start-as-synthesized
 
 .PHONY: fast fast-chain fast-synth fast-place fast-cts fast-route fast-timing fast-signoff fast-checks fast-handoff \
         fast-abstract fast-function fast-worst-paths fast-picture eco2-release

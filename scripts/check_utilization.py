@@ -117,6 +117,9 @@ def main():
     parser.add_argument("--start", required=True, help="DEF with the synthesized cells, scan flops and taps, before placement")
     parser.add_argument("--final", help="routed DEF")
     parser.add_argument("--target-pct", type=float, default=TARGET_PCT)
+    parser.add_argument("--start-as-synthesized", action="store_true",
+                        help="report the starting utilization without holding it to the target, for a layout "
+                             "whose netlist sets it on the frozen outline (a speed grade)")
     parser.add_argument("--lef", action="append", help="LEF views; default: the platform's cells and macros")
     args = parser.parse_args()
 
@@ -134,10 +137,13 @@ def main():
         print("check_utilization: FAIL")
         return 1
 
-    # Hold the start to the target
+    # Hold the start to the target, unless the netlist sets it
     describe("start", start)
     spread = utilization(start) - args.target_pct
-    if abs(spread) > TARGET_SPREAD_PCT:
+    if args.start_as_synthesized:
+        print(f"check_utilization: note: the starting utilization is not held to {args.target_pct:g}%: "
+              f"the netlist sets it on the frozen outline ({spread:+.2f} points)")
+    elif abs(spread) > TARGET_SPREAD_PCT:
         problems.append(f"starting utilization {utilization(start):.2f}% is {spread:+.2f} points from {args.target_pct:g}%")
 
     # Report the routed figure on the same outline

@@ -76,6 +76,22 @@ class CheckUtilization(unittest.TestCase):
         self.assertEqual(result.returncode, 1)
         self.assertIn("points from 52%", result.stdout)
 
+    def test_start_as_synthesized_is_reported_not_held(self):
+        with tempfile.TemporaryDirectory() as folder:
+            start = write_def(folder, "start.def", 4)
+            final = write_def(folder, "final.def", 4, routed=True)
+            result = self.run_checker(folder, "--start", start, "--final", final, "--target-pct", "52",
+                                      "--start-as-synthesized")
+        self.assertEqual(result.returncode, 0)
+        self.assertIn("not held to 52%", result.stdout)
+
+    def test_start_as_synthesized_still_holds_the_outline(self):
+        with tempfile.TemporaryDirectory() as folder:
+            start = write_def(folder, "start.def", 4)
+            final = write_def(folder, "final.def", 4, routed=True, die=(0, 0, 60000, 31000))
+            result = self.run_checker(folder, "--start", start, "--final", final, "--start-as-synthesized")
+        self.assertEqual(result.returncode, 1)
+
     def test_final_counts_no_fill(self):
         with tempfile.TemporaryDirectory() as folder:
             start = write_def(folder, "start.def", 3)
