@@ -47,3 +47,19 @@ kelvin_aru_eco2,setup_slack_ns,0.035599
 kelvin_aru_eco2,synth_cells,59352
 kelvin_aru_eco2,timed_endpoints,51032
 kelvin_aru_eco2,wire_length_um,479851
+kelvin_aru_fast,bench_beats_per_kilocycle,1000
+kelvin_aru_fast,bench_port_latency_cycles,5
+kelvin_aru_fast,bench_verdict_latency_cycles,17
+kelvin_aru_fast,cell_area_um2,10118.7
+kelvin_aru_fast,core_area_um2,30561.3
+kelvin_aru_fast,die_area_um2,32123.1
+kelvin_aru_fast,excepted_endpoints,314
+kelvin_aru_fast,exceptions,16
+kelvin_aru_fast,hold_slack_ns,0.009093
+kelvin_aru_fast,max_delays_ns,0.909
+kelvin_aru_fast,period_ns,0.909
+kelvin_aru_fast,power_mw,104.764
+kelvin_aru_fast,setup_slack_ns,0.020889
+kelvin_aru_fast,synth_cells,61478
+kelvin_aru_fast,timed_endpoints,51032
+kelvin_aru_fast,wire_length_um,485396
