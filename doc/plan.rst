@@ -809,3 +809,21 @@ within 0.1% of the 2.4% limit. What keeps it under, in this order:
 2. Denser straps below M8, if the routed grade still reads over 2.35% after
    the recovery. M8 and M9 stay as release 1.1's, since the bump view and the
    chip top's grid depend on them.
+
+What the layout gave
+--------------------
+
+The first layout with the 1.1 flow unchanged but for the period
+(runs/fast-1.rst) met 909 ps at sign-off with +32.5 ps of setup and +9.1 ps
+of hold, with 16.4% of its cells SLVT, so no measure beyond synthesis at the
+grade's period and the layout's own repair was needed: the floorplan, macro
+places, grid, flavour policy and clock tree are release 1.1's, and
+``flow/grades/fast.tcl`` sets nothing. Its tree builder left ``clk``'s root
+buffer 15.8 um from the pin, beyond the port cell bound, which the tree stage
+now corrects (runs/fast-1.rst). The grade as built, fast-2 (runs/fast-2.rst),
+has +20.9 ps of setup at SS, +9.1 ps of hold at FF, 12.4% SLVT cells, a
+starting utilization of 52.72% (as its netlist gives it on the frozen
+outline) and 54.57% routed. Its workload power is 104.76 mW and its static
+drop 2.33%, within the 2.29% to 2.34% estimated above, so neither the
+recovery stage nor denser straps was applied; the drop keeps 0.07% to the
+limit. These power and drop figures rest on the SRAM views and are estimates.

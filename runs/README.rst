@@ -61,7 +61,21 @@ rel-6    ECO             func   +32.3    0         +23.4 / +9.0   0         0   
 rel-6    ECO             shift  +831.1   0         +23.4 / +9.0   0         0    16,567
 power-c  recovery ECO    func   +35.6    0         +24.9 / +9.0   0         0    n/a
 power-c  recovery ECO    shift  +766.6   0         +24.9 / +9.0   0         0    n/a
+fast-1   synthesis       func   +18.4    n/a       n/a            n/a       n/a  8,671
+fast-1   detailed place  func   +22.7    0         +15.0          n/a       n/a  16,388
+fast-1   detailed place  shift  +738.2   0         +15.0          n/a       n/a  16,388
+fast-1   clock tree      func   +2.8     0         +19.3 / +5.2   n/a       n/a  16,590
+fast-1   global route    func   +14.4    0         +22.4 / +5.5   0         n/a  16,688
+fast-1   ECO             func   +31.9    0         +26.9 / +9.1   0         0    16,690
+fast-1   ECO             shift  +737.1   0         +26.9 / +9.1   0         0    16,690
+fast-2   clock tree      func   -5.3     -15.5     +19.2 / +5.2   n/a       n/a  16,595
+fast-2   global route    func   +11.2    0         +20.7 / +5.7   0         n/a  16,674
+fast-2   ECO             func   +19.2    0         +25.9 / +9.1   0         0    16,677
+fast-2   ECO             shift  +735.7   0         +25.9 / +9.1   0         0    16,677
 =======  ==============  =====  =======  ========  =============  ========  ===  ========
+
+The fast rows are the 1.1 GHz grade at a period of 909 ps, so their slacks are against 909 ps;
+every other row is at 1000 ps. fast-2's synthesis and placement are fast-1's.
 
 The placed rows come from ``make timing``. place-1 kept only its worst negative slack, so its
 functional setup slack is known to be non-negative but not its value. place-3 is the placement
@@ -159,3 +173,8 @@ in both modes, with no slew or capacitance violation. route-2 and route-3 ran th
 the floorplan. route-3 and eco-2 are the layout of a newer netlist, synthesized from the RTL as
 it then stood, with 12,066 clock sinks against 11,796. eco-4 is the whole flow once more on the
 netlist of a later state of the RTL, with no change to the layout scripts.
+- ``fast-1.rst``: the first layout of the 1.1 GHz grade (fast-1) with the 1.1 flow at 909 ps,
+  its whole sign-off run signoff-18, and the clock root that the tree builder left 15.8 um from
+  its pin.
+- ``fast-2.rst``: the grade with the clock roots kept within the port cell bound (fast-2) and
+  its whole sign-off run with ``--record``, signoff-19.
