@@ -204,11 +204,12 @@ bump view gives the twelve bumps, and the LEF's supply pins are the M9 straps
 under each 16 um pad.
 
 The IR budget is 3% per rail at 1.25 times the peak-workload power, from the
-package bumps down to the cells. With each bump held ideal, the block alone
-drops 2.75% on VDD (17.3 mV of 18.9 mV) and 2.23% on VSS (14.1 mV) at 1.25
-times the peak power. This leaves the package and the bump connections 0.25%
-on VDD (1.6 mV) and 0.77% on VSS (4.8 mV). These figures rest on the specification's
-per-macro SRAM power and are estimates.
+package bumps down to the cells. With each bump held ideal, the block of
+release 1.3 alone drops 2.72% on VDD (17.1 mV of 18.9 mV) and 2.22% on VSS
+(14.0 mV) at 1.25 times the peak power (release 1.2: 2.75% and 2.23%). This
+leaves the package and the bump connections 0.28% on VDD (1.8 mV) and 0.78% on
+VSS (4.9 mV). The 1.1 GHz grade leaves less (Speed grades). These figures rest
+on the specification's per-macro SRAM power and are estimates.
 
 Power
 =====
@@ -302,6 +303,102 @@ then 0. For scan shift both clocks run at 100 MHz with ``test_mode`` and
 ``scan_out[i]``, each in one clock domain, with the ``pclk`` flops on
 chain 15. The scan flops invert, and a chain inverts its data once for each
 flop it passes. The chain lengths come from the stitched netlist.
+
+Speed grades
+============
+
+The block comes in two grades of one function, that of release 1.2: the
+1.0 GHz block of release 1.3 and the 1.1 GHz grade of release 1.4, a layout
+of its own at a ``clk`` period of 909 ps (doc/plan.rst, Speed grades). Both
+have the same abstract and bump view, byte for byte (``make fast-abstract``),
+so the top's floorplan, pin routes, bumps and grid take either without
+change. The choice is one of clock, port timing, power and IR share.
+
+Clock
+-----
+
+``clk`` runs at up to 1.1 GHz (909 ps) into the grade and 1.0 GHz into the
+1.0 GHz block; ``pclk`` and scan shift stay at 100 MHz in both. The grade's
+tree has its own insertion delay, so the link layer's clock must be balanced
+to the grade's arrival, not the 1.0 GHz block's. Its table, from the grade's
+hand-off timing (``make fast-clock-table``):
+
+.. include:: clock_arrival_fast.rst
+
+At SS the grade's mean arrival is 239.9 ps against 248.3 ps for the 1.0 GHz
+block, at FF 159.1 ps against 162.5 ps. The grade's clock tree keeps the
+insertion delay at 260.7 ps and the skew at 54.2 ps at SS over every register
+and SRAM clock pin (``make fast-checks``, clock-skew), within the same 350 ps
+and 80 ps.
+
+Port timing
+-----------
+
+The port budgets are the same numbers in ps in both grades, counted from the
+same mean clock arrival, so the link layer must meet them at the faster
+clock: the delay outside the block stays 500 ps on ``up_*``, 550 ps on
+``dn_*``, 400 ps on ``dma_*``, 450 ps on ``evt_*`` and 4 ns on ``apb_*``.
+Inside the grade each port path has 91 ps less: 379 ps on ``up_*``, 329 ps
+on ``dn_*``, 479 ps on ``dma_*`` and 429 ps on ``evt_*``. The grade's
+hand-off SDCs (``build/fast/handoff``) state the clock at 909 ps and the
+bounds of the resets and the APB crossings at one period, 909 ps. Hold inside
+the grade is at least 9.1 ps at FF, as in the 1.0 GHz block, which leaves the
+8 ps promised above for flat timing at the top (Hold margin).
+
+Power and IR share
+------------------
+
+The grade draws more, since every dynamic part scales with the clock but the
+specification's per-macro SRAM figures (36.00 mW), and it has more SLVT cells
+(12.4% against 6.1%), whose leakage is higher. Figures of the grade's
+sign-off run at the grade's workload, with ``clk`` at 909 ps, and of each
+corner's power run for the models (``make fast-handoff``); all rest on the
+SRAM views and are estimates:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Figure
+     - 1.0 GHz (release 1.3)
+     - 1.1 GHz grade
+     - Difference
+   * - Workload power at SS
+     - 97.52 mW
+     - 104.76 mW
+     - +7.4%
+   * - Workload power at TT
+     - 101.81 mW
+     - 108.41 mW
+     - +6.5%
+   * - Workload power at FF
+     - 109.78 mW
+     - 117.47 mW
+     - +7.0%
+   * - Leakage at SS, TT, FF
+     - 2.43, 1.89, 1.86 mW
+     - 3.07, 1.97, 1.90 mW
+     -
+   * - Dynamic energy on ``clk`` at SS
+     - 95.1 pJ a cycle
+     - 92.4 pJ a cycle
+     -
+   * - Static drop at workload power, VDD and VSS
+     - 2.18%, 1.78%
+     - 2.33%, 1.89%
+     -
+   * - Block drop at 1.25 times peak, VDD and VSS
+     - 2.72%, 2.22%
+     - 2.92%, 2.36%
+     -
+
+The 3% budget per rail at 1.25 times the peak power leaves the package and
+the bump connections 0.08% (0.5 mV) on VDD and 0.64% (4.0 mV) on VSS with the
+grade, against 0.28% and 0.78% with the 1.0 GHz block. A top that holds its
+package drop on VDD above 0.5 mV at the grade's current must take the
+1.0 GHz block, or run the grade below 1.1 GHz. The grade's models carry its
+own leakage and the workload's energy per cycle at 909 ps, which a top reads
+back within 1% at every corner (``make fast-checks``, handoff-model).
 
 Hand-off views
 ==============

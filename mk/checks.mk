@@ -344,6 +344,8 @@ clean-checks:
 	rm -rf $(CHECKS) $(HANDOFF)
 
 # Clock arrival table of the integration notes, from the hand-off timing
+CLOCK_TABLE ?= doc/clock_arrival.rst
+
 clock-table: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_TIMING)/arrival_$(corner).tsv) $(MODEL_CHECK)/insertion.tsv
 	$(PYTHON) scripts/clock_table.py --arrivals $(filter %arrival_ss.tsv %arrival_tt.tsv %arrival_ff.tsv,$^) \
-	    --insertion $(MODEL_CHECK)/insertion.tsv --run $(RUN_NAME) --out doc/clock_arrival.rst
+	    --insertion $(MODEL_CHECK)/insertion.tsv --run $(RUN_NAME) --out $(CLOCK_TABLE)

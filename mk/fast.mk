@@ -20,7 +20,7 @@ FAST_MAKE = $(MAKE) --no-print-directory BUILD=$(FAST) DESIGN_JSON=$(ECO)/design
 FAST_CHECK_VARIABLES = SIGNOFF_RUN=$(FAST_SIGNOFF_RUN) HANDOFF=$(FAST)/handoff UTILIZATION_FLAGS=--start-as-synthesized
 
 .PHONY: fast fast-chain fast-synth fast-place fast-cts fast-route fast-timing fast-signoff fast-checks fast-handoff \
-        fast-abstract fast-function fast-worst-paths fast-picture eco2-release
+        fast-abstract fast-function fast-worst-paths fast-clock-table fast-picture eco2-release
 
 fast-synth: $(ECO)/design.json
 	$(FAST_MAKE) synth
@@ -61,6 +61,10 @@ fast-chain:
 	$(MAKE) --no-print-directory fast-handoff || status=1; \
 	$(MAKE) --no-print-directory fast-abstract || status=1; \
 	exit $$status
+
+# the clock arrival table of the integration notes for the grade
+fast-clock-table: fast
+	$(FAST_MAKE) clock-table $(FAST_CHECK_VARIABLES) CLOCK_TABLE=doc/clock_arrival_fast.rst RUN_NAME=$(RUN_NAME)
 
 # The grade keeps the abstract and the bump view of release 1.1.
 fast-abstract:
