@@ -2,12 +2,193 @@
 Kelvin-ARU release notes
 ==========================
 
-Release 1.3 hands Kelvin-ARU to chip integration as a hard block,
-``kelvin_aru``, 219.51 by 146.34 um, with 14 SRAM macros inside. It is
-signed off in the functional mode at 1.0 GHz and in scan shift at 100 MHz, at
-the SS, TT and FF corners of the ASAP7 kit. The integration notes
-(doc/integration.rst) give the clock, port, reset, supply and margin rules that
-go with the views.
+Release 1.4 hands Kelvin-ARU to chip integration as a hard block,
+``kelvin_aru``, 219.51 by 146.34 um, with 14 SRAM macros inside, in two
+grades of one function: the 1.0 GHz block of release 1.3 and a 1.1 GHz grade.
+Each is signed off in the functional mode at its core clock and in scan shift
+at 100 MHz, at the SS, TT and FF corners of the ASAP7 kit. The integration
+notes (doc/integration.rst) give the clock, port, reset, supply and margin
+rules that go with the views, and how to choose a grade.
+
+Release 1.4
+===========
+
+Release 1.4 adds the 1.1 GHz grade for the accelerator's faster bin: the
+function of release 1.2 (the counter clear patch on the frozen RTL), with its
+own synthesis at a ``clk`` period of 909 ps and its own layout on the frozen
+outline, with the ports, pin shapes, pin order, bump table and M8/M9 grid of
+release 1.1. Every other target of the specification holds unchanged, and the
+locked limits add ``signoff/kelvin_aru_fast.limits.toml``, a period of at most
+0.909 ns. doc/plan.rst (Speed grades) gives the plan by path class, the power
+and IR estimate, and what the layout gave. The 1.0 GHz block is that of
+release 1.3, rebuilt byte for byte.
+
+The grade needed no change to the 1.1 flow but the period: the constraints
+take it from ``CLK_PERIOD_PS``, which only the grade sets, and the bounds of
+one core period on the resets and the APB crossings follow it. One fault of
+the flow showed in its first layout and is mended in both grades: the tree
+builder had left ``clk``'s root buffer 15.8 um from its pin, and the tree
+stage now moves a root beyond the port cell bound to the free site nearest
+the pin (runs/fast-1.rst). The 1.0 GHz layouts have their roots within the
+bound, so they are unchanged.
+
+Figures
+-------
+
+From the grade's whole sign-off run in the development build (signoff-19 on
+fast-2, runs/fast-2.rst) and the project's checks on the same layout, beside
+release 1.3's (signoff-17 on rel-8-eco2). Power, leakage and IR drop rest on
+the SRAM views and are estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - 1.0 GHz, release 1.3
+     - 1.1 GHz grade
+   * - ``clk`` period
+     - 1000 ps
+     - 909 ps
+   * - Setup at SS, worst over modes
+     - +35.6 ps
+     - +20.9 ps
+   * - Hold at FF, worst over modes
+     - +9.0 ps
+     - +9.1 ps
+   * - Scan shift setup at SS
+     - +766.6 ps
+     - +735.8 ps
+   * - Workload power at SS
+     - 97.52 mW
+     - 104.76 mW
+   * - Leakage at SS, TT, FF
+     - 2.43, 1.89, 1.86 mW
+     - 3.07, 1.97, 1.90 mW
+   * - Static drop, VDD and VSS
+     - 2.18%, 1.78%
+     - 2.33%, 1.89%
+   * - Clock insertion and skew at SS
+     - 268.9 ps, 43.6 ps
+     - 260.7 ps, 54.2 ps
+   * - SLVT share
+     - 6.1% (50,037 cells RVT)
+     - 12.4% (8,373 of 67,682)
+   * - Utilization, start and routed
+     - 52.0%, 54.2%
+     - 52.7%, 54.6%
+   * - Synthesized cells
+     - 59,352
+     - 61,478
+
+The worst path of each class at 909 ps, setup at SS and hold at FF
+(``make fast-worst-paths`` on fast-2), against the plan's need:
+
+==============================  =====  =====  ==========================================
+Class                           Setup  Hold   Limited by (setup)
+==============================  =====  =====  ==========================================
+accumulation loop               20.9   9.4    25 cells 747 ps (11 full adders), skew -15 ps
+checksum tree                   21.8   9.2    25 cells 744 ps (10 full adders), skew -9 ps
+lane array                      33.7   10.0   19 cells 731 ps (8 full adders), skew -12 ps
+SRAM read                       584.3  152.3
+SRAM write                      201.5  9.3
+upstream inputs                 43.7   9.1    13 cells 282 ps, port reference skew -32 ps
+DMA inputs                      142.1  9.3
+dn_ready input                  48.1   29.4   7 cells 216 ps to ``out_buffer.store_count``
+downstream outputs              46.0   66.2   5 cells 208 ps from the reset synchronizer
+up_ready and dma_ready outputs  62.5   107.4
+event outputs                   157.8  54.2
+reset synchronizers             441.2  12.6   bound of 909 ps
+APB crossing bound              735.8  none   bound of 909 ps
+==============================  =====  =====  ==========================================
+
+Synthesis at 909 ps mapped the loops' cells faster than the 1.0 GHz netlist
+(27.1% SLVT against 19.4%), and each class gained what the plan asked for
+without useful skew or a new floorplan. ``dn_ready``'s worst path no longer
+ends at the output buffer's clock gate enables.
+
+Views
+-----
+
+``make signoff`` writes the grade's views into ``build/fast/handoff``
+(``make fast-handoff`` from a built grade). The LEF abstract and the bump view
+are byte for byte those of release 1.1 (``make fast-abstract``). The GDS, the
+netlist, the SPEF, the six Liberty models (functional and shift at SS, TT and
+FF, with the grade's leakage and, in the functional ones, its workload energy
+per cycle at 909 ps), the six hand-off SDCs (``clk`` at 909 ps) and the IR map
+at 1.25 times the grade's peak power are the grade's own. The 1.0 GHz views
+stay in ``build/handoff``, unchanged from release 1.3 but for the hand-off
+SDCs, which now state the period as ``set clk_period 1000`` ahead of
+``create_clock``.
+
+Sign-off
+--------
+
+The grade's configuration, ``signoff/kelvin_aru_fast.toml``, includes the
+specification's limits and the grade's unchanged, takes the 1.2 patched
+design, the grade's synthesis and layout, the same modes with
+``CLK_PERIOD_PS`` = 909, the workload with ``+period_ns=0.909``, and a
+``[frozen]`` table whose start is the 1.2 layout and which keeps ports, pins,
+pin order, outline and M8, V8 and M9. In the development build, signoff-19
+ended::
+
+    SIGNOFF PASS kelvin_aru_fast: 30 passed; not applicable: antenna, levels, faults, record
+
+with ``record`` not applicable since that run wrote the grade's rows of
+``runs/signoff.csv``. The project's checks on fast-2 gave 11 passed, 0
+failed.
+
+Rebuilding
+----------
+
+``make signoff`` from a clean checkout rebuilds releases 1.1, 1.2 and 1.3, each
+routed DEF byte for byte as in release 1.3, and beside the ECO chain builds,
+signs off and checks the grade. ``make release`` runs the grade's
+configuration with the release bars; ``make eco2-release`` does the same for
+the 1.0 GHz block.
+
+Open items
+==========
+
+The 1.1 GHz grade leaves these open or unchecked:
+
+- The static drop of 2.33% at workload power keeps 0.07% to the 2.4% limit, and at 1.25 times the peak power the block leaves the package 0.08% (0.5 mV) of the 3% on VDD. It rests on the SRAM views and the specification's per-macro SRAM figures, which scale here with nothing but the clock. Neither the recovery stage of release 1.3 nor denser straps below M8 was applied, since the drop met the limit without them.
+- Setup at SS keeps +20.9 ps, against +35.6 ps for the 1.0 GHz block; the accumulation loop, the checksum trees and the lane array hold the worst paths at 20.9 to 33.7 ps. No shorter period was tried, so how far the grade could go is not known.
+- The clock root rule moves a root only when the tree builder leaves it beyond the 10 um bound, so that the 1.0 GHz layouts stay byte for byte; it does not place the root at the pin where the builder leaves it within the bound.
+- The synchronizers' resolution time at 1.1 GHz is judged by no check, as at 1.0 GHz.
+- The grade's models take the SS workload activity at every corner, as the 1.0 GHz block's do.
+- The grade shares the open items of the 1.0 GHz block below (sampled DRC, no antenna rules, the shift SDC cell filters, the ``scan_en`` budget, the random rtl points), except those of the two ECOs, which it does not contain.
+
+Sign-off and the hand-off checks leave these items of both grades unjudged or only estimated:
+
+- ``antenna`` has nothing to judge, because the ASAP7 technology LEF holds no antenna rules. Nothing stands in for it, and the router repairs no antennas since it has no rules to repair to.
+- The DRC deck runs on a sample of the die's windows (66 of 330 windows of 10 um, the sign-off's own draw), with the fakeram macros as black boxes with their LEF pins in DRC and LVS. ASAP7 has no LVS deck, so LVS traces the GDS metal and vias to the cells' pins with no device extraction.
+- ``rtl`` is not a full proof, because 506 of 37,759 compare points of the 1.3 layout rest on random cycles (signoff-17; the same on the 1.2 layout in signoff-12, 319 on the 1.1 layout in signoff-11). ``equiv`` is a proof, with ``scan_en`` and ``test_mode`` at 0.
+- Mode shift was not searched for crossings.
+- Slack at the macros, power and IR drop rest on the typical-only SRAM abstracts and are estimates, and so are the SRAM arcs of every timing model.
+- The resets are not compared through the models, since their bound ignores the clock latency that the arcs hold. ``scan_en`` has no shift budget, so its arcs to the clock gates are in the shift models but timed nowhere.
+- The cell filters of the hand-off shift SDCs name the block's own cells, so a top must scope them to its instance, and no such top was timed. The pin-access top was routed with the router and OpenROAD alone, with each port facing its pin and without the M9 supply pins.
+
+The power recovery ECO of release 1.3 leaves these open or unchecked:
+
+- The 5% aim is not met (1.7%), for the reasons above. Downsizing and hold buffer removal were not tried, since they reach at most 0.29 mW and 0.48 mW and would route nets again.
+- The swaps spend setup margin: 1,395 endpoints at func SS now have 35 to 50 ps, where 50 had on 1.2, and the upstream input group keeps 37.5 ps of its budget where it kept 67.7 ps.
+- The 20 ps slew guard rests on one comparison of the two timers (367.9 ps against sign-off's 368.2 ps at ``hold7141/Y``).
+- The abstract leaves the RVT implant obstructions out, so that it stays the 1.1 view. The synchronizer stages keep their flavour, and their resolution time is judged by no check.
+- The models' power comes from the SS workload activity at every corner, and the SRAM views have one corner.
+
+The counter ECO of release 1.2 leaves these open or unchecked:
+
+- It taps the QN output of each increment register (an SDFHx1 output) and the reset root, so the scan path behind each register loses 4.2 to 4.9 ps and 77 reset paths lose up to 3.1 ps, all through nets that the patch changes and none near its limit. A patch that takes ``!reset`` from another counter's ``keep`` net instead of the reset tree was not tried.
+- Sign-off's port slack moved by -1.9 to +0.7 ps, because the budgets count from the register nearest the mean clock arrival and that register changed. The data arrival at every port moved by less than 1 ps.
+- ``frozen.except`` names the eight registers whose logic the patch changes, since sign-off reports the change there and not at the patch cells.
+- The saturation cases of the unit testbench force the counter through the hierarchy. No top-level run makes a clearing write meet an increment, since the top-level testbench cannot see the core cycle of an APB write.
+
+These weaknesses do not show in the checks:
+
+- The router's own stages time two inputs of a gate on one net as switching together, which is the more pessimistic reading in setup and hold. They also read reference-pin output delays 19 to 25 ps more pessimistically than sign-off (``runs/timer-1.rst``).
+- Hold buffers remain where a scan chain passes between clock leaves, since the leaf groups are ordered by position and not by arrival.
+- One mutant survives, argued equivalent in ``doc/verification.rst``.
 
 Release 1.3
 ===========
@@ -21,6 +202,122 @@ clean checkout of ``32e6dd0`` (moved to ``5e23d04``, which changes only the
 abstract writer, before any view was written) and judged by ``make release``
 on the same build (runs/release-4.rst). doc/power_recovery.rst describes the
 ECO.
+
+Targets and results
+-------------------
+
+Release 1.3 is the layout rel-8-eco2, which ``make signoff`` built from a
+clean checkout of ``32e6dd0`` with an empty ``build/``. Slack, clock and
+electrical figures are from the recovery ECO's whole sign-off run signoff-17
+in that ``make signoff`` (runs/release-4.rst), unless the Run column names
+one of the project's own checks, which ran on the same layout. Rows that the
+recovery ECO cannot move keep the figures of release 1.2. Figures that rest
+on the SRAM abstracts are estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 18 30 20
+
+   * - Target
+     - Limit
+     - Result
+     - Run
+   * - Setup, func, SS, 5% OCV, 30 ps uncertainty
+     - >= 0
+     - +35.6 ps (worst over modes; +33.4 ps on 1.2)
+     - signoff-17 slack
+   * - Hold, func and shift, every corner, 10 ps uncertainty
+     - >= 0
+     - +9.0 ps (worst over modes and corners; +8.8 ps on 1.2)
+     - signoff-17 slack
+   * - Scan shift at 100 MHz, setup at SS
+     - >= 0
+     - +766.6 ps
+     - signoff-17 slack
+   * - Core clock insertion delay at SS
+     - <= 350 ps
+     - 268.9 ps
+     - ``make eco2-checks`` (clock-skew)
+   * - Core clock skew at SS, registers and SRAM clock pins
+     - <= 80 ps
+     - 43.6 ps
+     - ``make eco2-checks`` (clock-skew)
+   * - SLVT share of standard cells
+     - <= 32%
+     - 6.1% (4,050 of 66,444; 50,037 are RVT)
+     - ``make eco2-checks`` (check-slvt)
+   * - Static IR drop at peak workload power (3% at 1.25 times peak)
+     - <= 2.4% a rail
+     - VDD 2.18%, VSS 1.78% (estimate)
+     - signoff-17 ir
+   * - Die area (outline locked at RTL freeze)
+     - <= 32,124 um2
+     - 32,123 um2 (219.51 x 146.34 um)
+     - signoff-17 goals
+   * - Starting utilization
+     - 52%
+     - 52.0%
+     - ``make eco2-checks`` (check-utilization)
+   * - Final utilization
+     - 
+     - 54.2%
+     - ``make eco2-checks`` (check-utilization)
+   * - Port cell to pin, every signal port
+     - <= 10 um
+     - 4.42 um (``pclk``'s tree root); 2.67 um for the cells the flow places
+     - ``make eco2-checks`` (port-cells)
+   * - Net between pin and port cell
+     - 
+     - at most 4.6 um and 0.48 fF
+     - ``make port-nets`` on rel-6 (1.1); neither ECO routes a port net
+   * - Throughput, 128-beat chunks, all streams at full rate
+     - >= 1000 beats per kilocycle
+     - 1000
+     - signoff-17 bench, ``+test=workload``
+   * - Upstream accept to downstream sum
+     - <= 8 cycles
+     - 5
+     - signoff-17 bench, ``+test=workload``
+   * - Last beat to verdict event
+     - <= 24 cycles
+     - 17 (19 under random back pressure)
+     - signoff-17 bench; ``+test=backpressure``
+   * - Macro area, 14 macros
+     - >= 6,420 um2
+     - 6,420.5 um2
+     - signoff-17 goals
+   * - Synthesized cells
+     - <= 150,000 (1.5 times the limits' 100,000)
+     - 59,387 in the 1.1 layout (12,134 flops); 59,352 in the resynthesis of the patched RTL
+     - rel-7 synthesis, ``make eco1-synth``
+   * - Signal layers, supply layers
+     - M1 to M7, M8 and M9
+     - met
+     - signoff-17 routing
+   * - Router violations, DRC and LVS
+     - none beyond a stock block's
+     - 0 router violations; drc and lvs pass (sampled windows, black-box macros)
+     - signoff-17 routing, drc, lvs
+   * - Workload power at SS
+     - aim: <= 94.3 mW (5% under 1.2); ECO goal <= 97.6 mW
+     - 97.52 mW (estimate), 1.7% under 1.2's 99.24 mW; the aim is not met
+     - signoff-17 power and goals
+   * - Recovery ECO: cells swapped in flavour, added, removed, moved
+     - <= 50,630, 0, 0, 0
+     - 50,630, 0, 0, 0
+     - signoff-17 frozen and goals
+   * - Recovery ECO: nets routed
+     - 0
+     - 0
+     - signoff-17 frozen and goals
+   * - Recovery ECO: every endpoint against min(floor, its 1.2 slack), floors 35.4 ps setup and 10.8 ps hold in the project's timer
+     - none under
+     - none under, in func and shift at SS and FF
+     - ``make eco2-timing``
+   * - Recovery ECO: 1.2 frozen in ports, pins, pin order, outline, clock tree, placement, logic, M8 to M9
+     - kept
+     - kept, with nothing excepted
+     - signoff-17 frozen
 
 For integration
 ---------------
@@ -77,6 +374,14 @@ You can rebuild an earlier release by checking out its commit and running
    * - Release
      - Commit
      - Notes
+   * - 1.3
+     - ``32e6dd0``
+     - Built from this commit (moved to ``5e23d04``, which changes only the
+       abstract writer, before any view was written) and judged at
+       ``59e8840``. ``make signoff`` builds 1.1, 1.2 and 1.3 in
+       ``build/layout``, ``build/eco1/layout`` and ``build/eco2/layout``, with
+       the 1.3 views in ``build/handoff``. Release 1.4 rebuilds the same three
+       layouts.
    * - 1.2
      - ``fe11bca``
      - Built from this commit and judged at ``f5895b3``, which gives the same
