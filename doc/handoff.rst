@@ -12,6 +12,14 @@ the IR data and workload activity that its whole sign-off run leaves in
 committed. ``make eco2-checks`` runs the project's checks below on the 1.3 layout, and ``make
 eco2-abstract`` fails unless its LEF and bump view equal the 1.1 ones.
 
+From release 1.4 the 1.1 GHz grade has views of its own: ``make fast-handoff`` builds them in
+``build/fast/handoff/`` from ``build/fast/layout/final.def``, its extraction and the grade's whole
+sign-off run in ``build/signoff/kelvin_aru_fast/``, with the constraints at the grade's period
+(``CLK_PERIOD_PS`` = 909), so that the SDCs state ``clk`` at 909 ps and the functional models carry
+the workload's energy per cycle at that period. ``make fast-checks`` runs the same checks on the
+grade, with its starting utilization reported as its netlist gives it, and ``make fast-abstract``
+fails unless its LEF and bump view equal the 1.1 ones.
+
 Views
 =====
 
