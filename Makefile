@@ -316,8 +316,9 @@ early: $(LAYOUT)/6_dplace.def
 # its own. The ECO of release 1.2 is then built on it, signed off and checked, with its views in
 # a folder of its own, and the power recovery of release 1.3 on that, whose views are the hand-off
 # views of the 1.0 GHz block. Beside the ECO chain, on 6 threads of its own, the 1.1 GHz grade is
-# synthesized, laid out, signed off and checked, with its views in build/fast/handoff; its log
-# follows the chain's. The views are built even where a check fails.
+# synthesized and laid out while the 1.2 ECO is built, and signed off and checked once the 1.2
+# layout exists, since its frozen check starts from it; its views go to build/fast/handoff and its
+# log follows the chain's. The views are built even where a check fails.
 # SIGNOFF_FLAGS=--record writes the runs' figures to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 FROZEN_CHECK_VARIABLES = CHECKS=$(BUILD)/frozen/checks
@@ -326,8 +327,10 @@ signoff: $(LAYOUT)/final.def $(LAYOUT)/final.gds
 	status=0; signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) || status=$$?; \
 	$(MAKE) --no-print-directory checks $(FROZEN_CHECK_VARIABLES) || status=1; \
 	$(MAKE) --no-print-directory eco1-source || status=1; \
-	$(MAKE) --no-print-directory fast-chain > $(BUILD)/fast-chain.log 2>&1 & fast_chain=$$!; \
+	$(MAKE) --no-print-directory fast > $(BUILD)/fast-chain.log 2>&1 & fast_layout=$$!; \
 	$(MAKE) --no-print-directory eco1 || status=1; \
+	wait $$fast_layout || status=1; \
+	$(MAKE) --no-print-directory fast-chain >> $(BUILD)/fast-chain.log 2>&1 & fast_chain=$$!; \
 	$(MAKE) --no-print-directory eco1-signoff || status=1; \
 	$(MAKE) --no-print-directory eco1-checks || status=1; \
 	$(MAKE) --no-print-directory eco1-handoff || status=1; \

@@ -39,8 +39,8 @@ fast-route: $(ECO)/design.json
 fast: $(ECO)/design.json
 	$(FAST_MAKE) $(FAST_LAYOUT)/final.def $(FAST_LAYOUT)/final.gds final-timing
 
-# whole sign-off of the grade
-fast-signoff: fast
+# whole sign-off of the grade, whose frozen check starts from the 1.2 layout
+fast-signoff: fast $(ECO_LAYOUT)/final.def
 	signoff run $(FAST_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS)
 
 fast-checks: fast
@@ -52,10 +52,10 @@ fast-handoff: fast
 fast-worst-paths: fast
 	$(FAST_MAKE) worst-paths $(FAST_CHECK_VARIABLES) RUN_NAME=$(RUN_NAME)
 
-# The grade's part of make signoff: layout, sign-off, checks and views, on the grade's threads
+# The grade's part of make signoff once the 1.2 layout is built: sign-off, checks and views, on
+# the grade's threads
 fast-chain:
 	status=0; \
-	$(MAKE) --no-print-directory fast || status=1; \
 	$(MAKE) --no-print-directory fast-signoff THREADS=$(FAST_THREADS) || status=1; \
 	$(MAKE) --no-print-directory fast-checks || status=1; \
 	$(MAKE) --no-print-directory fast-handoff || status=1; \
