@@ -315,10 +315,11 @@ early: $(LAYOUT)/6_dplace.def
 # The frozen layout of release 1.1 is signed off and checked first, with its views in a folder of
 # its own. The ECO of release 1.2 is then built on it, signed off and checked, with its views in
 # a folder of its own, and the power recovery of release 1.3 on that, whose views are the hand-off
-# views of the 1.0 GHz block. Beside the ECO chain, on 6 threads of its own, the 1.1 GHz grade is
-# synthesized and laid out while the 1.2 ECO is built, and signed off and checked once the 1.2
-# layout exists, since its frozen check starts from it; its views go to build/fast/handoff and its
-# log follows the chain's. The views are built even where a check fails.
+# views of the 1.0 GHz block. The 1.1 GHz grade is synthesized and laid out on 6 threads of its
+# own while the 1.2 ECO is built, and signed off and checked after the ECO chain, one sign-off run
+# at a time: two whole runs side by side with the checks ran out of memory on 47 GB
+# (runs/release-5.rst). Its views go to build/fast/handoff and its log follows the chain's. The
+# views are built even where a check fails.
 # SIGNOFF_FLAGS=--record writes the runs' figures to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 FROZEN_CHECK_VARIABLES = CHECKS=$(BUILD)/frozen/checks
@@ -330,7 +331,6 @@ signoff: $(LAYOUT)/final.def $(LAYOUT)/final.gds
 	$(MAKE) --no-print-directory fast > $(BUILD)/fast-chain.log 2>&1 & fast_layout=$$!; \
 	$(MAKE) --no-print-directory eco1 || status=1; \
 	wait $$fast_layout || status=1; \
-	$(MAKE) --no-print-directory fast-chain >> $(BUILD)/fast-chain.log 2>&1 & fast_chain=$$!; \
 	$(MAKE) --no-print-directory eco1-signoff || status=1; \
 	$(MAKE) --no-print-directory eco1-checks || status=1; \
 	$(MAKE) --no-print-directory eco1-handoff || status=1; \
@@ -340,7 +340,7 @@ signoff: $(LAYOUT)/final.def $(LAYOUT)/final.gds
 	$(MAKE) --no-print-directory eco2-checks || status=1; \
 	$(MAKE) --no-print-directory eco2-handoff || status=1; \
 	$(MAKE) --no-print-directory eco2-abstract || status=1; \
-	wait $$fast_chain || status=1; \
+	$(MAKE) --no-print-directory fast-chain >> $(BUILD)/fast-chain.log 2>&1 || status=1; \
 	echo "== signoff: the 1.1 GHz grade's chain (build/fast-chain.log)"; cat $(BUILD)/fast-chain.log; \
 	exit $$status
 
