@@ -138,6 +138,23 @@ with ``record`` not applicable since that run wrote the grade's rows of
 ``runs/signoff.csv``. The project's checks on fast-2 gave 11 passed, 0
 failed.
 
+Release 1.4 is rel-9-fast, built by ``make signoff`` from a clean checkout of
+``81ad333`` with ``build/`` empty (runs/release-5.rst), whose grade's run
+signoff-22 ended::
+
+    SIGNOFF PASS kelvin_aru_fast: 31 passed; not applicable: antenna, levels, faults
+
+and ``make release`` on the same build at ``81ad333`` (release-5)::
+
+    (the release run's verdict: runs/release-5.rst)
+
+The same ``make signoff`` rebuilt the 1.1, 1.2 and 1.3 layouts byte for byte
+and passed the 1.1 and 1.3 layouts (signoff-20, signoff-23), but the 1.2
+layout's run signoff-21 was killed for memory beside the grade's, so that
+``make signoff`` ended with exit status 2. ``e5ce64e`` runs one sign-off at a
+time and has not been run from a clean checkout. The project's checks gave 11
+passed, 0 failed on the 1.1, 1.3 and grade layouts.
+
 Rebuilding
 ----------
 
@@ -157,6 +174,7 @@ The 1.1 GHz grade leaves these open or unchecked:
 - The clock root rule moves a root only when the tree builder leaves it beyond the 10 um bound, so that the 1.0 GHz layouts stay byte for byte; it does not place the root at the pin where the builder leaves it within the bound.
 - The synchronizers' resolution time at 1.1 GHz is judged by no check, as at 1.0 GHz.
 - The grade's models take the SS workload activity at every corner, as the 1.0 GHz block's do.
+- In the release build, the 1.2 layout's whole sign-off run (signoff-21) was killed for memory while the grade's ran beside it, so ``make signoff`` ended with exit status 2 and the 1.2 layout's checks and views in that build failed with it. Its DEF equals rel-8-eco1's, which passed in release 1.3. The fix, one sign-off run at a time (``e5ce64e``), has not been run from a clean checkout.
 - The grade shares the open items of the 1.0 GHz block below (sampled DRC, no antenna rules, the shift SDC cell filters, the ``scan_en`` budget, the random rtl points), except those of the two ECOs, which it does not contain.
 
 Sign-off and the hand-off checks leave these items of both grades unjudged or only estimated:

@@ -178,3 +178,6 @@ netlist of a later state of the RTL, with no change to the layout scripts.
   its pin.
 - ``fast-2.rst``: the grade with the clock roots kept within the port cell bound (fast-2) and
   its whole sign-off run with ``--record``, signoff-19.
+- ``release-5.rst``: release 1.4, ``make signoff`` from a clean checkout (rel-9, rel-9-eco1,
+  rel-9-eco2, rel-9-fast), the first attempt stopped by the grade's frozen start, the 1.2 run
+  killed for memory, and the grade's release run.
