@@ -146,7 +146,7 @@ signoff-22 ended::
 
 and ``make release`` on the same build at ``81ad333`` (release-5)::
 
-    (the release run's verdict: runs/release-5.rst)
+    SIGNOFF PASS kelvin_aru_fast: 31 passed; not applicable: antenna, levels, faults
 
 The same ``make signoff`` rebuilt the 1.1, 1.2 and 1.3 layouts byte for byte
 and passed the 1.1 and 1.3 layouts (signoff-20, signoff-23), but the 1.2

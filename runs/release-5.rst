@@ -23,7 +23,7 @@ line and the hand-off SDCs, which state ``set clk_period 1000``.
     signoff-21  killed by the kernel for memory, after design and bench passed (rel-9-eco1)
     signoff-22  SIGNOFF PASS kelvin_aru_fast: 31 passed; not applicable: antenna, levels, faults
     signoff-23  SIGNOFF PASS kelvin_aru_eco2: 31 passed; not applicable: antenna, levels, faults
-    release-5   (running when this record was written)
+    release-5   SIGNOFF PASS kelvin_aru_fast: 31 passed; not applicable: antenna, levels, faults
 
 signoff-21 and signoff-22 ran side by side, with the project's checks beside them, and the
 kernel killed a 6.4 GB process of signoff-21 when the machine's 47 GB ran out. ``make signoff``
@@ -34,7 +34,7 @@ off again in this build. ``e5ce64e`` runs one whole sign-off at a time; it has n
 from a clean checkout.
 
 The project's checks gave 11 passed, 0 failed on rel-9 (1.1), rel-9-eco2 (1.3) and rel-9-fast
-(the grade). ``eco2-abstract`` and ``fast-abstract`` passed: the LEF and the bump view of both
+(the grade). CI (``.ci/run`` on a clean clone of ``e5ce64e``, empty HOME, 6 threads) gave 12 passed, 0 failed in 568 s of steps. ``eco2-abstract`` and ``fast-abstract`` passed: the LEF and the bump view of both
 grades equal those of release 1.1. The grade's figures equal fast-2's (runs/fast-2.rst): setup
 +20.9 ps, hold +9.1 ps, shift +735.8 ps, 104.76 mW, static drop 2.33%, clock insertion 260.7 ps
 and skew 54.2 ps at SS, SLVT 12.37%, the farthest port cell 4.58 um from its pin; ``record``

@@ -27,7 +27,7 @@ Sign-off figures come from the whole sign-off run named in each cell; the others
 | Throughput; port and verdict latency | >= 1000 beats/kcycle; <= 8, <= 24 cycles | 1000; 5, 17 (signoff-17 bench) | 1000; 5, 17 (signoff-22 bench) |
 | Drop-in: ports, pins, pin order, outline, M8 to M9 of 1.2 | kept | kept (signoff-17 frozen) | kept (signoff-22 frozen) |
 | Abstract and bump view | equal to 1.1's | equal (eco2-abstract) | equal (fast-abstract) |
-| Verdict | SIGNOFF PASS | PASS, 31 passed (signoff-17, release-4) | PASS, 31 passed (signoff-22) |
+| Verdict | SIGNOFF PASS | PASS, 31 passed (signoff-17, release-4) | PASS, 31 passed (signoff-22, release-5) |
 
 ## Closed and open
 
