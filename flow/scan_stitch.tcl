@@ -8,6 +8,12 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
 
+# Spare cells, where the layout's settings add them (flow/grades/spares.tcl), are placed now, so
+# that their flops join the chains and the scan_en tree below
+if {[llength [info procs add_spare_cells]]} {
+  add_spare_cells
+}
+
 # Sort flops by clock domain and find the synchronizers
 set domains [scan_domains]
 set first_stages [sync_first_stages [concat {*}[dict values $domains]]]

@@ -1,0 +1,18 @@
+# Layout settings of the compact derivative (doc/plan.rst, Compact derivative)
+# Sourced at the end of flow/settings.tcl when GRADE_TCL names this file, so a setting here
+# overrides the block's for the derivative alone.
+
+# Outline: 60% starting utilization, rounded down to whole row pairs. 244 pairs give a die of
+# 204.12 x 136.08 um (60.4%); 245 pairs would give 59.9%.
+set utilization 0.60
+set frozen_row_pairs 244
+
+# The bump lattice of the block on the derivative's die: the same twelve bumps fit
+# (flow/pdn.tcl checks the table against the die).
+set bump_table flow/grades/compact_bumps.csv
+
+# Spare cells for metal-only fixes: about 1% of the cells in groups of twelve on an 8 um lattice,
+# beside the lane array (flow/grades/spares.tcl, run by the stitching stage)
+set spare_share 0.01
+set spare_lattice 8.0
+source flow/grades/spares.tcl
