@@ -82,7 +82,9 @@ STAGE_TCL := $(FLOORPLAN_TCL) $(PDN_TCL) $(SCAN_SWAP_TCL) $(GLOBAL_PLACE_TCL) $(
              $(DETAIL_PLACE_TCL) $(CTS_TCL) $(SCAN_ORDER_TCL) $(CTS_REPAIR_TCL) $(GLOBAL_ROUTE_TCL) $(ROUTE_TCL) $(ECO_TCL) $(EXTRACT_TCL) \
              $(TIMING_TCL) $(FINAL_TIMING_TCL)
 FLOW_SHARED := $(filter-out $(STAGE_TCL),$(wildcard flow/*.tcl flow/*.csv))
-LAYOUT_INPUTS := $(FLOW_SHARED) $(GRADE_TCL) $(SDC_FUNC) $(SDC_SHIFT) $(NETLIST)
+# A layout's settings may name files of their own (GRADE_FILES), which its stages then depend on.
+GRADE_FILES ?=
+LAYOUT_INPUTS := $(FLOW_SHARED) $(GRADE_TCL) $(GRADE_FILES) $(SDC_FUNC) $(SDC_SHIFT) $(NETLIST)
 
 # Run one stage script from ODB_IN to its target.
 define run_stage
@@ -312,36 +314,50 @@ early: $(LAYOUT)/6_dplace.def
 	signoff run $(SIGNOFF_CONFIG) --early $(LAYOUT)/6_dplace.def
 
 # The whole run reads the routed DEF and GDS that [files] names in the configuration.
-# The frozen layout of release 1.1 is signed off and checked first, with its views in a folder of
-# its own. The ECO of release 1.2 is then built on it, signed off and checked, with its views in
-# a folder of its own, and the power recovery of release 1.3 on that, whose views are the hand-off
-# views of the 1.0 GHz block. The 1.1 GHz grade is synthesized and laid out on 6 threads of its
-# own while the 1.2 ECO is built, and signed off and checked after the ECO chain, one sign-off run
-# at a time: two whole runs side by side with the checks ran out of memory on 47 GB
-# (runs/release-5.rst). Its views go to build/fast/handoff and its log follows the chain's. The
-# views are built even where a check fails.
+# make signoff rebuilds and signs off every level: the frozen layout of release 1.1, the counter
+# ECO of release 1.2 on it, the power recovery of release 1.3 on that (whose views are the hand-off
+# views of the 1.0 GHz block), the 1.1 GHz grade of release 1.4 and the compact derivative of
+# release 1.5. Two lanes run side by side. The sign-off lane runs one whole sign-off at a time,
+# since two of them beside the checks ran out of memory on 47 GB (runs/release-5.rst). The other
+# lane first builds the ECOs (on the build's threads, as release 1.4 did, so that each routes the
+# same), the grade and the derivative (on 6 threads each) while the 1.1 layout is signed off, and then runs each level's own checks and views once its sign-off has ended, beside
+# the next sign-off. Each level's checks and views go to a log of their own, printed at the end,
+# and are run even where a check fails. /usr/bin/time records each sign-off run's peak memory in
+# build/signoff-memory.log.
 # SIGNOFF_FLAGS=--record writes the runs' figures to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 FROZEN_CHECK_VARIABLES = CHECKS=$(BUILD)/frozen/checks
+SIGNOFF_TIME = /usr/bin/time -a -o $(BUILD)/signoff-memory.log -f "%C: peak %M KB, %e s"
 
 signoff: $(LAYOUT)/final.def $(LAYOUT)/final.gds
-	status=0; signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) || status=$$?; \
-	$(MAKE) --no-print-directory checks $(FROZEN_CHECK_VARIABLES) || status=1; \
+	status=0; rm -f $(BUILD)/signoff-memory.log $(BUILD)/lane-*.log; \
 	$(MAKE) --no-print-directory eco1-source || status=1; \
-	$(MAKE) --no-print-directory fast > $(BUILD)/fast-chain.log 2>&1 & fast_layout=$$!; \
-	$(MAKE) --no-print-directory eco1 || status=1; \
-	wait $$fast_layout || status=1; \
-	$(MAKE) --no-print-directory eco1-signoff || status=1; \
-	$(MAKE) --no-print-directory eco1-checks || status=1; \
-	$(MAKE) --no-print-directory eco1-handoff || status=1; \
-	$(MAKE) --no-print-directory eco1-abstract || status=1; \
-	$(MAKE) --no-print-directory eco2 || status=1; \
-	$(MAKE) --no-print-directory eco2-signoff || status=1; \
-	$(MAKE) --no-print-directory eco2-checks || status=1; \
-	$(MAKE) --no-print-directory eco2-handoff || status=1; \
-	$(MAKE) --no-print-directory eco2-abstract || status=1; \
-	$(MAKE) --no-print-directory fast-chain >> $(BUILD)/fast-chain.log 2>&1 || status=1; \
-	echo "== signoff: the 1.1 GHz grade's chain (build/fast-chain.log)"; cat $(BUILD)/fast-chain.log; \
+	{ $(MAKE) --no-print-directory eco1 && $(MAKE) --no-print-directory eco2; \
+	  s1=$$?; $(MAKE) --no-print-directory fast; s2=$$?; $(MAKE) --no-print-directory compact; s3=$$?; \
+	  test $$s1 -eq 0 -a $$s2 -eq 0 -a $$s3 -eq 0; } > $(BUILD)/lane-layouts.log 2>&1 & layouts=$$!; \
+	$(SIGNOFF_TIME) signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	{ $(MAKE) --no-print-directory checks $(FROZEN_CHECK_VARIABLES); } > $(BUILD)/lane-1.1.log 2>&1 & checks=$$!; \
+	wait $$layouts || status=1; \
+	$(SIGNOFF_TIME) $(MAKE) --no-print-directory eco1-signoff || status=1; \
+	wait $$checks || status=1; \
+	{ s=0; for t in eco1-checks eco1-handoff eco1-abstract; do $(MAKE) --no-print-directory $$t || s=1; done; exit $$s; } \
+	    > $(BUILD)/lane-1.2.log 2>&1 & checks=$$!; \
+	$(SIGNOFF_TIME) $(MAKE) --no-print-directory eco2-signoff || status=1; \
+	wait $$checks || status=1; \
+	{ s=0; for t in eco2-checks eco2-handoff eco2-abstract; do $(MAKE) --no-print-directory $$t || s=1; done; exit $$s; } \
+	    > $(BUILD)/lane-1.3.log 2>&1 & checks=$$!; \
+	$(SIGNOFF_TIME) $(MAKE) --no-print-directory fast-signoff || status=1; \
+	wait $$checks || status=1; \
+	{ s=0; for t in fast-checks fast-handoff fast-abstract; do $(MAKE) --no-print-directory $$t || s=1; done; exit $$s; } \
+	    > $(BUILD)/lane-1.4.log 2>&1 & checks=$$!; \
+	$(SIGNOFF_TIME) $(MAKE) --no-print-directory compact-signoff || status=1; \
+	wait $$checks || status=1; \
+	{ s=0; for t in compact-checks compact-handoff; do $(MAKE) --no-print-directory $$t || s=1; done; exit $$s; } \
+	    > $(BUILD)/lane-1.5.log 2>&1 || status=1; \
+	for level in layouts 1.1 1.2 1.3 1.4 1.5; do echo "== signoff: lane $$level ($(BUILD)/lane-$$level.log)"; \
+	    cat $(BUILD)/lane-$$level.log; done; \
+	echo "== signoff: peak memory of each sign-off run"; cat $(BUILD)/signoff-memory.log; \
+	echo "== signoff: exit status $$status"; \
 	exit $$status
 
 # simulation
@@ -412,5 +428,6 @@ include tools/eco.mk
 include mk/eco.mk
 include mk/eco2.mk
 include mk/fast.mk
+include mk/compact.mk
 
 FORCE:

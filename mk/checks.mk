@@ -15,14 +15,20 @@ CHECK_THREADS ?= 4
 
 export SIM_XPROP SIM_SCAN
 
-OWN_CHECKS := check-slvt check-utilization clock-skew xprop scan-shift scan-order port-cells handoff-sdc \
-              handoff-model handoff-abstract handoff-access
+# A layout's own checks and views (EXTRA_CHECKS, EXTRA_VIEWS) join the block's; the derivative's
+# settings (FLOOR_SETTINGS) and bump table (BUMP_TABLE) stand in for the block's.
+EXTRA_CHECKS ?=
+EXTRA_VIEWS ?=
+FLOOR_SETTINGS ?= flow/settings.tcl
+BUMP_TABLE ?= flow/bumps.csv
+OWN_CHECKS := check-slvt check-utilization clock-skew xprop scan-shift scan-order port-cells outline-pins handoff-sdc \
+              handoff-model handoff-abstract handoff-access $(EXTRA_CHECKS)
 HANDOFF_CORNERS := ss tt ff
 HANDOFF_MODES := func shift
 HANDOFF_SESSIONS := $(foreach mode,$(HANDOFF_MODES),$(addprefix $(mode)_,$(HANDOFF_CORNERS)))
 HANDOFF_VIEWS := $(addprefix $(HANDOFF)/kelvin_aru,.gds .lef .v .spef .bumps _ir.png _ir.csv \
                   $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _shift_$(corner).lib) \
-                  $(foreach session,$(HANDOFF_SESSIONS),_$(session).sdc))
+                  $(foreach session,$(HANDOFF_SESSIONS),_$(session).sdc)) $(EXTRA_VIEWS)
 
 .PHONY: checks $(OWN_CHECKS) views worst-paths pin-table clock-table clean-checks
 
@@ -74,7 +80,13 @@ scan-order:
 
 # Every port cell within its bound of the pin on the routed layout, the clock roots too
 port-cells:
-	$(PYTHON) scripts/check_floorplan.py --def $(FINAL_DEF) --only ports --routed
+	$(PYTHON) scripts/check_floorplan.py --def $(FINAL_DEF) --only ports --routed $(addprefix --settings ,$(FLOOR_SETTINGS))
+
+# The routed outline is 3:2 with its long side east to west, every pin is on its edge and layer,
+# and the supply pins stand on the bump table's bumps
+outline-pins:
+	$(PYTHON) scripts/check_floorplan.py --def $(FINAL_DEF) --only outline,pins,bumps --bumps $(BUMP_TABLE) \
+	    $(addprefix --settings ,$(FLOOR_SETTINGS))
 
 # worst setup and hold path of each path class, from the whole sign-off run's timing
 WORST := $(BUILD)/worst_paths
@@ -332,12 +344,12 @@ handoff-abstract: $(HANDOFF)/kelvin_aru.lef $(HANDOFF)/kelvin_aru.bumps $(FINAL_
 pin-table: $(HANDOFF)/kelvin_aru.lef
 	$(PYTHON) scripts/pin_table.py --lef $< --run $(RUN_NAME) --out doc/pin_table.rst
 
-$(HANDOFF)/kelvin_aru.bumps: flow/bumps.csv $(FINAL_DEF) scripts/write_bump_view.py
-	$(PYTHON) scripts/write_bump_view.py --bumps flow/bumps.csv --def $(FINAL_DEF) --out $@
+$(HANDOFF)/kelvin_aru.bumps: $(BUMP_TABLE) $(FINAL_DEF) scripts/write_bump_view.py
+	$(PYTHON) scripts/write_bump_view.py --bumps $(BUMP_TABLE) --def $(FINAL_DEF) --out $@
 
 $(HANDOFF)/kelvin_aru_ir.png $(HANDOFF)/kelvin_aru_ir.csv &: $(IR_DIR)/VDD.voltage.csv $(IR_DIR)/VSS.voltage.csv \
         $(FINAL_DEF) scripts/ir_map.py
-	$(PYTHON) scripts/ir_map.py --ir-dir $(IR_DIR) --def $(FINAL_DEF) --bumps flow/bumps.csv \
+	$(PYTHON) scripts/ir_map.py --ir-dir $(IR_DIR) --def $(FINAL_DEF) --bumps $(BUMP_TABLE) \
 	    --png $(HANDOFF)/kelvin_aru_ir.png --csv $(HANDOFF)/kelvin_aru_ir.csv
 
 clean-checks:

@@ -783,7 +783,8 @@ def main():
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--netlist")
     parser.add_argument("--chains", help="default: scan_chains.txt beside the DEF")
-    parser.add_argument("--settings", default="flow/settings.tcl")
+    parser.add_argument("--settings", action="append",
+                        help="layout settings, the block's first and a layout's own after them (default: flow/settings.tcl)")
     parser.add_argument("--bumps", default="flow/bumps.csv")
     parser.add_argument("--lef", action="append", help="LEF views; default: the platform's cells and macros")
     parser.add_argument("--only", help="comma-separated checks to run, such as chains for a routed layout")
@@ -792,8 +793,11 @@ def main():
 
     chains_path = args.chains or os.path.join(os.path.dirname(args.def_path), "scan_chains.txt")
     print(f"check_floorplan: reading {args.def_path}")
-    settings = read_settings(args.settings)
-    masters = read_lefs(args.lef or lef_paths(args.settings))
+    settings_paths = args.settings or ["flow/settings.tcl"]
+    settings = {}
+    for path in settings_paths:
+        settings.update(read_settings(path))
+    masters = read_lefs(args.lef or lef_paths(settings_paths[0]))
     design = read_def(args.def_path)
     netlist = Netlist(design, masters)
     print(f"check_floorplan: {len(design['components'])} components, {len(design['pins'])} pins, {len(design['nets'])} nets")

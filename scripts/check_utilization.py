@@ -120,6 +120,9 @@ def main():
     parser.add_argument("--start-as-synthesized", action="store_true",
                         help="report the starting utilization without holding it to the target, for a layout "
                              "whose netlist sets it on the frozen outline (a speed grade)")
+    parser.add_argument("--at-least", action="store_true",
+                        help="hold the starting utilization to at least the target, not to the target within "
+                             f"{TARGET_SPREAD_PCT} points (the compact derivative)")
     parser.add_argument("--lef", action="append", help="LEF views; default: the platform's cells and macros")
     args = parser.parse_args()
 
@@ -143,6 +146,11 @@ def main():
     if args.start_as_synthesized:
         print(f"check_utilization: note: the starting utilization is not held to {args.target_pct:g}%: "
               f"the netlist sets it on the frozen outline ({spread:+.2f} points)")
+    elif args.at_least:
+        if spread < 0.0:
+            problems.append(f"starting utilization {utilization(start):.2f}% is under {args.target_pct:g}%")
+        else:
+            print(f"check_utilization: starting utilization {utilization(start):.2f}% is at least {args.target_pct:g}%")
     elif abs(spread) > TARGET_SPREAD_PCT:
         problems.append(f"starting utilization {utilization(start):.2f}% is {spread:+.2f} points from {args.target_pct:g}%")
 

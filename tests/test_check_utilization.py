@@ -85,6 +85,20 @@ class CheckUtilization(unittest.TestCase):
         self.assertEqual(result.returncode, 0)
         self.assertIn("not held to 52%", result.stdout)
 
+    def test_at_least_passes_above_the_target(self):
+        with tempfile.TemporaryDirectory() as folder:
+            start = write_def(folder, "start.def", 4)
+            result = self.run_checker(folder, "--start", start, "--target-pct", "52", "--at-least")
+        self.assertEqual(result.returncode, 0)
+        self.assertIn("55.01% is at least 52%", result.stdout)
+
+    def test_at_least_fails_under_the_target(self):
+        with tempfile.TemporaryDirectory() as folder:
+            start = write_def(folder, "start.def", 3)
+            result = self.run_checker(folder, "--start", start, "--target-pct", "48.2", "--at-least")
+        self.assertEqual(result.returncode, 1)
+        self.assertIn("48.15% is under 48.2%", result.stdout)
+
     def test_start_as_synthesized_still_holds_the_outline(self):
         with tempfile.TemporaryDirectory() as folder:
             start = write_def(folder, "start.def", 4)
