@@ -399,7 +399,7 @@ model:
 
 # continuous integration
 # The unit testbenches take about eleven minutes and run outside CI, with make unit.
-CI_STEPS := signoff-function eco1-function eco2-function fast-function bench-sim eco1-bench model-test synth place equivalence early check-floorplan
+CI_STEPS := signoff-function eco1-function eco2-function fast-function compact-function bench-sim eco1-bench model-test synth place equivalence early check-floorplan
 
 ci:
 	@passed=0; failed=0; \
