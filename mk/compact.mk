@@ -86,8 +86,9 @@ compact-function: $(ECO)/design.json
 	signoff validate $(COMPACT_CONFIG)
 	signoff run $(COMPACT_CONFIG) --only design,bench -j $(THREADS) --out $(BUILD)/signoff-compact-function
 
-# The release run of release 1.5 applies the release bars to the derivative on the same build.
-compact-release: compact
+# The release run of release 1.5 applies the release bars to the derivative on the same build, in
+# a folder of its own so that the whole run's reports stay for the views.
+release compact-release: compact
 	signoff run $(COMPACT_CONFIG) --release -j $(THREADS) --out $(BUILD)/signoff-release-compact
 
 # picture of the derivative's cells by unit

@@ -20,7 +20,7 @@ FAST_MAKE = $(MAKE) --no-print-directory BUILD=$(FAST) DESIGN_JSON=$(ECO)/design
 FAST_CHECK_VARIABLES = SIGNOFF_RUN=$(FAST_SIGNOFF_RUN) HANDOFF=$(FAST)/handoff UTILIZATION_FLAGS=--start-as-synthesized
 
 .PHONY: fast fast-chain fast-synth fast-place fast-cts fast-route fast-timing fast-signoff fast-checks fast-handoff \
-        fast-abstract fast-function fast-worst-paths fast-clock-table fast-picture eco2-release
+        fast-abstract fast-function fast-worst-paths fast-clock-table fast-picture fast-release eco2-release
 
 fast-synth: $(ECO)/design.json
 	$(FAST_MAKE) synth
@@ -79,8 +79,9 @@ fast-function: $(ECO)/design.json
 
 # The release run applies the release bars to the grade on the same build, in a folder of its own
 # so that the whole run's reports stay for the hand-off views. eco2-release does the same for the
-# 1.0 GHz layout of release 1.3.
-release: fast
+# 1.0 GHz layout of release 1.3, and make release for the compact derivative of release 1.5
+# (mk/compact.mk).
+fast-release: fast
 	signoff run $(FAST_CONFIG) --release -j $(THREADS) --out $(BUILD)/signoff-release
 
 eco2-release: $(ECO)/synth/kelvin_aru.v $(RECOVERY_LAYOUT)/final.def $(RECOVERY_LAYOUT)/final.gds
