@@ -16,3 +16,8 @@ set bump_table flow/grades/compact_bumps.csv
 set spare_share 0.01
 set spare_lattice 8.0
 source flow/grades/spares.tcl
+
+# Hold margin of the routed ECO. The derivative's first layout kept 9.0 ps at FF in the ECO's own
+# timing and 8.93 ps in sign-off's (runs/compact-2.rst), under the 9 ps that the integration notes
+# build on, so its ECO keeps 10 ps.
+set eco_hold_margin 10
