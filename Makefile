@@ -320,43 +320,51 @@ early: $(LAYOUT)/6_dplace.def
 # release 1.5. Two lanes run side by side. The sign-off lane runs one whole sign-off at a time,
 # since two of them beside the checks ran out of memory on 47 GB (runs/release-5.rst). The other
 # lane first builds the ECOs (on the build's threads, as release 1.4 did, so that each routes the
-# same), the grade and the derivative (on 6 threads each) while the 1.1 layout is signed off, and then runs each level's own checks and views once its sign-off has ended, beside
-# the next sign-off. Each level's checks and views go to a log of their own, printed at the end,
-# and are run even where a check fails. /usr/bin/time records each sign-off run's peak memory in
-# build/signoff-memory.log.
+# same), the grade and the derivative (on 6 threads each) while the 1.1 layout is signed off, and
+# then runs each level's own checks and views once its sign-off has ended, beside the next
+# sign-off. Each level's checks and views go to a log of their own, printed at the end, and are
+# run even where a check fails. The end gives each sign-off run's time, thread count and memory.
 # SIGNOFF_FLAGS=--record writes the runs' figures to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 FROZEN_CHECK_VARIABLES = CHECKS=$(BUILD)/frozen/checks
-SIGNOFF_TIME = /usr/bin/time -a -o $(BUILD)/signoff-memory.log -f "%C: peak %M KB, %e s"
+# Each sign-off run gets a label; /usr/bin/time gives its largest process's peak, and the machine's
+# used memory is sampled every 5 s (scripts/memory_peaks.py puts the two together).
+MEMORY_LOG := $(BUILD)/signoff-memory.log
+MEMORY_SAMPLES := $(BUILD)/memory-samples.log
+TIMED = timed() { label=$$1; shift; echo "$$label start $$(date +%s)" >> $(MEMORY_LOG); \
+	/usr/bin/time -a -o $(MEMORY_LOG) -f "$$label: largest process peak %M KB, %e s, exit %x" "$$@"; s=$$?; \
+	echo "$$label end $$(date +%s)" >> $(MEMORY_LOG); return $$s; }
 
 signoff: $(LAYOUT)/final.def $(LAYOUT)/final.gds
-	status=0; rm -f $(BUILD)/signoff-memory.log $(BUILD)/lane-*.log; \
+	status=0; rm -f $(MEMORY_LOG) $(MEMORY_SAMPLES) $(BUILD)/lane-*.log; $(TIMED); \
+	{ while sleep 5; do echo "$$(date +%s) $$(free -m | awk '/^Mem:/ {print $$3}')"; done; } > $(MEMORY_SAMPLES) & sampler=$$!; \
 	$(MAKE) --no-print-directory eco1-source || status=1; \
 	{ $(MAKE) --no-print-directory eco1 && $(MAKE) --no-print-directory eco2; \
 	  s1=$$?; $(MAKE) --no-print-directory fast; s2=$$?; $(MAKE) --no-print-directory compact; s3=$$?; \
 	  test $$s1 -eq 0 -a $$s2 -eq 0 -a $$s3 -eq 0; } > $(BUILD)/lane-layouts.log 2>&1 & layouts=$$!; \
-	$(SIGNOFF_TIME) signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	timed kelvin_aru/j$(THREADS) signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	{ $(MAKE) --no-print-directory checks $(FROZEN_CHECK_VARIABLES); } > $(BUILD)/lane-1.1.log 2>&1 & checks=$$!; \
 	wait $$layouts || status=1; \
-	$(SIGNOFF_TIME) $(MAKE) --no-print-directory eco1-signoff || status=1; \
+	timed kelvin_aru_eco1/j$(THREADS) $(MAKE) --no-print-directory eco1-signoff || status=1; \
 	wait $$checks || status=1; \
 	{ s=0; for t in eco1-checks eco1-handoff eco1-abstract; do $(MAKE) --no-print-directory $$t || s=1; done; exit $$s; } \
 	    > $(BUILD)/lane-1.2.log 2>&1 & checks=$$!; \
-	$(SIGNOFF_TIME) $(MAKE) --no-print-directory eco2-signoff || status=1; \
+	timed kelvin_aru_eco2/j$(THREADS) $(MAKE) --no-print-directory eco2-signoff || status=1; \
 	wait $$checks || status=1; \
 	{ s=0; for t in eco2-checks eco2-handoff eco2-abstract; do $(MAKE) --no-print-directory $$t || s=1; done; exit $$s; } \
 	    > $(BUILD)/lane-1.3.log 2>&1 & checks=$$!; \
-	$(SIGNOFF_TIME) $(MAKE) --no-print-directory fast-signoff || status=1; \
+	timed kelvin_aru_fast/j$(THREADS) $(MAKE) --no-print-directory fast-signoff || status=1; \
 	wait $$checks || status=1; \
 	{ s=0; for t in fast-checks fast-handoff fast-abstract; do $(MAKE) --no-print-directory $$t || s=1; done; exit $$s; } \
 	    > $(BUILD)/lane-1.4.log 2>&1 & checks=$$!; \
-	$(SIGNOFF_TIME) $(MAKE) --no-print-directory compact-signoff || status=1; \
+	timed kelvin_aru_compact/j$(THREADS) $(MAKE) --no-print-directory compact-signoff || status=1; \
 	wait $$checks || status=1; \
 	{ s=0; for t in compact-checks compact-handoff; do $(MAKE) --no-print-directory $$t || s=1; done; exit $$s; } \
 	    > $(BUILD)/lane-1.5.log 2>&1 || status=1; \
 	for level in layouts 1.1 1.2 1.3 1.4 1.5; do echo "== signoff: lane $$level ($(BUILD)/lane-$$level.log)"; \
 	    cat $(BUILD)/lane-$$level.log; done; \
-	echo "== signoff: peak memory of each sign-off run"; cat $(BUILD)/signoff-memory.log; \
+	kill $$sampler; echo "== signoff: memory of each sign-off run"; \
+	$(PYTHON) scripts/memory_peaks.py --runs $(MEMORY_LOG) --samples $(MEMORY_SAMPLES) || status=1; \
 	echo "== signoff: exit status $$status"; \
 	exit $$status
 
