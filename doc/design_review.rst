@@ -3,7 +3,9 @@ Kelvin-ARU design review
 ========================
 
 The block specification was reviewed before design work, with findings R1 to
-R11, and a second reading of the plan gave cases 1 to 6. Each row gives the
+R11, and a second reading of the plan gave cases 1 to 6. The plan of the
+compact derivative (release 1.5) was reviewed before its first layout, with
+findings D1 to D4. Each row gives the
 failing case as it stood in the plan, its severity, the fix now in the
 specification or the reason for none, and the test or run that checks it.
 This table names where each row is checked and does not record results,
@@ -165,3 +167,64 @@ Second review
      - A queued replay goes ahead of an opened chunk that has admitted no
        beat, and that chunk's local beats stay in the FIFO.
      - ``make model`` (ring, simultaneous retries), ``+test=inject``
+
+Compact derivative review
+=========================
+
+The plan of the compact derivative (doc/plan.rst, Compact derivative) was
+reviewed before its outline was frozen.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 31 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - The block's limits hold a ceiling on the die area, not the outline, so
+       a derivative could be signed off against the block's ceiling alone, and
+       a frozen check that keeps the pins or the outline fails on the new
+       outline by design.
+     - low
+     - Both ceilings apply: the derivative's configuration includes the
+       block's limits and its own (die area at most 28,250 um2) unchanged.
+       The ``[frozen]`` table starts from the 1.2 layout and keeps the ports
+       and the pin order (edge and order), which sign-off compares across the
+       two outlines; pin shapes, outline and the M8/M9 shapes are new.
+     - The derivative's whole sign-off run (``make compact-signoff``)
+   * - D2
+     - Spare flip-flops with tied inputs sit on no scan chain, so full scan
+       and the chain lengths break, and a spare flop's clock pin floats or
+       needs new clock wiring for a metal fix.
+     - high
+     - Spare flops are scan flops on ``clk`` with the data input tied to the
+       group's tie cell, placed before the chains are stitched and before the
+       tree is built, so that they join the core chains and the scan-enable
+       tree and are clocked by a leaf of the tree.
+     - Shift simulation through all 16 chains and the chain check on the
+       derivative's layout (``make compact-checks``: ``scan-shift``,
+       ``scan-order``, ``spare-table``), sign-off's equivalence check
+   * - D3
+     - Rounding the core up to 245 row pairs, as a target-driven floorplan
+       does, gives 59.9% and misses the 60% starting utilization.
+     - medium
+     - The derivative keeps 244 row pairs (die 204.12 x 136.08 um, 60.4%
+       planned), and the floorplan stage stops if the netlist needs more than
+       two pairs over that.
+     - The utilization check (``check-utilization`` with ``--at-least``
+       60%), sign-off's die area goal
+   * - D4
+     - The band between the hold and staging macros loses about a quarter of
+       its height, so the lane array, left in it, packs about 1.4 times
+       denser and its wires overflow.
+     - medium
+     - A trial placement and global route on the planned outline, with the
+       block's macro arrangement, decides before the outline is frozen: the
+       placer put the lane array west of the band, beside the upstream input
+       that feeds it, and the band took the output tree. Global routing ended
+       with no edge over its capacity, and the macro arrangement stays.
+     - Trial run compact-1 (runs/compact-1.rst: congestion, overflow and
+       density map)

@@ -827,3 +827,164 @@ outline) and 54.57% routed. Its workload power is 104.76 mW and its static
 drop 2.33%, within the 2.29% to 2.34% estimated above, so neither the
 recovery stage nor denser straps was applied; the drop keeps 0.07% to the
 limit. These power and drop figures rest on the SRAM views and are estimates.
+
+Compact derivative
+==================
+
+Release 1.5 adds a derivative for the next accelerator, which places its
+eight units in smaller slots: the function of release 1.2 (the frozen RTL
+with the counter clear patch, top module ``kelvin_aru``) at 1.0 GHz on a
+smaller outline, signed off as ``kelvin_aru_compact``. It is a new synthesis
+and layout, not an ECO. Every target of this specification holds unchanged
+except the starting utilization, which is 60% instead of 52%, and the die
+area, which the derivative's limits bound at 28,250 um2 on top of the
+block's. The ports, clocks, modes, port budgets, edge assignment, pin order,
+clock entry at the southwest corner, the bump rule and M8/M9 for power stay
+as they are. The outline, the pin positions, the LEF abstract and the bump
+view are new. The layout adds spare cells for metal-only fixes. The
+derivative's settings are ``flow/grades/compact.tcl``, its build folder
+``build/compact`` and its make targets ``compact*`` (mk/compact.mk); the
+block's stage scripts serve unchanged but for the stitching stage, which
+places the spare cells where a layout's settings ask for them.
+
+Outline
+-------
+
+The 1.2 sources synthesized at 1000 ps give 8,464.8 um2 of standard cells
+(``make compact-synth-same``: the netlist is byte for byte release 1.2's).
+With the 1.12 allowance for scan flops and taps (9,480.6 um2) and the
+6,420.5 um2 of macros, the core must hold 15,901.1 um2, which at 60% needs
+26,502 um2. As for the block, the die is 3:2 and the core lies 2.16 um
+inside it, on whole pairs of 0.27 um rows. Rounding to whole row pairs
+decides the target here:
+
+=========  ===================  =============  =============  ===========
+Row pairs  Die (um)             Die area um2   Core area um2  Utilization
+=========  ===================  =============  =============  ===========
+243        203.31 x 135.54      27,557         26,111         60.9%
+244        204.12 x 136.08      27,776.6       26,325.6       60.4%
+245        204.93 x 136.62      27,997         26,541         59.9%
+=========  ===================  =============  =============  ===========
+
+The derivative keeps 244 pairs, rounded down from the 245 that the target
+asks for, as the block kept its pairs: a die of 204.12 x 136.08 um with a
+core of 199.80 x 131.76 um, 60.4% at the start and within the 28,250 um2
+ceiling. 245 pairs would miss the utilization target, and 243 would leave
+less room for the tree, the repair and the spares. The floorplan stage keeps
+the 244 pairs and stops if the netlist needs more than two pairs over them.
+
+Pins
+----
+
+Every port keeps its edge and its order (the pin table of the block); only
+the positions follow the shorter edges. The 267 pins of each of the west
+(``up_*``) and east (``dn_*``) edges are spread over the middle 80% of the
+core height, 105.41 um from y = 15.34 to 120.74 um, one every 0.395 um (8.2
+M4 tracks of 0.048 um), against 0.426 um (8.9 tracks) on the block. At the
+block's spacing the 267 pins would need 113.6 um, 86% of the core height, so
+they fit either way. A ``BUFx4`` port cell is 0.378 um wide, so the port
+cells of one edge still fill one or two rows at the core edge, within the
+10 um bound. The DMA pins stay under the staging macros, the APB, event and
+scan pins between the hold and signature macros on the north edge, and
+``clk`` and ``rst_n`` at the southwest corner at x = 3 and 5 um.
+
+Bumps and static drop
+---------------------
+
+The bump rule of the block (a 50 um lattice, the first VDD bump centred at
+25, 25 um, a bump listed when its centre lies inside the die) leaves the same
+twelve bumps on the smaller die, six a net: columns at x = 25, 75, 125 and
+175 um and rows at y = 25, 75 and 125 um. The top row's 16 um pads reach
+y = 133 um, inside the 136.08 um die, and the east column's reach x = 183 um.
+The derivative's own bump table is ``flow/grades/compact_bumps.csv``; the
+power grid stage checks it against the lattice of the die and writes the IR
+sources and the bump view from it.
+
+The workload power is expected at about release 1.2's 99.24 mW (the
+breakdown of runs/power-1.rst), since the netlist, the flow's flavour policy
+and the clock tree rules are 1.2's; the spares add about 0.05 mW of clock-pin
+power for 104 flops and a few uW of leakage. Release 1.3's figures give
+0.0136% of drop for each mW of logic power (2.175% at 97.52 mW, 2.199% at
+99.24 mW), so the derivative's power alone moves the drop by under 0.01%.
+The same current now reaches the same six bumps a net over a die 13.5%
+smaller: the point farthest from a VDD bump moves from 87.2 to 80.5 um away
+(the southeast corner), and from a VSS bump stays 79.1 um (the southwest
+corner). The drop is therefore expected at or under the block's 2.20%,
+against the 2.4% limit at workload power (3% at 1.25 times it). These
+figures rest on the SRAM abstracts and are estimates. If the first layout
+reads over 2.35%, denser straps below M8 are the measure, as for the grade.
+
+Clock
+-----
+
+``clk`` enters at the southwest corner as on the block. The farthest core
+corner is 198.96 + 133.92 = 332.9 um away along the routing, against 360.5 um
+on the block, so the tree's insertion delay can only shrink; the 350 ps and
+80 ps limits at SS stand, measured by the project's own script.
+
+Congestion and the lane array
+-----------------------------
+
+With the block's macro arrangement on the new outline the hold macros, flush
+with the north edge, come down to y = 91.92 um, and the band between them and
+the staging macros (top edge 62.54 um) shrinks from 39.60 to 29.38 um, a
+quarter of its height. The density outside macros and channels rises from
+about 42% (10,009 um2 of cells in 24,141 um2 on release 1.1) to about 50%.
+A lane array kept in that band would pack about 1.4 times denser. The
+data flow allows the lane array west of the band: its upstream operand comes
+from the input register at the west edge and its local operand from the FIFO
+in the DMA band below, and its sums go east to the output tree. A trial
+placement and global route on the planned outline with the block's macro
+arrangement (runs/compact-1.rst) showed the placer doing so: it put the lane
+array in the west strip beside the upstream input, from the southwest to the
+hold macros, and the band took the output tree. Global routing ended with no
+gcell edge over its capacity, and at 15 edges over the router's derated
+capacity against 26 on the 1.1 GHz grade; setup was +11.0 ps and hold +7.5 ps
+at FF after its repair. The floorplan therefore keeps the block's macro
+arrangement: the hold macros northwest, the signature macros northeast, the
+staging macros south of centre above the DMA band, with the same channels
+and gaps. The outline above was frozen after that trial.
+
+Spare cells
+-----------
+
+About 1% of the cells are spares for metal-only fixes, in groups of twelve:
+one ``TIELOx1``, two ``INVx2``, two ``NAND2x1``, two ``NOR2x1``, two
+``AO22x1``, one ``BUFx2`` and two ``SDFHx1``, all LVT. The kit has no
+multiplexer cell, so the ``AO22x1`` serves as one: with one select input
+inverted by a spare inverter it is a two-input multiplexer. Every input of a
+spare gate and the data input of each spare flop hang on the group's tie
+cell, and the gate outputs drive nothing; a metal fix cuts the tie at the
+pins it uses. The spare flops are scan flops on ``clk``: the stitching stage
+places the groups right after global placement, so that the spare flops are
+stitched into the fifteen core chains, take ``scan_en`` from its tree, and
+are clocked by a leaf of the tree that is built next. Full scan, the tree
+and the equivalence check then hold, and a metal fix that uses a spare flop
+needs no new clock wiring. The spare gates and tie cells are kept from
+repair; the spare flops are left free, since a kept flop stops the tree
+builder. The groups stand on an 8 um lattice over the core, away from the
+macros (4 um), the channels' soft blockages, the core edge (8 um) and the
+lane array (the box of its registers between the 10th and 90th percentiles),
+spread evenly over the free points. ``scripts/spare_table.py`` checks every
+group on the routed layout (whole, placed, inputs tied, each spare flop on a
+core chain with its clock from ``clk``'s tree) and writes the spare cell table
+of the hand-off views.
+
+Targets and sign-off
+--------------------
+
+Setup and hold at every corner in both modes, hold at least +9 ps at FF
+(doc/integration.rst promises 8 ps at the top), scan shift at 100 MHz through
+16 chains with the spare flops in them, clock insertion at most 350 ps and
+skew at most 80 ps at SS (own script), SLVT at most 32% of the cells, static
+drop at most 2.4% a rail at workload power, starting utilization at least 60%
+(own script), port cells within 10 um of their pins, no overflow, no router
+violation, and signals on M1 to M7 only.
+
+``signoff/kelvin_aru_compact.toml`` includes the block's limits and the
+derivative's unchanged, takes the 1.2 design, the derivative's synthesis,
+the block's modes at 1000 ps and macros, the workload at 1.0 GHz and the IR
+sources from the derivative's bump table. Its ``[frozen]`` table starts from
+the 1.2 final layout and keeps the ports and the pin order, which sign-off
+compares by edge and order across the two outlines; pin shapes, outline and
+the M8/M9 shapes are new and are not kept.
