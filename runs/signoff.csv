@@ -15,6 +15,22 @@ kelvin_aru,setup_slack_ns,0.033406
 kelvin_aru,synth_cells,59387
 kelvin_aru,timed_endpoints,51032
 kelvin_aru,wire_length_um,479656
+kelvin_aru_compact,bench_beats_per_kilocycle,1000
+kelvin_aru_compact,bench_port_latency_cycles,5
+kelvin_aru_compact,bench_verdict_latency_cycles,17
+kelvin_aru_compact,cell_area_um2,10026
+kelvin_aru_compact,core_area_um2,26325.6
+kelvin_aru_compact,die_area_um2,27776.6
+kelvin_aru_compact,excepted_endpoints,314
+kelvin_aru_compact,exceptions,16
+kelvin_aru_compact,hold_slack_ns,0.010033
+kelvin_aru_compact,max_delays_ns,1
+kelvin_aru_compact,period_ns,1
+kelvin_aru_compact,power_mw,99.5726
+kelvin_aru_compact,setup_slack_ns,0.034088
+kelvin_aru_compact,synth_cells,59352
+kelvin_aru_compact,timed_endpoints,51240
+kelvin_aru_compact,wire_length_um,502545
 kelvin_aru_eco1,bench_beats_per_kilocycle,1000
 kelvin_aru_eco1,bench_port_latency_cycles,5
 kelvin_aru_eco1,bench_verdict_latency_cycles,17
