@@ -105,7 +105,7 @@ def main():
     # Write the view
     os.makedirs(os.path.dirname(os.path.abspath(args.out)), exist_ok=True)
     with open(args.out, "w") as handle:
-        handle.write("# Kelvin-ARU bump view, written by scripts/write_bump_view.py from flow/bumps.csv\n")
+        handle.write(f"# Kelvin-ARU bump view, written by scripts/write_bump_view.py from {args.bumps}\n")
         handle.write("# Lengths in um. x and y are bump centres from the die's southwest corner.\n")
         handle.write("# BUMP name net x y pad, where pad is the side of the square pad on M9.\n")
         handle.write("DESIGN kelvin_aru\n")
