@@ -12,70 +12,82 @@ Area is standard-cell area after synthesis and design area (cells and macros, wi
 from placement on. Overflow counts gcell edges over their real capacity at the end of global
 routing. DRC counts the router's violations left after detailed routing.
 
-=======  ==============  =====  =======  ========  =============  ========  ===  ========
-Run      Stage           Mode   WNS      TNS       Hold           Overflow  DRC  Area um2
-=======  ==============  =====  =======  ========  =============  ========  ===  ========
-synth-1  synthesis       func   -1.0     n/a       n/a            n/a       n/a  8,404
-synth-2  synthesis       func   +8.0     0         n/a            n/a       n/a  8,474
-place-1  detailed place  func   met      0         +8.0           n/a       n/a  16,049
-place-1  detailed place  shift  -3633.3  -14129.3  -1.2           n/a       n/a  16,049
-place-2  detailed place  func   +38.3    0         +7.4           n/a       n/a  16,107
-place-2  detailed place  shift  +839.4   0         -6.3           n/a       n/a  16,107
-place-3  detailed place  func   +39.1    0         +9.3           n/a       n/a  16,164
-place-3  detailed place  shift  +827.3   0         +9.3           n/a       n/a  16,164
-cts-1a   clock tree      func   +14.9    0         +15.0          n/a       n/a  n/a
-cts-1b   clock tree      func   +16.8    0         +21.5 / +5.2   n/a       n/a  16,547
-cts-1b   global route    func   +11.1    0         +21.2 / +5.2   0         n/a  16,658
-cts-2    clock tree      func   +28.5    0         +20.4 / +5.4   n/a       n/a  16,474
-cts-2    global route    func   +26.0    0         +19.6 / +5.3   0         n/a  16,579
-cts-3    clock tree      func   +23.0    0         +21.0 / +5.6   n/a       n/a  16,493
-route-1  global route    func   +11.7    0         +21.2 / +5.9   0         n/a  16,629
-route-1  detailed route  func   n/a      n/a       n/a            0         11   16,629
-route-2  clock tree      func   +30.0    0         +19.9 / +5.4   n/a       n/a  16,505
-route-2  global route    func   +32.2    0         +22.5 / +6.3   0         n/a  16,609
-route-2  detailed route  func   +37.4    0         +21.5 / +5.5   0         0    16,609
-route-2  detailed route  shift  +805.9   0         -17.9 / -20.3  0         0    16,609
-eco-1    ECO             func   +37.4    0         +21.5 / +5.5   0         0    16,609
-eco-1    ECO             shift  +805.9   0         +21.5 / +5.5   0         0    16,609
-route-3  clock tree      func   +12.5    0         +17.6 / +4.6   n/a       n/a  16,586
-route-3  global route    func   +13.3    0         +21.3 / +6.1   0         n/a  16,702
-route-3  detailed route  func   +18.4    0         +12.8 / -3.3   0         0    16,702
-eco-2    ECO             func   +18.4    0         +17.5 / +1.9   0         0    16,706
-eco-2    ECO             shift  +818.9   0         +17.5 / +1.9   0         0    16,706
-eco-3    ECO             func   +18.4    0         +20.1 / +4.7   0         0    16,716
-eco-3    ECO             shift  +818.9   0         +20.1 / +4.7   0         0    16,716
-eco-4    ECO             func   +19.5    0         +21.2 / +5.3   0         0    16,685
-eco-4    ECO             shift  +820.3   0         +21.2 / +5.3   0         0    16,685
-rel-2    ECO             func   +27.0    0         +20.8 / +5.4   0         0    n/a
-rel-2    ECO             shift  +828.9   0         +20.8 / +5.4   0         0    n/a
-rel-3    ECO             func   +15.3    0         +20.5 / +5.3   0         0    16,685
-rel-3    ECO             shift  +827.8   0         +20.5 / +5.3   0         0    16,685
-rel-4    clock tree      func   +25.4    0         +20.6 / +5.8   n/a       n/a  16,405
-rel-4    global route    func   +14.5    0         +20.2 / +5.5   0         n/a  16,499
-rel-4    ECO             func   +30.8    0         +26.4 / +9.1   0         0    16,504
-rel-4    ECO             shift  +831.5   0         +26.4 / +9.1   0         0    16,504
-rel-6    detailed place  func   +47.8    0         n/a            n/a       n/a  16,219
-rel-6    clock tree      func   +26.7    0         +22.3 / +5.0   n/a       n/a  16,457
-rel-6    global route    func   +20.6    0         +21.5 / +5.6   0         n/a  16,565
-rel-6    ECO             func   +32.3    0         +23.4 / +9.0   0         0    16,567
-rel-6    ECO             shift  +831.1   0         +23.4 / +9.0   0         0    16,567
-power-c  recovery ECO    func   +35.6    0         +24.9 / +9.0   0         0    n/a
-power-c  recovery ECO    shift  +766.6   0         +24.9 / +9.0   0         0    n/a
-fast-1   synthesis       func   +18.4    n/a       n/a            n/a       n/a  8,671
-fast-1   detailed place  func   +22.7    0         +15.0          n/a       n/a  16,388
-fast-1   detailed place  shift  +738.2   0         +15.0          n/a       n/a  16,388
-fast-1   clock tree      func   +2.8     0         +19.3 / +5.2   n/a       n/a  16,590
-fast-1   global route    func   +14.4    0         +22.4 / +5.5   0         n/a  16,688
-fast-1   ECO             func   +31.9    0         +26.9 / +9.1   0         0    16,690
-fast-1   ECO             shift  +737.1   0         +26.9 / +9.1   0         0    16,690
-fast-2   clock tree      func   -5.3     -15.5     +19.2 / +5.2   n/a       n/a  16,595
-fast-2   global route    func   +11.2    0         +20.7 / +5.7   0         n/a  16,674
-fast-2   ECO             func   +19.2    0         +25.9 / +9.1   0         0    16,677
-fast-2   ECO             shift  +735.7   0         +25.9 / +9.1   0         0    16,677
-=======  ==============  =====  =======  ========  =============  ========  ===  ========
+=========  ==============  =====  =======  ========  =============  ========  ===  ========
+Run        Stage           Mode   WNS      TNS       Hold           Overflow  DRC  Area um2
+=========  ==============  =====  =======  ========  =============  ========  ===  ========
+synth-1    synthesis       func   -1.0     n/a       n/a            n/a       n/a  8,404
+synth-2    synthesis       func   +8.0     0         n/a            n/a       n/a  8,474
+place-1    detailed place  func   met      0         +8.0           n/a       n/a  16,049
+place-1    detailed place  shift  -3633.3  -14129.3  -1.2           n/a       n/a  16,049
+place-2    detailed place  func   +38.3    0         +7.4           n/a       n/a  16,107
+place-2    detailed place  shift  +839.4   0         -6.3           n/a       n/a  16,107
+place-3    detailed place  func   +39.1    0         +9.3           n/a       n/a  16,164
+place-3    detailed place  shift  +827.3   0         +9.3           n/a       n/a  16,164
+cts-1a     clock tree      func   +14.9    0         +15.0          n/a       n/a  n/a
+cts-1b     clock tree      func   +16.8    0         +21.5 / +5.2   n/a       n/a  16,547
+cts-1b     global route    func   +11.1    0         +21.2 / +5.2   0         n/a  16,658
+cts-2      clock tree      func   +28.5    0         +20.4 / +5.4   n/a       n/a  16,474
+cts-2      global route    func   +26.0    0         +19.6 / +5.3   0         n/a  16,579
+cts-3      clock tree      func   +23.0    0         +21.0 / +5.6   n/a       n/a  16,493
+route-1    global route    func   +11.7    0         +21.2 / +5.9   0         n/a  16,629
+route-1    detailed route  func   n/a      n/a       n/a            0         11   16,629
+route-2    clock tree      func   +30.0    0         +19.9 / +5.4   n/a       n/a  16,505
+route-2    global route    func   +32.2    0         +22.5 / +6.3   0         n/a  16,609
+route-2    detailed route  func   +37.4    0         +21.5 / +5.5   0         0    16,609
+route-2    detailed route  shift  +805.9   0         -17.9 / -20.3  0         0    16,609
+eco-1      ECO             func   +37.4    0         +21.5 / +5.5   0         0    16,609
+eco-1      ECO             shift  +805.9   0         +21.5 / +5.5   0         0    16,609
+route-3    clock tree      func   +12.5    0         +17.6 / +4.6   n/a       n/a  16,586
+route-3    global route    func   +13.3    0         +21.3 / +6.1   0         n/a  16,702
+route-3    detailed route  func   +18.4    0         +12.8 / -3.3   0         0    16,702
+eco-2      ECO             func   +18.4    0         +17.5 / +1.9   0         0    16,706
+eco-2      ECO             shift  +818.9   0         +17.5 / +1.9   0         0    16,706
+eco-3      ECO             func   +18.4    0         +20.1 / +4.7   0         0    16,716
+eco-3      ECO             shift  +818.9   0         +20.1 / +4.7   0         0    16,716
+eco-4      ECO             func   +19.5    0         +21.2 / +5.3   0         0    16,685
+eco-4      ECO             shift  +820.3   0         +21.2 / +5.3   0         0    16,685
+rel-2      ECO             func   +27.0    0         +20.8 / +5.4   0         0    n/a
+rel-2      ECO             shift  +828.9   0         +20.8 / +5.4   0         0    n/a
+rel-3      ECO             func   +15.3    0         +20.5 / +5.3   0         0    16,685
+rel-3      ECO             shift  +827.8   0         +20.5 / +5.3   0         0    16,685
+rel-4      clock tree      func   +25.4    0         +20.6 / +5.8   n/a       n/a  16,405
+rel-4      global route    func   +14.5    0         +20.2 / +5.5   0         n/a  16,499
+rel-4      ECO             func   +30.8    0         +26.4 / +9.1   0         0    16,504
+rel-4      ECO             shift  +831.5   0         +26.4 / +9.1   0         0    16,504
+rel-6      detailed place  func   +47.8    0         n/a            n/a       n/a  16,219
+rel-6      clock tree      func   +26.7    0         +22.3 / +5.0   n/a       n/a  16,457
+rel-6      global route    func   +20.6    0         +21.5 / +5.6   0         n/a  16,565
+rel-6      ECO             func   +32.3    0         +23.4 / +9.0   0         0    16,567
+rel-6      ECO             shift  +831.1   0         +23.4 / +9.0   0         0    16,567
+power-c    recovery ECO    func   +35.6    0         +24.9 / +9.0   0         0    n/a
+power-c    recovery ECO    shift  +766.6   0         +24.9 / +9.0   0         0    n/a
+fast-1     synthesis       func   +18.4    n/a       n/a            n/a       n/a  8,671
+fast-1     detailed place  func   +22.7    0         +15.0          n/a       n/a  16,388
+fast-1     detailed place  shift  +738.2   0         +15.0          n/a       n/a  16,388
+fast-1     clock tree      func   +2.8     0         +19.3 / +5.2   n/a       n/a  16,590
+fast-1     global route    func   +14.4    0         +22.4 / +5.5   0         n/a  16,688
+fast-1     ECO             func   +31.9    0         +26.9 / +9.1   0         0    16,690
+fast-1     ECO             shift  +737.1   0         +26.9 / +9.1   0         0    16,690
+fast-2     clock tree      func   -5.3     -15.5     +19.2 / +5.2   n/a       n/a  16,595
+fast-2     global route    func   +11.2    0         +20.7 / +5.7   0         n/a  16,674
+fast-2     ECO             func   +19.2    0         +25.9 / +9.1   0         0    16,677
+fast-2     ECO             shift  +735.7   0         +25.9 / +9.1   0         0    16,677
+compact-1  detailed place  func   +47.7    0         +15.1          n/a       n/a  16,202
+compact-1  clock tree      func   +23.4    0         +18.1 / +5.1   n/a       n/a  16,427
+compact-1  global route    func   +11.0    0         +23.2 / +7.5   0         n/a  16,511
+compact-1  detailed route  func   n/a      n/a       n/a            0         0    16,511
+compact-2  clock tree      func   +20.7    0         +19.8 / +5.0   n/a       n/a  16,516
+compact-2  global route    func   +8.6     0         +19.2 / +5.0   0         n/a  16,564
+compact-2  ECO             func   +29.1    0         +26.0 / +9.0   0         0    16,570
+compact-2  ECO             shift  +802.9   0         +26.0 / +9.0   0         0    16,570
+compact-3  ECO             func   +29.1    0         +26.6 / +10.0  0         0    16,576
+compact-3  ECO             shift  +802.9   0         +26.6 / +10.0  0         0    16,576
+=========  ==============  =====  =======  ========  =============  ========  ===  ========
 
 The fast rows are the 1.1 GHz grade at a period of 909 ps, so their slacks are against 909 ps;
-every other row is at 1000 ps. fast-2's synthesis and placement are fast-1's.
+every other row is at 1000 ps. fast-2's synthesis and placement are fast-1's. The compact rows are
+the derivative of release 1.5 on its own outline (204.12 x 136.08 um); compact-2 and compact-3
+share every stage before the ECO, and compact-1 has no spare cells.
 
 The placed rows come from ``make timing``. place-1 kept only its worst negative slack, so its
 functional setup slack is known to be non-negative but not its value. place-3 is the placement
@@ -173,6 +185,7 @@ in both modes, with no slew or capacitance violation. route-2 and route-3 ran th
 the floorplan. route-3 and eco-2 are the layout of a newer netlist, synthesized from the RTL as
 it then stood, with 12,066 clock sinks against 11,796. eco-4 is the whole flow once more on the
 netlist of a later state of the RTL, with no change to the layout scripts.
+
 - ``fast-1.rst``: the first layout of the 1.1 GHz grade (fast-1) with the 1.1 flow at 909 ps,
   its whole sign-off run signoff-18, and the clock root that the tree builder left 15.8 um from
   its pin.
@@ -181,3 +194,10 @@ netlist of a later state of the RTL, with no change to the layout scripts.
 - ``release-5.rst``: release 1.4, ``make signoff`` from a clean checkout (rel-9, rel-9-eco1,
   rel-9-eco2, rel-9-fast), the first attempt stopped by the grade's frozen start, the 1.2 run
   killed for memory, and the grade's release run.
+- ``compact-1.rst``: the compact derivative's trial placement and global route on the planned
+  outline with the block's macro arrangement, which decided the floorplan (review row D4), with
+  its density map ``compact-1-density.png``.
+- ``compact-2.rst``: the derivative's first layout with the spare cells, and its sign-off run
+  signoff-24, whose hold at FF (8.93 ps) was under the 9 ps target.
+- ``compact-3.rst``: the derivative with the ECO keeping 10 ps of hold, its sign-off run
+  signoff-26 with ``--record``, and the project's checks and views.
