@@ -400,6 +400,132 @@ package drop on VDD above 0.5 mV at the grade's current must take the
 own leakage and the workload's energy per cycle at 909 ps, which a top reads
 back within 1% at every corner (``make fast-checks``, handoff-model).
 
+Compact derivative
+==================
+
+Release 1.5 adds a derivative for the next accelerator's smaller unit slots:
+the function of release 1.2 at 1.0 GHz on a smaller outline,
+``kelvin_aru_compact`` (doc/plan.rst, Compact derivative). Its ports, clocks,
+modes, port budgets, edge assignment, pin order, clock entry and power rules
+are the block's, so a top that integrates the 1.0 GHz block takes it with
+the same constraints, netlist interface and grid rules; the outline, the pin
+positions, the LEF abstract and the bump view are new, so the top's
+floorplan, pin routes and bump map take the derivative's views
+(``build/compact/handoff``). Figures below are from the derivative's whole
+sign-off run signoff-26 and its own checks (``make compact-checks``) on
+compact-3 (runs/compact-3.rst); power and drop rest on the SRAM views and are estimates.
+
+Outline and pins
+----------------
+
+The die is 204.12 x 136.08 um (27,777 um2, against 32,123 um2 for the
+block), the core 199.80 x 131.76 um, 2.16 um inside it. Pins stay on the
+block's edges and layers and in the block's order: ``up_*`` on the west edge
+and ``dn_*`` on the east edge (M4), spread over y = 15.34 to 120.74 um, one
+every 0.395 um; ``dma_*`` on the south edge (M5) under the staging macros;
+``apb_*``, ``pclk``, ``presetn``, ``evt_*``, ``scan_*`` and ``test_mode`` on
+the north edge (M5) between the hold and signature macros; ``clk`` and
+``rst_n`` on the south edge at x = 3 and 5 um. Sign-off's frozen check holds
+the ports and the pin order of the 1.2 layout (signoff-26, frozen: 0 changes), and the
+project's ``outline-pins`` check the 3:2 outline and every pin's edge and
+layer. Every port cell stands within 4.00 um of its pin.
+
+Bumps, power and IR share
+-------------------------
+
+The derivative holds the same twelve bumps as the block (the block's lattice,
+first VDD bump at 25, 25 um, six a net), listed in
+``flow/grades/compact_bumps.csv`` and in its bump view. M8 and M9 form the
+same full mesh fed at the bumps, with the same strap widths and pitches, over
+the smaller die.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Figure
+     - 1.0 GHz block (release 1.3)
+     - Compact derivative
+     - Difference
+   * - Workload power at SS
+     - 97.52 mW
+     - 99.57 mW
+     - +2.1%
+   * - Workload power at TT
+     - 101.81 mW
+     - 102.94 mW
+     - +1.1%
+   * - Workload power at FF
+     - 109.78 mW
+     - 111.42 mW
+     - +1.5%
+   * - Leakage at SS, TT, FF
+     - 2.43, 1.89, 1.86 mW
+     - 3.05, 1.97, 1.90 mW
+     -
+   * - Dynamic energy on ``clk`` at SS
+     - 95.1 pJ a cycle
+     - 96.5 pJ a cycle
+     -
+   * - Static drop at workload power, VDD and VSS
+     - 2.18%, 1.78%
+     - 1.79%, 1.74%
+     -
+   * - Block drop at 1.25 times peak, VDD and VSS
+     - 2.72%, 2.22%
+     - 2.23%, 2.18%
+     -
+
+The derivative draws 2.1% more than the 1.0 GHz block at SS, since it has no
+power recovery ECO (its cells are LVT and SLVT, as in release 1.2, which drew
+99.24 mW) and carries the spare cells. Its drop is lower: the same current
+reaches the same six bumps a net over a smaller die. The 3% budget per rail
+at 1.25 times the peak power leaves the package and the bump connections
+0.77% (4.9 mV) on VDD and 0.82% (5.2 mV) on VSS, against 0.28% and 0.78% with
+the 1.0 GHz block. The models carry the derivative's own leakage and workload
+energy per cycle at 1.0 GHz, which a top reads back within 1% at every corner
+(``make compact-checks``, handoff-model).
+
+Clock and port timing
+---------------------
+
+``clk`` runs at 1.0 GHz, ``pclk`` and scan shift at 100 MHz, with the
+block's port budgets and hand-off SDCs (``build/compact/handoff``). The
+derivative's tree has its own insertion delay: 207.5 to 263.2 ps at SS,
+163.5 to 205.4 ps at TT and 138.1 to 173.6 ps at FF in the model's tables
+(the 1.0 GHz block's clock arrival table does not apply), and 267.2 ps of
+insertion with 51.3 ps of skew at SS over every register and SRAM clock pin
+(``make compact-checks``, clock-skew). Hold inside the derivative is at least
+10.0 ps at FF, which leaves the 8 ps promised above for flat timing at the
+top.
+
+
+Spare cells and metal fixes
+---------------------------
+
+The derivative carries 624 spare cells in 52 groups of twelve, about 1%
+of its cells: per group one ``TIELOx1``, two ``INVx2``, two ``NAND2x1``, two
+``NOR2x1``, two ``AO22x1``, one ``BUFx2`` and two ``SDFHx1``, all LVT, spread
+on an 8 um lattice outside the macros, channels and the lane array. The
+table ``kelvin_aru_spares.tsv`` of the views lists each instance, its cell,
+its place and, for a flop, its chain and place on the chain
+(``make compact-handoff``). A metal-only fix uses them so:
+
+- A spare gate's inputs and a spare flop's data input hang on the group's
+  tie cell net ``spare_NN_tie_lo``, and the gate outputs drive nothing. The
+  fix cuts the tie wire at the pins it uses and routes the new connections;
+  the tie cell keeps every unused input low.
+- ``AO22x1`` with one select inverted by a spare ``INVx2`` is a two-input
+  multiplexer (the kit has no multiplexer cell).
+- A spare flop is already a scan flop on a core chain and on a leaf of
+  ``clk``'s tree, so a fix that uses it changes only its data input and
+  output wiring; the clock tree, the scan chains and the scan-enable tree
+  stay as they are, and so do the chain lengths in the hand-off.
+- A fix is an ECO on the routed database as in release 1.2 (doc/eco.rst):
+  the base layers stay, only the touched nets are rerouted, and sign-off's
+  frozen check with ``base_layers`` kept shows that the change is
+  metal-only.
+
 Hand-off views
 ==============
 
