@@ -491,11 +491,14 @@ Clock and port timing
 
 ``clk`` runs at 1.0 GHz, ``pclk`` and scan shift at 100 MHz, with the
 block's port budgets and hand-off SDCs (``build/compact/handoff``). The
-derivative's tree has its own insertion delay: 207.5 to 263.2 ps at SS,
-163.5 to 205.4 ps at TT and 138.1 to 173.6 ps at FF in the model's tables
-(the 1.0 GHz block's clock arrival table does not apply), and 267.2 ps of
-insertion with 51.3 ps of skew at SS over every register and SRAM clock pin
-(``make compact-checks``, clock-skew). Hold inside the derivative is at least
+derivative's tree has its own insertion delay, so the link layer's clock must
+be balanced to the derivative's arrival, not the 1.0 GHz block's. Its table,
+from the derivative's hand-off timing (``make compact-clock-table``):
+
+.. include:: clock_arrival_compact.rst
+
+Over every register and SRAM clock pin the tree has 267.2 ps of insertion and
+51.3 ps of skew at SS (``make compact-checks``, clock-skew). Hold inside the derivative is at least
 10.0 ps at FF, which leaves the 8 ps promised above for flat timing at the
 top.
 
