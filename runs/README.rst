@@ -165,15 +165,12 @@ it in a development build; p2's routed DEF is byte for byte rel-6's.
   accumulators, the lane adders and the port cells along the west and east edges.
 - ``release-4.rst``: release 1.3, ``make signoff`` from a clean checkout (rel-8, its 1.2 ECO
   rel-8-eco1 and the recovery rel-8-eco2) and the release run, with the project's checks.
-- ``density.png``: cell density and routed wire density of rel-8-eco2 on 5 um bins, with the same
-  peaks and bins as rel-6 and rel-7-eco1
-  (``make picture``). Cell density peaks at 0.91 on the south edge in the DMA input, where the
-  DMA port cells now stand in the first rows, and 8 of the 11 bins at or above the 99th
-  percentile lie along that edge. Wire density peaks at 1.10 in the output tree and accumulator
-  at (122, 68) um, between the staging banks, and 10 of the 20 bins in the top tenth of both maps
-  lie in that unit. The global route had no edge over its real capacity. In the IR map at 1.25
-  times the workload's power (rel-6 hand-off), VDD drops most at the signature SRAM in the
-  northeast, 2.75% (17.3 mV), and VSS most at staging bank 0, 2.23% (14.1 mV).
+- ``density.png``: cell density and routed wire density of the compact derivative as released
+  (rel-10-compact, the same DEF as compact-3) on 5 um bins (``make compact-picture``). Cell density
+  peaks at 0.84 on the south edge in the DMA input, and wire density at 1.24 at (37, 88) um, at the
+  mouth of hold macro 0's channel where the lane array's and the hold path's wires meet (99th
+  percentile 0.91). Releases 1.1 to 1.4 had their wire peak of 1.10 in the output tree at
+  (122, 68) um. The global route had no edge over its real capacity.
 
 The power-c rows are sign-off's own timing of the power recovery layout (signoff-14), since the
 recovery changes no wire and its own endpoint check times each mode and corner on the same

@@ -29,6 +29,7 @@ COLOURS = {
     "apb": 0x4d4d4d,
     "scan": 0xf2c4c4,
     "clock": 0xb8c4dc,
+    "spare": 0xff00ff,
 }
 MACRO_FILL = 0xf4f4f4
 INK = 0x000000

@@ -28,13 +28,15 @@ UNITS = [
 CATEGORIES = [
     ("scan", "Scan"),
     ("clock", "Clock tree"),
+    ("spare", "Spare cells"),
     ("tap", "Taps and end caps"),
     ("filler", "Fillers"),
 ]
 TITLES = dict(UNITS + CATEGORIES)
 
-# Labels that take part in the vote, in the order that breaks a tie
-VOTERS = [key for key, _ in UNITS] + ["scan"]
+# Labels that take part in the vote, in the order that breaks a tie. Spare cells vote last, so
+# that a hold buffer on a scan path between two spare flops counts with the spares.
+VOTERS = [key for key, _ in UNITS] + ["scan", "spare"]
 RANK = {key: rank for rank, key in enumerate(VOTERS)}
 
 TOP_LEVEL = {
@@ -76,6 +78,8 @@ ANONYMOUS = re.compile(r"^_\d+_$")
 # Cells of the release 1.2 ECO, which feed bit 0 of the register file's counters
 ECO_NAMES = re.compile(r"^eco_clear_\w+$")
 SCAN_NAMES = re.compile(r"^scan_")
+# Spare cells for metal-only fixes (the compact derivative, flow/grades/spares.tcl)
+SPARE_NAMES = re.compile(r"^spare_\d+_\w+$")
 
 PORT_UNITS = [
     ("up_", "up_input"),
@@ -709,6 +713,8 @@ def assign_units(design, masters, layout=False):
                 labels[cell] = "filler"
             elif subkind in ("WELLTAP", "ENDCAP") or master.kind == "ENDCAP":
                 labels[cell] = "tap"
+            elif SPARE_NAMES.match(name):
+                labels[cell] = "spare"
             elif SCAN_NAMES.match(name):
                 labels[cell] = "scan"
             elif cell in clock:
