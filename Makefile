@@ -323,7 +323,8 @@ early: $(LAYOUT)/6_dplace.def
 # same), the grade and the derivative (on 6 threads each) while the 1.1 layout is signed off, and
 # then runs each level's own checks and views once its sign-off has ended, beside the next
 # sign-off. Each level's checks and views go to a log of their own, printed at the end, and are
-# run even where a check fails. The end gives each sign-off run's time, thread count and memory.
+# run even where a check fails; each lane runs in a subshell of its own, so that its exit ends only
+# the lane. The end gives each sign-off run's time, thread count and memory.
 # SIGNOFF_FLAGS=--record writes the runs' figures to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 FROZEN_CHECK_VARIABLES = CHECKS=$(BUILD)/frozen/checks
@@ -347,19 +348,19 @@ signoff: $(LAYOUT)/final.def $(LAYOUT)/final.gds
 	wait $$layouts || status=1; \
 	timed kelvin_aru_eco1/j$(THREADS) $(MAKE) --no-print-directory eco1-signoff || status=1; \
 	wait $$checks || status=1; \
-	{ s=0; for t in eco1-checks eco1-handoff eco1-abstract; do $(MAKE) --no-print-directory $$t || s=1; done; exit $$s; } \
+	( s=0; for t in eco1-checks eco1-handoff eco1-abstract; do $(MAKE) --no-print-directory $$t || s=1; done; exit $$s ) \
 	    > $(BUILD)/lane-1.2.log 2>&1 & checks=$$!; \
 	timed kelvin_aru_eco2/j$(THREADS) $(MAKE) --no-print-directory eco2-signoff || status=1; \
 	wait $$checks || status=1; \
-	{ s=0; for t in eco2-checks eco2-handoff eco2-abstract; do $(MAKE) --no-print-directory $$t || s=1; done; exit $$s; } \
+	( s=0; for t in eco2-checks eco2-handoff eco2-abstract; do $(MAKE) --no-print-directory $$t || s=1; done; exit $$s ) \
 	    > $(BUILD)/lane-1.3.log 2>&1 & checks=$$!; \
 	timed kelvin_aru_fast/j$(THREADS) $(MAKE) --no-print-directory fast-signoff || status=1; \
 	wait $$checks || status=1; \
-	{ s=0; for t in fast-checks fast-handoff fast-abstract; do $(MAKE) --no-print-directory $$t || s=1; done; exit $$s; } \
+	( s=0; for t in fast-checks fast-handoff fast-abstract; do $(MAKE) --no-print-directory $$t || s=1; done; exit $$s ) \
 	    > $(BUILD)/lane-1.4.log 2>&1 & checks=$$!; \
 	timed kelvin_aru_compact/j$(THREADS) $(MAKE) --no-print-directory compact-signoff || status=1; \
 	wait $$checks || status=1; \
-	{ s=0; for t in compact-checks compact-handoff; do $(MAKE) --no-print-directory $$t || s=1; done; exit $$s; } \
+	( s=0; for t in compact-checks compact-handoff; do $(MAKE) --no-print-directory $$t || s=1; done; exit $$s ) \
 	    > $(BUILD)/lane-1.5.log 2>&1 || status=1; \
 	for level in layouts 1.1 1.2 1.3 1.4 1.5; do echo "== signoff: lane $$level ($(BUILD)/lane-$$level.log)"; \
 	    cat $(BUILD)/lane-$$level.log; done; \
