@@ -2,13 +2,163 @@
 Kelvin-ARU release notes
 ==========================
 
-Release 1.4 hands Kelvin-ARU to chip integration as a hard block,
-``kelvin_aru``, 219.51 by 146.34 um, with 14 SRAM macros inside, in two
-grades of one function: the 1.0 GHz block of release 1.3 and a 1.1 GHz grade.
-Each is signed off in the functional mode at its core clock and in scan shift
-at 100 MHz, at the SS, TT and FF corners of the ASAP7 kit. The integration
-notes (doc/integration.rst) give the clock, port, reset, supply and margin
-rules that go with the views, and how to choose a grade.
+Release 1.5 hands Kelvin-ARU to chip integration as a hard block,
+``kelvin_aru``, with 14 SRAM macros inside, in three products of one
+function: the 1.0 GHz block of release 1.3 and the 1.1 GHz grade of release
+1.4, both 219.51 by 146.34 um, and the compact derivative of release 1.5,
+204.12 by 136.08 um at 1.0 GHz, with spare cells for metal-only fixes. Each is
+signed off in the functional mode at its core clock and in scan shift at
+100 MHz, at the SS, TT and FF corners of the ASAP7 kit. The integration notes
+(doc/integration.rst) give the clock, port, reset, supply and margin rules
+that go with the views, how to choose a grade and what the derivative needs.
+
+Release 1.5
+===========
+
+Release 1.5 adds the compact derivative for the next accelerator, whose units
+sit in smaller slots: the function of release 1.2 (the frozen RTL with the
+counter clear patch) at 1.0 GHz, synthesized afresh at 1000 ps (its netlist is
+byte for byte release 1.2's, ``make compact-synth-same``) and laid out afresh
+on a die of 204.12 x 136.08 um at 60.4% starting utilization, signed off as
+``kelvin_aru_compact``. Every target of the specification holds unchanged but
+the starting utilization (60%), and the locked limits add
+``signoff/kelvin_aru_compact.limits.toml``, a die area of at most
+28,250 um2. The ports, clocks, modes, port budgets, edge assignment, pin
+order, clock entry, bump rule and M8/M9 power rules are the block's; the
+outline, the pin positions, the LEF abstract and the bump view are new. 624
+spare cells in 52 groups, 104 of them scan flops on the core chains, serve
+metal-only fixes. doc/plan.rst (Compact derivative) gives the outline, pins,
+bumps, drop, clock, congestion and spare cell plan, doc/design_review.rst
+(rows D1 to D4) its review, and doc/integration.rst (Compact derivative) what
+a top needs.
+
+Release 1.5 also closes release 1.4's open item: ``make signoff`` now runs one
+whole sign-off at a time in one lane, with the layouts and then each level's
+checks and views in a second lane beside it, and it rebuilt and signed off
+every level from a clean checkout in one run.
+
+Figures
+-------
+
+From the derivative's whole sign-off run in the release build (signoff-31 on
+rel-10-compact, the same routed DEF as the development build's compact-3,
+runs/compact-3.rst) and the project's checks on the same layout, beside
+release 1.3's (signoff-17 on rel-8-eco2). Power, leakage and IR drop rest on
+the SRAM views and are estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - 1.0 GHz block, release 1.3
+     - Compact derivative
+   * - Die; die area
+     - 219.51 x 146.34 um; 32,123 um2
+     - 204.12 x 136.08 um; 27,777 um2
+   * - Setup at SS, func and shift
+     - +35.6 ps, +766.6 ps
+     - +34.1 ps, +802.9 ps
+   * - Hold at FF, worst over modes
+     - +9.0 ps
+     - +10.0 ps
+   * - Workload power at SS, TT, FF
+     - 97.52, 101.81, 109.78 mW
+     - 99.57, 102.94, 111.42 mW
+   * - Leakage at SS, TT, FF
+     - 2.43, 1.89, 1.86 mW
+     - 3.05, 1.97, 1.90 mW
+   * - Static drop at workload power, VDD and VSS
+     - 2.18%, 1.78%
+     - 1.79%, 1.74%
+   * - Drop at 1.25 times peak, VDD and VSS
+     - 2.72%, 2.22%
+     - 2.23%, 2.18%
+   * - Clock insertion and skew at SS
+     - 268.9 ps, 43.6 ps
+     - 267.2 ps, 51.3 ps
+   * - SLVT share
+     - 6.1%
+     - 11.85% (7,845 of 66,181)
+   * - Utilization, start and routed
+     - 52.0%, 54.2%
+     - 60.40%, 62.97%
+   * - Farthest port cell
+     - 4.42 um
+     - 4.00 um (``pclk``)
+   * - Scan chains; flops on them
+     - 16; 12,134
+     - 16; 12,238 (104 spare flops)
+   * - Spare cells
+     - none
+     - 624 in 52 groups (0.94% of the cells)
+   * - Synthesized cells; placed cells
+     - 59,352; 66,444
+     - 59,352 (the same netlist); 66,181
+   * - Global route; router violations
+     - 0 edges over capacity; 0
+     - 0 edges over capacity; 0
+
+Views
+-----
+
+``make signoff`` writes the derivative's views into ``build/compact/handoff``
+(``make compact-handoff`` from a built derivative): the GDS, the LEF abstract
+and the bump view of the new outline (the bump view from
+``flow/grades/compact_bumps.csv``), the netlist with the spare cells, the
+SPEF, six Liberty models (functional and shift at SS, TT and FF, with the
+derivative's leakage and, in the functional ones, its workload energy per
+cycle at 1.0 GHz), six hand-off SDCs (``clk`` at 1000 ps; the constraints are
+the block's), the IR map at 1.25 times the workload power, and the spare
+cell table ``kelvin_aru_spares.tsv`` (instance, cell, x and y in um, group,
+and chain and place on it for a flop). Against release 1.3's views, the GDS,
+LEF, bump view, netlist, SPEF, models and IR map differ, since the layout is
+new; the hand-off SDCs take the same constraints with the derivative's clock
+arrivals.
+
+Sign-off
+--------
+
+``signoff/kelvin_aru_compact.toml`` includes the specification's limits and
+the derivative's unchanged, takes the 1.2 patched design and the derivative's
+synthesis, the block's modes at 1000 ps and macros, the 1.0 GHz workload, the
+IR sources that the derivative's grid stage writes from its own bump table
+(``signoff/compact_power_sources.toml``, held by ``[[rebuilt]]``), and a
+``[frozen]`` table whose start is the 1.2 layout and which keeps the ports and
+the pin order. Sign-off compares the pin order by edge and order across the
+two outlines (``frozen`` items ``ports`` and ``pin_order``: 0 changes), so no
+own pin order check stands in. In the development build, signoff-26 on
+compact-3 (``--record``) ended::
+
+    SIGNOFF PASS kelvin_aru_compact: 30 passed; not applicable: antenna, levels, faults, record
+
+Release 1.5 is rel-10-compact, built by ``make signoff`` from a clean checkout
+of ``f5fb9b9`` with ``build/`` empty (runs/release-6.rst), whose derivative's
+run signoff-31 ended::
+
+    SIGNOFF PASS kelvin_aru_compact: 31 passed; not applicable: antenna, levels, faults
+
+and ``make release`` on the same build at ``f5fb9b9`` (release-6)::
+
+    SIGNOFF PASS kelvin_aru_compact: 31 passed; not applicable: antenna, levels, faults
+
+The same ``make signoff`` rebuilt the 1.1, 1.2, 1.3 and 1.1 GHz layouts byte
+for byte as release 1.4 had them and signed off each of them (signoff-27 to
+signoff-30, each SIGNOFF PASS), one whole sign-off at a time, with a machine
+peak of 33.6 GB; it exited 0. The project's checks gave 12 passed, 0 failed
+on each of those four layouts and 13 passed, 0 failed on the derivative. The
+recipe's last lane ended the recipe early, so its exit status was that lane's
+and the lane logs and memory report were read by hand; ``b4f312e`` mends it
+(runs/release-6.rst).
+
+Rebuilding
+----------
+
+``make signoff`` from a clean checkout rebuilds releases 1.1 to 1.4, each
+routed DEF byte for byte as in release 1.4, and builds, signs off and checks
+the derivative. ``make release`` runs the derivative's configuration with the
+release bars; ``make fast-release`` and ``make eco2-release`` do the same for
+the grade and the 1.0 GHz block.
 
 Release 1.4
 ===========
@@ -167,6 +317,19 @@ the 1.0 GHz block.
 Open items
 ==========
 
+The compact derivative of release 1.5 leaves these open or unchecked:
+
+- No metal-only fix was made with the spare cells, so their use rests on the table, the check that every group is whole, tied and placed and every spare flop is on a core chain on ``clk``'s tree (``scripts/spare_table.py``), and the ECO method of release 1.2; a spare's reach to a given net is not known until a fix asks for it.
+- The spare groups keep clear of the lane array where the placer put it (the west strip), not of the band between the hold and staging macros, which holds the output tree: 7 of the 52 groups stand in that band.
+- The spare flops' data inputs are tied low, so in functional mode they hold 0 after the first clock edge; nothing but the scan shift simulation and the equivalence check (``scan_en`` and ``test_mode`` at 0) looks at them.
+- The derivative's first layout read 8.93 ps of hold at FF in sign-off (signoff-24), under the 9 ps target, while its ECO's own timing read 9.0 ps; its ECO now keeps 10 ps (compact-3, +10.0 ps). The 1 ps between the ECO's timing and sign-off's (runs/corr-1.rst) is what the margin covers; it is not modelled.
+- The plan section of the derivative (doc/plan.rst) was committed after the trial compact-1 and the first layout compact-2 had run in the development build; the outline and spare settings, and the trial that froze the outline, came before it.
+- The derivative's pin positions are given by its LEF abstract alone; ``doc/pin_table.rst`` is the block's.
+- DRC ran on 59 of the die's 294 windows of 10 um (sign-off's own draw), ``rtl`` leaves 504 of 37,832 compare points on random cycles, and the SRAM figures, power and drop are estimates, as for the block.
+- The derivative shares the block's other open items (no antenna rules, the shift SDC cell filters, the ``scan_en`` budget, the synchronizers' resolution time, SS activity for the models at every corner, mutant 25).
+- In release 1.5's ``make signoff`` the last lane ended the recipe early, so the command exited with that lane's status (0) and printed neither the lane logs nor the memory report, which were read by hand; every sign-off run and lane had passed. The fix (``b4f312e``, each lane in a subshell) has not been run from a clean checkout.
+- The memory figures of ``make signoff`` give each sign-off run's largest process (GNU time) and the machine's used memory sampled every 5 s while it ran, which counts the other lane's jobs beside it (``free``'s used memory, without buffers and cache); no run measured a sign-off alone.
+
 The 1.1 GHz grade leaves these open or unchecked:
 
 - The static drop of 2.33% at workload power keeps 0.07% to the 2.4% limit, and at 1.25 times the peak power the block leaves the package 0.08% (0.5 mV) of the 3% on VDD. It rests on the SRAM views and the specification's per-macro SRAM figures, which scale here with nothing but the clock. Neither the recovery stage of release 1.3 nor denser straps below M8 was applied, since the drop met the limit without them.
@@ -174,7 +337,7 @@ The 1.1 GHz grade leaves these open or unchecked:
 - The clock root rule moves a root only when the tree builder leaves it beyond the 10 um bound, so that the 1.0 GHz layouts stay byte for byte; it does not place the root at the pin where the builder leaves it within the bound.
 - The synchronizers' resolution time at 1.1 GHz is judged by no check, as at 1.0 GHz.
 - The grade's models take the SS workload activity at every corner, as the 1.0 GHz block's do.
-- In the release build, the 1.2 layout's whole sign-off run (signoff-21) was killed for memory while the grade's ran beside it, so ``make signoff`` ended with exit status 2 and the 1.2 layout's checks and views in that build failed with it. Its DEF equals rel-8-eco1's, which passed in release 1.3. The fix, one sign-off run at a time (``e5ce64e``), has not been run from a clean checkout.
+- Closed in release 1.5: in release 1.4's build the 1.2 layout's sign-off run (signoff-21) was killed for memory beside the grade's; release 1.5's ``make signoff`` ran one sign-off at a time and signed off the same 1.2 DEF (signoff-28).
 - The grade shares the open items of the 1.0 GHz block below (sampled DRC, no antenna rules, the shift SDC cell filters, the ``scan_en`` budget, the random rtl points), except those of the two ECOs, which it does not contain.
 
 Sign-off and the hand-off checks leave these items of both grades unjudged or only estimated:
