@@ -65,3 +65,8 @@ from a clean checkout.
 from the same checkout at ``f5fb9b9`` (release-6)::
 
     SIGNOFF PASS kelvin_aru_compact: 31 passed; not applicable: antenna, levels, faults
+
+Later commits change no stage input of a layout or a sign-off configuration: ``e4a75d6`` gives the
+spare cells a unit of their own in the picture scripts (``scripts/unit_map.py``,
+``scripts/draw_layout.py``), ``b4f312e`` mends the recipe's lanes, and the rest touch the README,
+doc/ and runs/.
