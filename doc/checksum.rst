@@ -284,6 +284,41 @@ The value 1.5 x 2^128, the middle of the interval, would leave up to
 to Inf from the threshold, the other lanes on rounding ties). With 191 x 2^121
 it gives ``|D| / TOL = 0.987``.
 
+Vector files
+------------
+
+``model/make_vectors.py`` writes the unit vectors into ``tests/cases/``. Each
+file is hex text with one vector a line and its fields separated by one space,
+and lines that start with ``//`` are comments. The second line names the
+fields. A beat is 64 hex digits with element 15 first, so element 0 is the
+last four digits. An ext value is 11 hex digits, ``{sign, X[9:0], M[31:0]}``,
+a tol value is 7 hex digits, ``{X[9:0], S[15:0]}``, and ``T`` is 26-bit two's
+complement in 7 hex digits.
+
+=====================  =====================================================
+File                   Fields
+=====================  =====================================================
+``bf16_add.hex``       ``A B SUM``
+``beat_checksum.hex``  ``TREE BEAT T E FLAG``. ``TREE`` is 0 for an input
+                       tree and 1 for the output tree. ``FLAG`` is the
+                       unchecked flag of an input tree and ``out_nan`` of
+                       the output tree.
+``ext_add.hex``        ``OP A B RESULT``, where ``OP`` 0 is A + B and 1 is
+                       A - B.
+``tol_beat.hex``       ``BEAT TOL_OUT``, the output-beat tolerance of one
+                       beat.
+``tol_add.hex``        ``A B RESULT`` of the round-up add.
+``chunk_beats.hex``    ``CHUNK BEAT LAST STEP0 UP LOCAL OUT``. ``UP`` is 8000
+                       in every element of a step 0 chunk. ``OUT`` is what
+                       the output tree sees, which differs from the lane sums
+                       where a chunk carries an injected fault.
+``chunk_results.hex``  ``CHUNK FLAG UNCHECKED OUT_NAN WORD0 WORD1 WORD2 TOL16
+                       D TOL``. ``WORD0`` to ``WORD2`` are the signature
+                       checksums of the upstream, local and output trees,
+                       ``TOL16`` is the signature tolerance, and ``D`` and
+                       ``TOL`` are the full difference and tolerance.
+=====================  =====================================================
+
 Model tests
 -----------
 

@@ -199,6 +199,10 @@ and the matching exit code. A check whose input is missing or cannot be read fai
      - every signal pin routed from outside with no router violation
      - ``handoff-access``
      - hand-off LEF, the technology LEF
+   * - Spare cells, compact derivative only
+     - every group whole, placed and tied; every spare flop on a core chain on ``clk``'s tree
+     - ``spare-table``
+     - ``final.def``, ``scan_chains_ordered.txt``, ``flow/grades/spares.tcl``
 
 SLVT share
    The share of SLVT cells (names ending in ``_SL``) among the standard cells. Taps and endcaps,
@@ -279,6 +283,16 @@ Pin access
    puts each port on the top's edge that its pin faces, on the pin's layer and track, and routes
    on M2 to M7 with the technology LEF and the abstract alone. Every net must be routed and join
    its port to its pin in one piece, and the detailed router must leave no violation.
+
+Spare cells
+   ``scripts/spare_table.py`` runs in ``make compact-checks`` and holds each spare group of the
+   routed layout to the group's cell list in ``flow/grades/spares.tcl``. Every group must be whole
+   and placed. Every input of a spare gate and the data input of each spare flop must hang on the
+   group's tie cell and on nothing else, and no spare gate output may drive a net. Each spare flop
+   must sit on one of the core chains, with its clock pin on a net that traces back to ``clk``
+   through the tree and its scan enable driven. The same script writes the spare cell table of the
+   views, one row a cell with its instance, cell, place in um, group and, for a flop, its chain
+   and position on it.
 
 The cell models of the kit are RVT-named, so ``scripts/gate_models.py`` writes a wrapper for each
 LVT and SLVT cell name of the netlist into the build folder. The tests in ``tests/`` feed each

@@ -216,21 +216,21 @@ Power
 
 The block draws 97.52 mW at SS in the sustained workload of release 1.3, with
 every stream at full rate (1.2 drew 99.24 mW). Of that, 75.56 mW is in the
-SRAMs: 36.00 mW at the specification's per-macro figures (4 mW for each
-256x64 and 2 mW for each 128x64), which sign-off adds to what the views give,
-and 39.56 mW from the kit's SRAM views: 37.66 mW of internal energy on their clock
-pins, which does not depend on the access, 0.10 mW of switching on their
-output nets and 1.81 mW of leakage (signoff-17's power/instances.tsv). The
-clock tree and its gates draw 4.38 mW, the registers 9.73 mW and the logic
-7.85 mW. The power recovery of release 1.3 is described in
-doc/power_recovery.rst.
+SRAMs, in two parts. The specification's per-macro figures give 36.00 mW
+(4 mW for each 256x64 and 2 mW for each 128x64), which sign-off adds to what
+the views give. The kit's SRAM views give 39.56 mW, of which 37.66 mW is
+internal energy on their clock pins that does not depend on the access,
+0.10 mW is switching on their output nets and 1.80 mW is leakage
+(signoff-17's power/instances.tsv). The clock tree and its gates draw
+4.38 mW, the registers 9.73 mW and the logic 7.85 mW. The power recovery of
+release 1.3 is described in doc/power_recovery.rst.
 
 The timing models carry the block's power for a top's power analysis. Each
 functional model puts the workload's dynamic energy on ``clk``, half on each
 edge, and every model gives the block's leakage as ``cell_leakage_power``.
 With ``clk`` at 1.0 GHz a top reads back the figures below, within 1%
 (``make eco2-checks``, handoff-model). The SRAM views have one corner, so
-their 1.81 mW of leakage and their clock pin energy are the same at every
+their 1.80 mW of leakage and their clock pin energy are the same at every
 corner.
 
 .. list-table::
@@ -262,8 +262,11 @@ Estimates
 
 The kit's SRAM views are typical only and have no FF timing of their own.
 Their power is a clock pin energy and a leakage, the same whether the macro is
-accessed or not. Sign-off adds the specification's per-macro figures (36.00 mW
-for the fourteen macros) to the 39.56 mW that the views give (see Power). These figures rest on them and are estimates:
+accessed or not. For the fourteen macros at SS the views give 39.56 mW, of
+which 37.66 mW is internal energy on the clock pins, 0.10 mW switching on the
+output nets and 1.80 mW leakage, and sign-off adds the specification's
+per-macro figures of 36.00 mW to them (signoff-17, see Power). These figures
+rest on the views and are estimates:
 
 * the SRAM arcs of every timing model (the FF model's are those of SS),
 * slack on paths that start or end at an SRAM, at every corner,

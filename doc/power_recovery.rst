@@ -86,13 +86,14 @@ hold buffers can save at most 0.5% and reroutes the nets that they join. Both
 were left out of release 1.3.
 
 The ECO's goals in ``signoff/kelvin_aru_eco2.toml`` were written from the
-recovery layouts, not before them. No cell added, removed or moved and no net
-routed follow from the method, since a threshold swap keeps every footprint
-and wire. The power goal, at most 97.6 mW, comes from signoff-13 on the first
-recovery layout, which read 97.52 mW with 50,706 cells changed in flavour and
-failed on slew behind hold buffers swapped to RVT. The slew guard of the
-endpoint check (below) then undid 76 of those swaps, and the cell goal bounds
-the 50,630 cells that the final stage changes.
+recovery layouts, not before them. The power goal of at most 97.6 mW comes
+from signoff-13, which read 97.52 mW on the recovery layout power-b with
+50,706 cells changed in flavour and failed on slew behind hold buffers swapped
+to RVT (runs/power-1.rst). The slew guard of the endpoint check (below) then
+undid 76 of those swaps, and the cell goal of 50,630 is the count that the
+final stage, power-c, changes. The goals of no cell added, removed or moved
+and no net routed follow from the method, since a threshold swap keeps every
+footprint and wire.
 
 The swap rule
 =============

@@ -279,7 +279,14 @@ specification's limits and the grade's unchanged, takes the 1.2 patched
 design, the grade's synthesis and layout, the same modes with
 ``CLK_PERIOD_PS`` = 909, the workload with ``+period_ns=0.909``, and a
 ``[frozen]`` table whose start is the 1.2 layout and which keeps ports, pins,
-pin order, outline and M8, V8 and M9. In the development build, signoff-19
+pin order, outline and M8, V8 and M9.
+
+The configurations of the 1.1 layout, its two ECOs and the grade share
+``signoff/kelvin_aru.common.toml``, which holds the macros, the inserted scan
+ports, the unread inputs that are allowed and the crossings. The modes, the
+workload and the IR sources follow the core clock, so the 1.1 layout and its
+ECOs take them at 1000 ps from ``signoff/kelvin_aru.1ghz.toml``, and the
+grade's configuration states its own. In the development build, signoff-19
 ended::
 
     SIGNOFF PASS kelvin_aru_fast: 30 passed; not applicable: antenna, levels, faults, record

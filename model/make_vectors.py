@@ -1,32 +1,6 @@
 #!/usr/bin/env python3
 # Unit test vectors
 
-"""Write the RTL unit vectors into tests/cases/.
-
-Every file is hex text with one vector per line and fields separated by one
-space. Lines that start with // are comments. A beat is 64 hex digits with
-element 15 first, so element 0 is the last four digits. An ext value is 11
-hex digits {sign, X[9:0], M[31:0]} and a tol value is 7 hex digits
-{X[9:0], S[15:0]}. T is 26-bit two's complement in 7 hex digits.
-
-bf16_add.hex        A B SUM
-beat_checksum.hex   TREE BEAT T E FLAG
-                    TREE is 0 for an input tree and 1 for the output tree.
-                    FLAG is the unchecked flag of an input tree and out_nan
-                    of the output tree.
-ext_add.hex         OP A B RESULT   (OP 0 is A + B, OP 1 is A - B)
-tol_beat.hex        BEAT TOL_OUT    (output-beat tolerance of one beat)
-tol_add.hex         A B RESULT      (round-up add)
-chunk_beats.hex     CHUNK BEAT LAST STEP0 UP LOCAL OUT
-                    UP is 8000 in every element of a step 0 chunk. OUT is
-                    what the output tree sees, which differs from the lane
-                    sums where a chunk carries an injected fault.
-chunk_results.hex   CHUNK FLAG UNCHECKED OUT_NAN WORD0 WORD1 WORD2 TOL16 D TOL
-                    WORD0 to WORD2 are the signature checksums (up, local,
-                    out), TOL16 the signature tolerance, D and TOL the full
-                    difference and tolerance.
-"""
-
 import os
 import random
 import sys

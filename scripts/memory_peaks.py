@@ -1,10 +1,5 @@
 #!/usr/bin/env python3
-# Peak memory of each sign-off run of make signoff
-#
-# Reads the run log that make signoff writes (a start and an end line with the epoch second for
-# each labelled run, and /usr/bin/time's line with the largest process's peak resident size) and
-# the machine's used memory sampled every few seconds, and prints for each run its thread count,
-# time, largest process and the machine's peak use while it ran (the other lane's jobs included).
+# Peak memory of each sign-off run
 
 import argparse
 import re

@@ -1,6 +1,4 @@
-# Kelvin-ARU sign-off at the specification's core clock of 1.0 GHz
-# Shared by the frozen layout of release 1.1 and its ECOs (releases 1.2 and 1.3). The constraints
-# take the period of clk from CLK_PERIOD_PS, which these modes set to the specification's 1000 ps.
+# Kelvin-ARU sign-off at 1.0 GHz
 
 # modes
 [[mode]]

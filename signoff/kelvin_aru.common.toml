@@ -1,6 +1,4 @@
-# Kelvin-ARU sign-off, shared by the frozen layout, its ECOs and the speed grade
-# The modes, the workload and the rebuilt files follow the core clock: signoff/kelvin_aru.1ghz.toml
-# holds them at the specification's 1.0 GHz, and signoff/kelvin_aru_fast.toml at 1.1 GHz.
+# Kelvin-ARU sign-off, shared part
 
 # memories
 [[macro]]

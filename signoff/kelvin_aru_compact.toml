@@ -1,8 +1,4 @@
 # Kelvin-ARU sign-off, compact derivative (release 1.5)
-# The function of release 1.2, synthesized at the block's 1000 ps and laid out afresh on a smaller
-# outline at 60% starting utilization, with spare cells for metal-only fixes (doc/plan.rst,
-# Compact derivative). Every limit of the specification holds unchanged, and the derivative's
-# own limit bounds the die area.
 
 include = ["signoff/kelvin_aru.limits.toml", "signoff/kelvin_aru_compact.limits.toml",
            "signoff/compact_power_sources.toml", "signoff/kelvin_aru.common.toml"]

@@ -1,7 +1,6 @@
 # Kelvin-ARU sign-off, ECO 1 (release 1.2)
-# The frozen layout of release 1.1 with the counter clear patch. The design is the patched copy of
-# the sources that make eco1-source writes.
 
+# Judge the patched copy of the sources that make eco1-source writes.
 include = ["signoff/kelvin_aru.limits.toml", "signoff/power_sources.toml", "signoff/kelvin_aru.common.toml", "signoff/kelvin_aru.1ghz.toml"]
 design = "$build/eco1/design.json"
 

@@ -1,8 +1,6 @@
 # Kelvin-ARU sign-off, ECO 2 (release 1.3)
-# The routed layout of release 1.2 with the power recovery ECO, which swaps cells to a higher
-# threshold flavour of the same footprint. The function is that of release 1.2, so the design and
-# the synthesis are the patched ones of ECO 1.
 
+# Take ECO 1's design and synthesis, since a threshold swap keeps the function of release 1.2.
 include = ["signoff/kelvin_aru.limits.toml", "signoff/power_sources.toml", "signoff/kelvin_aru.common.toml", "signoff/kelvin_aru.1ghz.toml"]
 design = "$build/eco1/design.json"
 

@@ -1,7 +1,4 @@
 # Kelvin-ARU sign-off, 1.1 GHz speed grade (release 1.4)
-# The function of release 1.2, synthesized and laid out afresh at a core clock period of 909 ps
-# (doc/plan.rst, Speed grades). Every limit of the specification holds unchanged, and the grade's
-# own limit bounds the period.
 
 include = ["signoff/kelvin_aru.limits.toml", "signoff/kelvin_aru_fast.limits.toml", "signoff/power_sources.toml",
            "signoff/kelvin_aru.common.toml"]

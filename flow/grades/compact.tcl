@@ -1,6 +1,4 @@
-# Layout settings of the compact derivative (doc/plan.rst, Compact derivative)
-# Sourced at the end of flow/settings.tcl when GRADE_TCL names this file, so a setting here
-# overrides the block's for the derivative alone.
+# Layout settings of the compact derivative
 
 # Outline: 60% starting utilization, rounded down to whole row pairs. 244 pairs give a die of
 # 204.12 x 136.08 um (60.4%); 245 pairs would give 59.9%.

@@ -1,14 +1,4 @@
-# Spare cells for metal-only fixes (doc/plan.rst, Compact derivative, Spare cells)
-# Sourced by a layout's settings (flow/grades/compact.tcl) and run by the stitching stage after
-# global placement, before the chains are cut, so that the spare flops are stitched into the core
-# chains, take scan_en from its tree and are clocked by the tree that is built next.
-#
-# A group holds one tie cell and a few gates and scan flops of the base flavour. Every input of a
-# spare gate and the data input of each spare flop hang on the group's tie cell. A spare flop
-# clocks on clk, takes its scan input from the chain and passes QN on along it. Gates and tie
-# cells are kept from repair; the flops stay free, since a kept flop stops the tree builder.
-# Groups stand on a lattice over the core, away from macros, their halos and channels, the core
-# edge and the lane array.
+# Spare cells for metal-only fixes
 
 # Cells of one group, in the order in which they stand in the row
 set spare_group_cells {
@@ -58,6 +48,7 @@ proc spare_inside {x y box margin} {
   expr {$x >= $x1 - $margin && $x <= $x2 + $margin && $y >= $y1 - $margin && $y <= $y2 + $margin}
 }
 
+# Add and place the spare groups
 proc add_spare_cells {} {
   set block [ord::get_db_block]
   set db [ord::get_db]
@@ -144,6 +135,7 @@ proc add_spare_cells {} {
         error "spares: no cell $master_name"
       }
       set inst [odb::dbInst_create $block $master "${prefix}_$role"]
+      # Connect the cell, with every gate input and flop D on the tie net
       if {$role eq "tie"} {
         set tie_net [odb::dbNet_create $block "${prefix}_tie_lo"]
         [$inst findITerm L] connect $tie_net
@@ -164,6 +156,8 @@ proc add_spare_cells {} {
       }
       $inst setLocation $x $y
       $inst setPlacementStatus PLACED
+      # Keep gates and tie cells from repair but leave the flops free, since a kept flop stops
+      # the tree builder.
       if {![string match SDFH* $master_name]} {
         $inst setDoNotTouch 1
       }
