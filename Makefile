@@ -255,12 +255,16 @@ PICTURE_DEF ?= $(LAYOUT)/final.def
 
 picture: doc/layout.png runs/density.png
 
+# A revision's picture rings the cells of PICTURE_MARK, such as its used spares.
+PICTURE_MARK ?=
+
 $(BUILD)/picture/inputs.sha256: FORCE $(PICTURE_DEF)
-	$(call record_inputs,$(RUN_NAME),scripts/draw_layout.py scripts/draw_density.py scripts/unit_map.py $(PICTURE_DEF))
+	$(call record_inputs,$(RUN_NAME),scripts/draw_layout.py scripts/draw_density.py scripts/unit_map.py $(PICTURE_DEF) \
+	    $(PICTURE_MARK))
 
 doc/layout.png runs/density.png &: $(BUILD)/picture/inputs.sha256
 	$(KLAYOUT_PYTHON) scripts/draw_layout.py --def $(PICTURE_DEF) --lef $(CELL_LEFS) --run $(RUN_NAME) \
-	    --png doc/layout.png 2>&1 | tee $(BUILD)/picture/layout.log
+	    --png doc/layout.png $(if $(PICTURE_MARK),--mark $(PICTURE_MARK)) 2>&1 | tee $(BUILD)/picture/layout.log
 	$(KLAYOUT_PYTHON) scripts/draw_density.py --def $(PICTURE_DEF) --lef $(CELL_LEFS) \
 	    --tech-lef $(ASAP7)/lef/asap7_tech_1x_201209.lef --run $(RUN_NAME) --png runs/density.png \
 	    2>&1 | tee $(BUILD)/picture/density.log
@@ -438,5 +442,6 @@ include mk/eco.mk
 include mk/eco2.mk
 include mk/fast.mk
 include mk/compact.mk
+include mk/compact_eco.mk
 
 FORCE:

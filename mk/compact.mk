@@ -1,8 +1,4 @@
-# The compact derivative (release 1.5)
-# The patched sources of release 1.2 are synthesized at the block's 1000 ps and laid out afresh on
-# a smaller outline at 60% starting utilization, in a build folder of their own, by the block's
-# stage scripts with the derivative's settings (flow/grades/compact.tcl). Ports, pin order, edges
-# and the M8 and M9 grid rules are the block's; outline and pin positions are new.
+# Compact derivative (release 1.5)
 
 COMPACT := $(BUILD)/compact
 COMPACT_LAYOUT := $(COMPACT)/layout
@@ -88,7 +84,7 @@ compact-function: $(ECO)/design.json
 
 # The release run of release 1.5 applies the release bars to the derivative on the same build, in
 # a folder of its own so that the whole run's reports stay for the views.
-release compact-release: compact
+compact-release: compact
 	signoff run $(COMPACT_CONFIG) --release -j $(THREADS) --out $(BUILD)/signoff-release-compact
 
 # picture of the derivative's cells by unit
@@ -99,9 +95,13 @@ compact-picture: $(COMPACT_LAYOUT)/final.def
 # (scripts/spare_table.py); the table goes with the views.
 SPARE_INPUTS = $(FINAL_DEF) $(SCAN_CHAINS) scripts/spare_table.py flow/grades/spares.tcl
 
-spare-table: $(SPARE_INPUTS)
-	$(PYTHON) scripts/spare_table.py --def $(FINAL_DEF) --chains $(SCAN_CHAINS)
+# A revision names the spare cells that it uses (SPARE_USED).
+SPARE_USED ?=
+SPARE_FLAGS = $(if $(SPARE_USED),--used $(SPARE_USED))
 
-$(HANDOFF)/kelvin_aru_spares.tsv: $(SPARE_INPUTS)
+spare-table: $(SPARE_INPUTS) $(SPARE_USED)
+	$(PYTHON) scripts/spare_table.py --def $(FINAL_DEF) --chains $(SCAN_CHAINS) $(SPARE_FLAGS)
+
+$(HANDOFF)/kelvin_aru_spares.tsv: $(SPARE_INPUTS) $(SPARE_USED)
 	@mkdir -p $(@D)
-	$(PYTHON) scripts/spare_table.py --def $(FINAL_DEF) --chains $(SCAN_CHAINS) --out $@
+	$(PYTHON) scripts/spare_table.py --def $(FINAL_DEF) --chains $(SCAN_CHAINS) $(SPARE_FLAGS) --out $@

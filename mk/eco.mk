@@ -167,7 +167,7 @@ $(ECO_TIMING)/passed: $(ECO_SLACKS) $(ECO_TABLE) scripts/compare_slacks.py scrip
 	    fi; \
 	    $(PYTHON) scripts/compare_slacks.py --session $$session --before $(ECO_TIMING)/frozen_$$session.tsv \
 	        --after $(ECO_TIMING)/eco_$$session.tsv --patch $(ECO_TABLE) --patch-slack-ps $$least \
-	        --candidates $(ECO_TIMING)/candidates_$$session.txt --paths $(ECO_TIMING)/paths_$$session.tsv \
+	        --candidates $(ECO_TIMING)/candidates_$$session.txt --strict --paths $(ECO_TIMING)/paths_$$session.tsv \
 	        --out $(ECO_TIMING)/compare_$$session.txt || status=1; \
 	done; \
 	test $$status -eq 0

@@ -1,7 +1,4 @@
-# The 1.1 GHz speed grade (release 1.4)
-# The patched sources of release 1.2 are synthesized and laid out afresh at a core clock period of
-# 909 ps, in a build folder of their own, by the same stage scripts with the grade's settings
-# (flow/grades/fast.tcl). Ports, pins, outline and the M8 and M9 grid are those of release 1.1.
+# 1.1 GHz speed grade (release 1.4)
 
 FAST := $(BUILD)/fast
 FAST_LAYOUT := $(FAST)/layout

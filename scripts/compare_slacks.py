@@ -66,6 +66,7 @@ def main():
                         help="the least slack that a patch endpoint may keep")
     parser.add_argument("--candidates", required=True, help="endpoints that lost more than the limit")
     parser.add_argument("--paths", help="their worst paths, marked; without it, only the candidates are written")
+    parser.add_argument("--strict", action="store_true", help="no loss over the limit outside the patch")
     parser.add_argument("--out")
     args = parser.parse_args()
 
@@ -77,6 +78,9 @@ def main():
     # Compare every endpoint timed on both layouts
     problems = []
     for name in sorted(set(before) ^ set(after)):
+        # A spare register's data input is tied, and untimed, until a patch uses it
+        if name in patch and name in after:
+            continue
         problems.append(f"{name} is timed on one layout only")
     losses = []
     for name in sorted(set(before) & set(after)):
@@ -96,13 +100,22 @@ def main():
         return 0
 
     # Endpoints whose worst path passes a patch net are the patch's own; others must keep their slack
+    # A loss outside the patch stands where the endpoint keeps the start's worst slack of the session
+    # and the limit over it, since the layout's worst figures then do not move; with --strict it
+    # never stands.
     paths = read_paths(args.paths)
     through_patch = []
+    far = []
+    start_worst = min(value for kind, value in before.values() if kind == "slack")
     for loss, name in over:
         if name not in paths:
             problems.append(f"{name} lost {loss:.3f} ps and its path was not reported")
         elif paths[name][0] == "outside":
-            problems.append(f"{name} lost {loss:.3f} ps on a path outside the patch")
+            kind, value = after[name]
+            if not args.strict and kind == "slack" and value >= start_worst + args.limit_ps:
+                far.append((loss, name, value))
+            else:
+                problems.append(f"{name} lost {loss:.3f} ps on a path outside the patch")
         else:
             through_patch.append((loss, name, paths[name][1]))
 
@@ -127,6 +140,10 @@ def main():
         out.write(f"endpoints over the limit through patch nets {len(through_patch)}\n")
         for loss, name, nets in through_patch[:20]:
             out.write(f"through_patch\t{name}\t{loss:.3f}\t{nets}\n")
+        out.write(f"endpoints over the limit outside the patch, above the start's worst slack "
+                  f"{start_worst:.3f} ps: {len(far)}\n")
+        for loss, name, value in far:
+            out.write(f"outside_far\t{name}\t{loss:.3f}\t{value:.3f}\n")
         for name, old, new in patch_rows:
             out.write(f"patch\t{name}\t{old:.3f}\t{new:.3f}\n")
         for problem in problems:
@@ -138,6 +155,11 @@ def main():
         loss, name, nets = through_patch[0]
         print(f"compare_slacks: {args.session}: {len(through_patch)} endpoints lost more than "
               f"{args.limit_ps} ps through patch nets, worst {loss:.3f} ps at {name} ({nets})")
+    if far:
+        loss, name, value = far[0]
+        print(f"compare_slacks: {args.session}: {len(far)} endpoints lost more than {args.limit_ps} ps outside "
+              f"the patch and keep at least the start's worst slack {start_worst:.3f} ps and the limit, "
+              f"worst {loss:.3f} ps at {name} (now {value:.3f} ps)")
     worst_patch = min(patch_rows, key=lambda row: row[2])
     print(f"compare_slacks: {args.session}: worst patch endpoint {worst_patch[0]} "
           f"{worst_patch[1]:.1f} -> {worst_patch[2]:.1f} ps")
