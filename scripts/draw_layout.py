@@ -40,6 +40,8 @@ LABEL_UM = 2.2
 LEGEND_TEXT_UM = 2.3
 LEGEND_ROW_UM = 4.4
 LEGEND_COLUMNS = 3
+MARK_UM = 1.2
+MARK_COLOUR = 0x00e5ff
 
 
 def macro_label(name):
@@ -74,7 +76,7 @@ def text(shapes, words, x, y, size, halign=db.HAlign.HAlignLeft, valign=db.VAlig
     shapes.insert(label)
 
 
-def build(design, masters, assignment, title):
+def build(design, masters, assignment, title, marked=()):
     dbu = design.dbu
     layout = db.Layout()
     layout.dbu = 1.0 / dbu
@@ -84,6 +86,7 @@ def build(design, masters, assignment, title):
     ink_layer = layout.layer(101, 0)
     core_layer = layout.layer(102, 0)
     die_layer = layout.layer(103, 0)
+    mark_layer = layout.layer(104, 0)
 
     # Place cell boxes by unit
     drawn = Counter()
@@ -102,6 +105,16 @@ def build(design, masters, assignment, title):
         top.shapes(layers[label]).insert(footprint(master, place, dbu))
         drawn[label] += 1
     say(f"draw_layout: {sum(drawn.values())} cells drawn, {len(macros)} macros")
+
+    # Ring the marked cells, which are too small to see at the picture's scale
+    found = 0
+    for cell, name in enumerate(design.names):
+        if name.replace("\\", "") in marked:
+            box = footprint(masters[design.masters[cell]], design.places[cell], dbu)
+            top.shapes(mark_layer).insert(box.enlarged(round(MARK_UM * dbu), round(MARK_UM * dbu)))
+            found += 1
+    if found != len(marked):
+        raise InputError(f"{len(marked) - found} of the {len(marked)} marked cells are not in the layout")
 
     # Outline and label the macros
     for name, box in macros:
@@ -122,6 +135,8 @@ def build(design, masters, assignment, title):
     text(top.shapes(ink_layer), title, x1, y2 + 4 * dbu, 3.0 * dbu, valign=db.VAlign.VAlignBottom)
     entries = [(key, f"{unit_map.TITLES[key]} ({drawn[key]:,})") for key in COLOURS if drawn[key]]
     entries.append(("macro", "SRAM macro"))
+    if marked:
+        entries.append(("mark", f"used spare cell ({len(marked)})"))
     rows = -(-len(entries) // LEGEND_COLUMNS)
     longest = [max(len(words) for _, words in entries[start:start + rows]) for start in range(0, len(entries), rows)]
     spare = (x2 - x1) - sum(longest) * LEGEND_TEXT_UM * 0.78 * dbu
@@ -130,12 +145,13 @@ def build(design, masters, assignment, title):
         left = x1 + sum(longest[:column]) * LEGEND_TEXT_UM * 0.78 * dbu + column * spare / LEGEND_COLUMNS
         middle = y1 - (row + 1.2) * LEGEND_ROW_UM * dbu
         swatch = db.Box(round(left), round(middle - 1.4 * dbu), round(left + 4 * dbu), round(middle + 1.4 * dbu))
-        top.shapes(macro_layer if key == "macro" else layers[key]).insert(swatch)
+        top.shapes({"macro": macro_layer, "mark": mark_layer}.get(key) or layers[key]).insert(swatch)
         text(top.shapes(ink_layer), words, left + 6 * dbu, middle, LEGEND_TEXT_UM * dbu)
     note = "Core outline grey. Taps, end caps, fillers and supply straps are not drawn."
     text(top.shapes(ink_layer), note, x1, y1 - (rows + 1.6) * LEGEND_ROW_UM * dbu, LEGEND_TEXT_UM * dbu)
     legend_bottom = y1 - (rows + 2.4) * LEGEND_ROW_UM * dbu
-    return layout, top, layers, {"macro": macro_layer, "ink": ink_layer, "core": core_layer, "die": die_layer}, \
+    return layout, top, layers, {"macro": macro_layer, "ink": ink_layer, "core": core_layer, "die": die_layer,
+                                 "mark": mark_layer}, \
         db.Box(x1 - 3 * dbu, round(legend_bottom), x2 + 3 * dbu, y2 + 10 * dbu)
 
 
@@ -167,6 +183,7 @@ def render(layout, layers, outlines, frame, path):
     add(outlines["macro"], MACRO_FILL, INK, 0, 2)
     add(outlines["core"], CORE_LINE, CORE_LINE, 1, 1)
     add(outlines["die"], INK, INK, 1, 2)
+    add(outlines["mark"], MARK_COLOUR, INK, 0, 2)
     add(outlines["ink"], INK)
 
     view.max_hier()
@@ -182,6 +199,7 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True, help="cell and macro LEF files")
     parser.add_argument("--run", required=True, help="name of the run that made the DEF, for the title")
     parser.add_argument("--png", required=True, help="picture to write")
+    parser.add_argument("--mark", help="table whose first column names cells to ring, such as the used spares")
     args = parser.parse_args()
 
     try:
@@ -189,7 +207,11 @@ def main():
         if assignment.unlabelled():
             raise InputError(f"{len(assignment.unlabelled())} cells have no unit")
         title = f"kelvin_aru cells by unit, {args.run}"
-        layout, top, layers, outlines, frame = build(design, masters, assignment, title)
+        marked = set()
+        if args.mark:
+            with open(args.mark) as handle:
+                marked = {line.split("\t")[0].strip() for line in handle if line.strip() and not line.startswith("#")}
+        layout, top, layers, outlines, frame = build(design, masters, assignment, title, marked)
         render(layout, layers, outlines, frame, args.png)
     except (InputError, OSError, ValueError) as error:
         print(f"draw_layout: error: {error}", file=sys.stderr)

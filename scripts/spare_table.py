@@ -1,11 +1,5 @@
 #!/usr/bin/env python3
-# Spare cell table and check (doc/plan.rst, Compact derivative, Spare cells)
-#
-# Reads the routed DEF and the ordered scan chains, and writes one row per spare cell: instance,
-# cell, location and, for a flop, its chain and place on it. It fails unless every group that the
-# spare settings name is whole and placed, every input of a spare gate and the data input of every
-# spare flop hang on the group's tie cell and on nothing else, and every spare flop sits on one of
-# the core chains on clk, with its clock pin on a net of clk's tree and its scan enable driven.
+# Spare cell table and check
 
 import argparse
 import re
@@ -28,7 +22,21 @@ def read_group(path):
     return dict(zip(words[0::2], words[1::2]))
 
 
-def check(design, masters, group, chains, pclk_chain):
+def read_used(path):
+    used = {}
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            if line.startswith("#") or not line.strip():
+                continue
+            fields = line.rstrip("\n").split("\t")
+            if len(fields) != 4:
+                raise ValueError(f"{path}:{number}: unparsed line")
+            used[fields[0]] = fields[3]
+    return used
+
+
+def check(design, masters, group, chains, pclk_chain, used=None):
+    used = used or {}
     netlist = Netlist(design, masters)
     problems = []
     rows = []
@@ -75,7 +83,10 @@ def check(design, masters, group, chains, pclk_chain):
                 if outside:
                     problems.append(f"{prefix}: its tie net reaches {', '.join(outside[:3])}")
             elif group[role].startswith("SDFH"):
-                if netlist.pin_net.get((name, "D")) != tie_net:
+                on_tie = netlist.pin_net.get((name, "D")) == tie_net
+                if plain(name) in used and on_tie:
+                    problems.append(f"{name} is listed as used, and its D is still on the tie net")
+                elif plain(name) not in used and not on_tie:
                     problems.append(f"{name}: D is not on the group's tie net")
                 clock = netlist.pin_net.get((name, "CLK"))
                 if not clock or clock == tie_net or not netlist.driver.get(clock):
@@ -96,14 +107,22 @@ def check(design, masters, group, chains, pclk_chain):
                         problems.append(f"{name} is on chain {index} ({clock_name}), not on a core chain")
                     chain = f"{index}:{position}"
             else:
-                for pin in netlist.inputs(name):
-                    if netlist.pin_net.get((name, pin)) != tie_net:
-                        problems.append(f"{name}: input {pin} is not on the group's tie net")
+                tied = [pin for pin in netlist.inputs(name) if netlist.pin_net.get((name, pin)) == tie_net]
                 output_nets = [netlist.pin_net.get((name, pin)) for pin, data in masters[component["master"]]["pins"].items()
                                if data["direction"] == "OUTPUT"]
-                if any(output_nets):
-                    problems.append(f"{name}: its output drives a net")
-            rows.append((plain(name), component["master"], component["x"], component["y"], prefix, chain))
+                if plain(name) in used:
+                    if tied or not all(output_nets):
+                        problems.append(f"{name} is listed as used, and has a tied input or an open output")
+                else:
+                    for pin in netlist.inputs(name):
+                        if pin not in tied:
+                            problems.append(f"{name}: input {pin} is not on the group's tie net")
+                    if any(output_nets):
+                        problems.append(f"{name}: its output drives a net")
+            rows.append((plain(name), component["master"], component["x"], component["y"], prefix, chain,
+                         used.get(plain(name), "")))
+    for name in sorted(set(used) - {row[0] for row in rows}):
+        problems.append(f"{name} is listed as used and is no spare cell of the layout")
     return problems, rows
 
 
@@ -114,6 +133,7 @@ def main():
     parser.add_argument("--spares", default="flow/grades/spares.tcl", help="spare settings with the group list")
     parser.add_argument("--pclk-chain", type=int, default=15)
     parser.add_argument("--lef", action="append", help="LEF views; default: the platform's cells and macros")
+    parser.add_argument("--used", help="table of the spare cells that a revision uses")
     parser.add_argument("--out", help="table to write")
     args = parser.parse_args()
 
@@ -122,24 +142,25 @@ def main():
         masters = read_lefs(args.lef or lef_paths(None))
         design = read_def(args.def_path)
         chains = read_chains(args.chains)
+        used = read_used(args.used) if args.used else {}
     except (OSError, ValueError) as error:
         print(f"spare_table: {error}")
         print("spare_table: FAIL")
         return 1
 
-    problems, rows = check(design, masters, group, chains, args.pclk_chain)
+    problems, rows = check(design, masters, group, chains, args.pclk_chain, used)
     groups = len({row[4] for row in rows})
     flops = sum(1 for row in rows if row[1].startswith("SDFH"))
     cells = sum(1 for name, component in design["components"].items()
                 if not re.match(r"^(FILLER|TAPCELL|fakeram)", component["master"]))
-    print(f"spare_table: {len(rows)} spare cells in {groups} groups, {flops} of them flops; "
+    print(f"spare_table: {len(rows)} spare cells in {groups} groups, {flops} of them flops, {len(used)} used; "
           f"{100.0 * len(rows) / max(cells, 1):.2f}% of {cells} cells")
     if args.out:
         with open(args.out, "w") as handle:
             handle.write(f"# Spare cells of {args.def_path}, written by scripts/spare_table.py\n")
-            handle.write("# instance\tcell\tx_um\ty_um\tgroup\tchain:position (flops)\n")
+            handle.write("# instance\tcell\tx_um\ty_um\tgroup\tchain:position (flops)\tuse\n")
             for row in rows:
-                handle.write(f"{row[0]}\t{row[1]}\t{row[2]:.3f}\t{row[3]:.3f}\t{row[4]}\t{row[5]}\n")
+                handle.write(f"{row[0]}\t{row[1]}\t{row[2]:.3f}\t{row[3]:.3f}\t{row[4]}\t{row[5]}\t{row[6]}\n")
         print(f"spare_table: wrote {args.out}")
     for problem in problems[:40]:
         print(f"spare_table: {problem}")

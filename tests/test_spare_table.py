@@ -1,4 +1,4 @@
-"""scripts/spare_table.py on a small written layout: one spare group, whole and faulty."""
+# Spare table test
 
 import os
 import subprocess
@@ -59,7 +59,7 @@ def layout(untie=None, clock_net="clkleaf"):
 
 
 class SpareTableTest(unittest.TestCase):
-    def run_table(self, def_text, chains_text):
+    def run_table(self, def_text, chains_text, used=None):
         with tempfile.TemporaryDirectory() as folder:
             def_path = os.path.join(folder, "final.def")
             chains_path = os.path.join(folder, "chains.txt")
@@ -69,9 +69,16 @@ class SpareTableTest(unittest.TestCase):
             with open(chains_path, "w") as handle:
                 handle.write(chains_text)
             lefs = [os.path.join(LEF_DIR, "asap7sc7p5t_28_L_1x_220121a.lef")]
-            result = subprocess.run([sys.executable, SCRIPT, "--def", def_path, "--chains", chains_path,
-                                     "--spares", SPARES, "--out", out] + [f"--lef={lef}" for lef in lefs],
-                                    capture_output=True, text=True)
+            command = [sys.executable, SCRIPT, "--def", def_path, "--chains", chains_path, "--spares", SPARES,
+                       "--out", out] + [f"--lef={lef}" for lef in lefs]
+            if used is not None:
+                used_path = os.path.join(folder, "used.tsv")
+                with open(used_path, "w") as handle:
+                    handle.write("# cell\tmaster\tgroup\tuse\n")
+                    for name in used:
+                        handle.write(f"{name}\tNAND2x1_ASAP7_75t_L\tspare_00\thalt cause\n")
+                command += ["--used", used_path]
+            result = subprocess.run(command, capture_output=True, text=True)
             table = ""
             if os.path.exists(out):
                 with open(out) as handle:
@@ -107,6 +114,29 @@ class SpareTableTest(unittest.TestCase):
         result, _ = self.run_table(text.replace("COMPONENTS 13 ;", "COMPONENTS 12 ;"), self.CHAINS)
         self.assertEqual(result.returncode, 1)
         self.assertIn("spare_00 lacks mux1", result.stdout)
+
+    def used_layout(self):
+        # nand1 taken off the tie net, its output driving a port
+        text = layout(untie="nand1").replace("PINS 5 ;", "PINS 6 ;")
+        text = text.replace("END PINS", "- used_out + NET patched + DIRECTION OUTPUT + USE SIGNAL ;\nEND PINS")
+        text = text.replace("END NETS", "- patched ( spare_00_nand1 Y ) ( PIN used_out ) ;\nEND NETS")
+        return text.replace(f"NETS 6 ;", "NETS 7 ;")
+
+    def test_listed_used_gate_passes(self):
+        result, table = self.run_table(self.used_layout(), self.CHAINS, used=["spare_00_nand1"])
+        self.assertEqual(result.returncode, 0)
+        self.assertIn("1 used", result.stdout)
+        self.assertIn("spare_00_nand1\tNAND2x1_ASAP7_75t_L\t3.000\t1.080\tspare_00\t\thalt cause", table)
+
+    def test_unlisted_used_gate_fails(self):
+        result, _ = self.run_table(self.used_layout(), self.CHAINS, used=[])
+        self.assertEqual(result.returncode, 1)
+        self.assertIn("spare_00_nand1: its output drives a net", result.stdout)
+
+    def test_listed_gate_still_tied_fails(self):
+        result, _ = self.run_table(layout(), self.CHAINS, used=["spare_00_nand1"])
+        self.assertEqual(result.returncode, 1)
+        self.assertIn("spare_00_nand1 is listed as used, and has a tied input or an open output", result.stdout)
 
 
 if __name__ == "__main__":
