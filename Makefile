@@ -320,11 +320,12 @@ early: $(LAYOUT)/6_dplace.def
 # The whole run reads the routed DEF and GDS that [files] names in the configuration.
 # make signoff rebuilds and signs off every level: the frozen layout of release 1.1, the counter
 # ECO of release 1.2 on it, the power recovery of release 1.3 on that (whose views are the hand-off
-# views of the 1.0 GHz block), the 1.1 GHz grade of release 1.4 and the compact derivative of
-# release 1.5. Two lanes run side by side. The sign-off lane runs one whole sign-off at a time,
-# since two of them beside the checks ran out of memory on 47 GB (runs/release-5.rst). The other
-# lane first builds the ECOs (on the build's threads, as release 1.4 did, so that each routes the
-# same), the grade and the derivative (on 6 threads each) while the 1.1 layout is signed off, and
+# views of the 1.0 GHz block), the 1.1 GHz grade of release 1.4, the compact derivative of
+# release 1.5 and its metal revision of release 1.6. Two lanes run side by side. The sign-off lane
+# runs one whole sign-off at a time, since two of them beside the checks ran out of memory on
+# 47 GB (runs/release-5.rst). The other lane first builds the ECOs (on the build's threads, as
+# release 1.4 did, so that each routes the same), the grade, the derivative and its revision (on
+# 6 threads each) while the 1.1 layout is signed off, and
 # then runs each level's own checks and views once its sign-off has ended, beside the next
 # sign-off. Each level's checks and views go to a log of their own, printed at the end, and are
 # run even where a check fails; each lane runs in a subshell of its own, so that its exit ends only
@@ -345,7 +346,8 @@ signoff: $(LAYOUT)/final.def $(LAYOUT)/final.gds
 	{ while sleep 5; do echo "$$(date +%s) $$(free -m | awk '/^Mem:/ {print $$3}')"; done; } > $(MEMORY_SAMPLES) & sampler=$$!; \
 	$(MAKE) --no-print-directory eco1-source || status=1; \
 	{ $(MAKE) --no-print-directory eco1 && $(MAKE) --no-print-directory eco2; \
-	  s1=$$?; $(MAKE) --no-print-directory fast; s2=$$?; $(MAKE) --no-print-directory compact; s3=$$?; \
+	  s1=$$?; $(MAKE) --no-print-directory fast; s2=$$?; \
+	  $(MAKE) --no-print-directory compact && $(MAKE) --no-print-directory compact-eco; s3=$$?; \
 	  test $$s1 -eq 0 -a $$s2 -eq 0 -a $$s3 -eq 0; } > $(BUILD)/lane-layouts.log 2>&1 & layouts=$$!; \
 	timed kelvin_aru/j$(THREADS) signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	{ $(MAKE) --no-print-directory checks $(FROZEN_CHECK_VARIABLES); } > $(BUILD)/lane-1.1.log 2>&1 & checks=$$!; \
@@ -365,8 +367,13 @@ signoff: $(LAYOUT)/final.def $(LAYOUT)/final.gds
 	timed kelvin_aru_compact/j$(THREADS) $(MAKE) --no-print-directory compact-signoff || status=1; \
 	wait $$checks || status=1; \
 	( s=0; for t in compact-checks compact-handoff; do $(MAKE) --no-print-directory $$t || s=1; done; exit $$s ) \
-	    > $(BUILD)/lane-1.5.log 2>&1 || status=1; \
-	for level in layouts 1.1 1.2 1.3 1.4 1.5; do echo "== signoff: lane $$level ($(BUILD)/lane-$$level.log)"; \
+	    > $(BUILD)/lane-1.5.log 2>&1 & checks=$$!; \
+	timed kelvin_aru_compact_eco/j$(THREADS) $(MAKE) --no-print-directory compact-eco-signoff || status=1; \
+	wait $$checks || status=1; \
+	( s=0; for t in compact-eco-timing compact-eco-checks compact-eco-handoff compact-eco-abstract; do \
+	      $(MAKE) --no-print-directory $$t || s=1; done; exit $$s ) \
+	    > $(BUILD)/lane-1.6.log 2>&1 || status=1; \
+	for level in layouts 1.1 1.2 1.3 1.4 1.5 1.6; do echo "== signoff: lane $$level ($(BUILD)/lane-$$level.log)"; \
 	    cat $(BUILD)/lane-$$level.log; done; \
 	kill $$sampler; echo "== signoff: memory of each sign-off run"; \
 	$(PYTHON) scripts/memory_peaks.py --runs $(MEMORY_LOG) --samples $(MEMORY_SAMPLES) || status=1; \
@@ -412,7 +419,8 @@ model:
 
 # continuous integration
 # The unit testbenches take about eleven minutes and run outside CI, with make unit.
-CI_STEPS := signoff-function eco1-function eco2-function fast-function compact-function bench-sim eco1-bench model-test synth place equivalence early check-floorplan
+CI_STEPS := signoff-function eco1-function eco2-function fast-function compact-function compact-eco-function bench-sim eco1-bench \
+            compact-eco-bench model-test synth place equivalence early check-floorplan
 
 ci:
 	@passed=0; failed=0; \

@@ -64,6 +64,9 @@ $(CECO_LAYOUT)/10_halt.sha256: FORCE $(CECO_START) $(CECO_TERMS)
 	$(call record_inputs,,$(CECO_SCRIPTS) $(FLOW_SHARED) $(COMPACT_GRADE_TCL) $(COMPACT_GRADE_FILES) $(SDC_FUNC) \
 	    $(CECO_START) $(COMPACT_LAYOUT)/9_eco.spef $(CECO_TERMS))
 
+# Run the stage on 8 threads wherever make is called from, so that its route repeats exactly.
+$(CECO_LAYOUT)/10_halt.odb $(CECO_LAYOUT)/10_halt.def: private override THREADS = 8
+
 $(CECO_LAYOUT)/10_halt.odb $(CECO_LAYOUT)/10_halt.def &: $(CECO_LAYOUT)/10_halt.sha256
 	BUILD_DIR=$(CECO) GRADE_TCL=$(COMPACT_GRADE_TCL) ODB_IN=$(CECO_START) ODB_OUT=$(CECO_LAYOUT)/10_halt.odb \
 	    SPEF_IN=$(COMPACT_LAYOUT)/9_eco.spef TERMS_IN=$(CECO_TERMS) \
@@ -123,7 +126,7 @@ $(CECO_TIMING)/eco_$(1).tsv: $(CECO_LAYOUT)/10_halt.def $(CECO_LAYOUT)/10_halt.s
 endef
 $(foreach session,$(ECO_SESSIONS),$(eval $(call ceco_timing_session,$(session))))
 
-$(CECO_TIMING)/passed: $(CECO_SLACKS) $(CECO_PATCH_TABLE) scripts/compare_slacks.py scripts/patch_paths.tcl
+$(CECO_TIMING)/passed: $(CECO_SLACKS) $(CECO_PATCH_TABLE) scripts/compare_slacks.py scripts/patch_paths.tcl eco/new_paths.tcl
 	rm -f $@
 	@status=0; \
 	for session in $(ECO_SESSIONS); do \
@@ -145,6 +148,10 @@ $(CECO_TIMING)/passed: $(CECO_SLACKS) $(CECO_PATCH_TABLE) scripts/compare_slacks
 	        --candidates $(CECO_TIMING)/candidates_$$session.txt --paths $(CECO_TIMING)/paths_$$session.tsv \
 	        --out $(CECO_TIMING)/compare_$$session.txt || status=1; \
 	    grep '^patch' $(CECO_TIMING)/compare_$$session.txt; \
+	    MODE=$$mode CORNER=$$corner BUILD_DIR=$(CECO) DESIGN_IN=$(CECO_LAYOUT)/10_halt.def \
+	        SPEF_IN=$(CECO_LAYOUT)/10_halt.spef PATCH_TABLE=$(CECO_PATCH_TABLE) PATHS_OUT=$(CECO_TIMING)/new_$$session.tsv \
+	        THREADS=2 $(PNR_RUN) eco/new_paths.tcl > $(CECO_TIMING)/new_$$session.log 2>&1 || status=1; \
+	    grep '^new_paths:' $(CECO_TIMING)/new_$$session.log || status=1; \
 	done; \
 	test $$status -eq 0
 	touch $@
