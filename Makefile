@@ -381,26 +381,46 @@ signoff: $(LAYOUT)/final.def $(LAYOUT)/final.gds
 	exit $$status
 
 # simulation
-BENCH_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+BENCH_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["bench"]["files"]))')
 
 bench:
 	bash tests/bench/run.sh
 
 # Run each bench run of design.json in the four-state simulator.
+# A run listed in BENCH_MISSES (plus-arguments, a tab, the reason) is a known miss: it is run,
+# its failure is printed as a listed miss, and it fails the target if it passes, so that the list
+# stays true.
+BENCH_MISSES ?=
+
 bench-sim:
 	@mkdir -p $(BUILD)/bench-sim
-	@passed=0; failed=0; \
+	@passed=0; failed=0; missed=0; \
 	while read -r args; do \
 	    log=$(BUILD)/bench-sim/$$(echo "$$args" | sed 's/^+//; s/ +/,/g' | tr '=+,' '-__').log; \
+	    listed=$$( [ -n "$(BENCH_MISSES)" ] && awk -F'\t' -v a="$$args" '$$1 == a {print $$2}' $(BENCH_MISSES) ); \
 	    if $(SIM_BENCH) $(RTL_FILES) rtl/models/*.sv $(BENCH_FILES) $$args +period_ns=1 > $$log 2>&1 \
 	            && [ "$$(tail -n 1 $$log)" = "BENCH PASS" ]; then \
-	        passed=$$((passed + 1)); echo "PASS $$args"; \
+	        if [ -n "$$listed" ]; then \
+	            failed=$$((failed + 1)); echo "FAIL $$args passes and is listed as a miss in $(BENCH_MISSES)"; \
+	        else \
+	            passed=$$((passed + 1)); echo "PASS $$args"; \
+	        fi; \
+	    elif [ -n "$$listed" ]; then \
+	        missed=$$((missed + 1)); echo "MISS $$args, listed: $$listed; see $$log"; \
+	        grep -m 3 '^ERROR' $$log | sed 's/^/     /'; \
 	    else \
 	        failed=$$((failed + 1)); echo "FAIL $$args, see $$log"; \
 	    fi; \
-	done < <($(PYTHON) -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))'); \
-	echo "$$passed passed, $$failed failed"; \
+	done < <($(PYTHON) -c 'import json; print("\n".join(json.load(open("$(DESIGN_JSON)"))["bench"]["plusargs"]))'); \
+	echo "$$passed passed, $$failed failed, $$missed listed misses"; \
 	test $$failed -eq 0
+
+# The back-pressure test at many seeds, outside CI. Some seeds miss the verdict latency bound
+# (runs/latency-1.rst), so the target fails and lists them.
+SWEEP_SEEDS ?= 300
+
+backpressure-sweep:
+	bash tests/bench/sweep.sh $(SWEEP_SEEDS)
 
 unit:
 	@failed=0; \

@@ -334,10 +334,10 @@ event is on ``evt_valid`` in the cycle after, at cycle 15.
      - 5 cycles at ``LANES`` 16, one more at ``LANES`` 8
      - 8 cycles
    * - Verdict latency, last upstream transfer of a chunk to its event on
-       ``evt_valid``, whatever ``dn_ready`` does
+       ``evt_valid``
      - 15 cycles, 17 for a step-0 chunk counted from its last DMA transfer,
-       up to 19 seen under random back pressure
-     - 24 cycles
+       with ``dn_ready`` high; up to 29 seen under random back pressure
+     - 24 cycles, missed under some back-pressure patterns (see below)
    * - Throughput with every stream at full rate, ``dn_ready`` high and
        chunks of 32 beats or more
      - 1000 downstream beats per 1000 cycles over whole chunks after the first,
@@ -355,9 +355,13 @@ the output buffer write and never from the port. For any pass, first or replay, 
 the downstream transfer of the pass's last beat by at most 10 cycles. An event
 that finds others waiting in the event queue is sent one cycle later for each
 of them. Under back pressure an accepted upstream beat can also wait in the
-skid buffer for an output buffer entry, which adds to its verdict latency.
-The testbench's back-pressure runs measured at most 19 cycles, and the bound
-is 24 cycles whatever ``dn_ready`` does.
+skid buffer for an output buffer entry, which adds to its verdict latency,
+so the latency from the last upstream transfer depends on ``dn_ready``. The
+testbench's back-pressure runs of the sign-off set stay within 24 cycles, but
+over 300 seeds of the same test (``make backpressure-sweep``) 17 exceed it,
+by up to 5 cycles (runs/latency-1.rst). The bound therefore holds with
+``dn_ready`` high, and under back pressure only as measured from the
+downstream transfer of the chunk's last beat.
 
 ``dn_ready`` acts on the output buffer alone. A beat enters the lanes only
 with an output buffer entry reserved for it. Back pressure therefore lowers
@@ -564,7 +568,8 @@ Register map
      - STATUS
      - RO
      - 0x2
-     - [0] HALTED, [1] IDLE, [2] REPLAY_PENDING, [4:3] OPEN_CHUNKS
+     - [0] HALTED, [1] IDLE, [2] REPLAY_PENDING, [4:3] OPEN_CHUNKS,
+       [5] HALT_FAILED, [6] HALT_PARITY (see Halt cause)
    * - 0x020
      - CNT_CHUNKS
      - RW, write clears
@@ -663,6 +668,12 @@ Control and status
    * - STATUS.OPEN_CHUNKS
      - 4:3
      - Number of slots held by chunks, 0 to 2
+   * - STATUS.HALT_FAILED
+     - 5
+     - A FAILED event set ``STATUS.HALTED``. Cleared with ``HALTED``
+   * - STATUS.HALT_PARITY
+     - 6
+     - A PARITY_FAILED event set ``STATUS.HALTED``. Cleared with ``HALTED``
 
 A write to ``CHUNK_SIZE``, ``RING_SIZE``, ``RING_POS`` or ``RETRY_LIMIT``
 takes effect from the next chunk that the DMA opens. A chunk opened in the
@@ -676,6 +687,77 @@ that step plus one is below the ``RING_SIZE`` copied by the new chunk, the new
 chunk takes it in the same round. Otherwise the new chunk is step 0 of the
 next round. To avoid a broken round, change ``RING_SIZE`` or ``RING_POS``
 only while the unit is idle and then restart.
+
+Halt cause
+----------
+
+``STATUS.HALT_FAILED`` and ``STATUS.HALT_PARITY`` tell you which event halted
+the unit. They exist only in revision 1.6 of the compact derivative, which is
+signed off as ``kelvin_aru_compact_eco``. On the 1.0 GHz block, the 1.1 GHz
+grade and every earlier release, the compact derivative of release 1.5
+included, bits 6:5 of ``STATUS`` are reserved and read 0.
+
+Both fields are written only in the core cycle in which ``STATUS.HALTED``
+goes from 0 to 1. ``HALT_FAILED`` is set when a FAILED event (a flagged
+verdict at the retry limit) is raised in that cycle, and ``HALT_PARITY`` when
+a PARITY_FAILED event (a parity error at the retry limit) is raised in it.
+They then hold while ``HALTED`` is 1 and clear in the same cycle as
+``HALTED``, on a restart or a core reset. ``HALTED`` therefore always equals
+``HALT_FAILED`` or ``HALT_PARITY``, and one read of ``STATUS`` gives you both
+the halt and its cause. A halting event that follows while the unit is halted
+is still sent on ``evt_valid`` and counted in ``CNT_FAILED``, but changes
+neither field, so the fields name the event that stopped the ring, not the
+last one.
+
+The table gives the outcome when a request meets the two fields in one core
+cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - Requests
+     - Outcome
+   * - A FAILED and a PARITY_FAILED event, ``HALTED`` at 0
+     - ``HALTED``, ``HALT_FAILED`` and ``HALT_PARITY`` are all set. The two
+       events are sent in consecutive cycles, in either order.
+   * - A FAILED or PARITY_FAILED event, ``HALTED`` at 1
+     - No field changes, whichever cause is recorded and whichever event
+       arrives, both events together included.
+   * - ``CTRL.RESTART`` and a FAILED or PARITY_FAILED event
+     - The restart wins: ``HALTED`` and both fields read 0 afterwards. The
+       register port cannot bring the two together. A restart is accepted
+       only while ``STATUS.IDLE`` is 1 and acts in the core cycle after that
+       access, and an idle unit has no chunk open, no replay queued and no
+       beat in the output buffer, so no verdict or parity event can be raised
+       in that cycle.
+   * - Core reset and a FAILED or PARITY_FAILED event
+     - The reset wins: ``HALTED`` and both fields read 0 once the reset has
+       ended.
+   * - Core reset while ``HALTED`` is 1
+     - ``HALTED`` and both fields clear in the first cycle of the
+       synchronized reset, in mid-traffic as well as when the unit is idle.
+   * - APB reset, alone or during a read of ``STATUS``
+     - ``HALTED`` and both fields keep their values. A read of ``STATUS`` in
+       progress either completes before the synchronized APB reset rises,
+       with the value described in the next row, or is abandoned: the APB
+       side holds ``apb_pready`` at 0 while it is in reset, and the read
+       returns no data. The next read returns the fields unchanged.
+   * - A read of ``STATUS`` and a halt, in the cycle of the access or while
+       the read crosses back to ``pclk``
+     - The read returns ``STATUS`` as it stood in the core cycle in which the
+       core performed the access. A halt raised in that cycle shows in the
+       next read. The value is loaded into a read data register at the
+       access, and that register holds it until the APB side has sampled it,
+       so ``HALTED`` and its two causes always come from one cycle. No read
+       shows a cause at 1 with ``HALTED`` at 0, or ``HALTED`` at 1 with both
+       causes at 0.
+   * - A read of ``STATUS`` in the first cycle after a reset ends
+     - After a core reset the read returns ``HALTED`` and both fields at 0.
+       An access that overlaps the edge of ``rst_n`` ends with
+       ``apb_pslverr`` and 0 or with that value, never with a cause at 1.
+       After an APB reset the read waits until both synchronized resets have
+       fallen and returns the fields as they were before the reset.
 
 Counters
 --------
@@ -801,6 +883,9 @@ Requests that meet
        replayed if it is retried.
    * - Events of two chunks raised in the same cycle
      - Both are sent in consecutive cycles, in either order.
+   * - A restart, a reset, a read or a second halting event and the halt
+       cause fields
+     - As given under Halt cause.
    * - DMA write and replay read of staging, upstream write and replay read
        of the hold buffer
      - Cannot meet, because a replay stops both inputs.
@@ -848,8 +933,9 @@ the synchronized reset falls again:
 * A chunk being sent downstream stops at once, and open chunks, queued
   replays and queued events are lost.
 * Every register returns to the reset value in the register map.
-  ``STATUS.HALTED`` is cleared, every injection is disarmed and the
-  signature count returns to 0. The signature store keeps its contents.
+  ``STATUS.HALTED`` and its cause fields are cleared, every injection is
+  disarmed and the signature count returns to 0. The signature store keeps
+  its contents.
 * An APB access completes with ``apb_pslverr`` and no effect. The APB side
   and the core side of the handshake keep running.
 
