@@ -6,6 +6,8 @@ load_stage 9_eco.odb ff
 set block [ord::get_db_block]
 read_routed_timing $sdc_func $::env(SPEF_IN)
 set margin [env_or HOLD_WINDOW_MARGIN 10]
+set out_dir [file dirname [env_or ODB_OUT $layout_dir/10_halt.odb]]
+file mkdir $out_dir/reports
 
 # Record the start: every cell with its place and master, and the clock nets
 set start [dict create]
@@ -292,7 +294,7 @@ foreach net [$block getNets] {
   }
 }
 puts "halt_cause: [llength $held] routed nets held"
-set drc_report $report_dir/halt_cause_drc.rpt
+set drc_report $out_dir/reports/halt_cause_drc.rpt
 detailed_route -output_drc $drc_report -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1 \
   {*}[held_route_options $held]
 global_connect
@@ -326,7 +328,7 @@ if {[file exists $drc_report]} {
 puts "halt_cause: $violations router violations left, listed in $drc_report"
 
 # List the used spares for the tables
-set out [open $layout_dir/used_spares.tsv w]
+set out [open $out_dir/used_spares.tsv w]
 puts $out "# cell\tmaster\tgroup\tuse"
 foreach name [lsort $used] {
   set inst [patch_inst $name]
@@ -335,7 +337,7 @@ foreach name [lsort $used] {
 close $out
 
 # List the patch's endpoints for the timing comparison
-set out [open $layout_dir/patch_registers.tsv w]
+set out [open $out_dir/patch_registers.tsv w]
 puts $out "# field\tregister\tsource\tuse"
 puts $out "HALT_FAILED\t[[dict get $groups $storage cells ff0] getName]\thalt terms\tcause register"
 puts $out "HALT_PARITY\t[[dict get $groups $storage cells ff1] getName]\thalt terms\tcause register"

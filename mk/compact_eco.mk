@@ -2,7 +2,7 @@
 
 CECO := $(BUILD)/compact_eco
 CECO_SOURCE := $(CECO)/src
-CECO_LAYOUT := $(CECO)/layout
+CECO_LAYOUT := $(CECO)/metal
 CECO_PATCHES := eco/counter_clear.patch eco/halt_cause.patch eco/halt_cause_bench.patch
 CECO_CONFIG := signoff/kelvin_aru_compact_eco.toml
 CECO_RTL := $(addprefix $(CECO_SOURCE)/,$(RTL_FILES))
@@ -194,7 +194,10 @@ compact-eco-signoff: $(CECO)/synth/kelvin_aru.v $(CECO_LAYOUT)/final.def $(CECO_
 
 # The project's checks and views of the revision: those of the derivative, with the used spares
 # named in the spare table, and the mask list
+# The revision's layout stands outside the build's layout folder, so that the sub-make finds no
+# rule that would lay out the patched synthesis afresh in its place.
 CECO_CHECK_VARIABLES = SIGNOFF_RUN=$(CECO_SIGNOFF_RUN) HANDOFF=$(CECO)/handoff \
+    FINAL_DEF=$(CECO_LAYOUT)/final.def FINAL_GDS=$(CECO_LAYOUT)/final.gds \
     FINAL_SPEF=$(CECO_LAYOUT)/10_halt.spef FINAL_SPEF_DEF=$(CECO_LAYOUT)/10_halt.def \
     START_DEF=$(COMPACT_LAYOUT)/3_scan.def SCAN_CHAINS=$(COMPACT_LAYOUT)/scan_chains_ordered.txt \
     UTILIZATION_FLAGS="--target-pct 60 --at-least" FLOOR_SETTINGS="$(COMPACT_SETTINGS)" \

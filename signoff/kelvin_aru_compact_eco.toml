@@ -10,8 +10,8 @@ build = "build"
 # Judge the patched copy and its synthesis against the routed revision.
 [files]
 synth = "$build/compact_eco/synth/kelvin_aru.v"
-def = "$build/compact_eco/layout/final.def"
-gds = "$build/compact_eco/layout/final.gds"
+def = "$build/compact_eco/metal/final.def"
+gds = "$build/compact_eco/metal/final.gds"
 
 [[mode]]
 name = "func"
