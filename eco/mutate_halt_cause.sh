@@ -9,7 +9,7 @@ seeds=${SEEDS:-1}
 parallel=${JOBS:-2}
 every_bench=${ALL_BENCHES:-0}
 chosen=${MUTANTS:-}
-top_tests=("+test=halt_cause +seed=5" "+test=inject")
+top_tests=("+test=halt_cause +seed=5 +then=special +then_seed=4" "+test=inject")
 
 if ! command -v verilator > /dev/null; then
   echo "verilator not found"
