@@ -228,3 +228,90 @@ reviewed before its outline was frozen.
        with no edge over its capacity, and the macro arrangement stays.
      - Trial run compact-1 (runs/compact-1.rst: congestion, overflow and
        density map)
+
+Metal revision review
+=====================
+
+These findings on the plan of the metal revision (doc/plan.rst, Metal
+revision of the derivative) were fixed before its layout. The bits' own logic
+held in every collision case worked through (restart with a halt in one
+cycle, both terms in one cycle, a halt while halted, each reset alone, the
+first cycle after each reset), since both bits come from the same terms as
+``halted``'s next state.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 31 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - A spare flop chosen only so that its leaf is not late against its
+       sources fails hold on the read path that it launches, since the read
+       data register's leaf may be later still. The plan had no parasitics
+       between the connection and the detailed route, and left out the
+       ``BUFx2`` that each group holds as a delay.
+     - medium
+     - The ECO stage computes each candidate flop's window from the FF
+       arrivals of its sources and its sink, with 10 ps of margin on both
+       sides, and prints it before it chooses. It times the new paths on the
+       global routes and stops before the detailed route if one keeps less
+       than 9 ps; the group's ``BUFx2`` or an inverter pair is the delay
+       where the window is empty (not needed here). The whole layout is
+       extracted and timed after the route.
+     - The stage's window report and global-route timing
+       (``make compact-eco-layout``), ``make compact-eco-timing``, sign-off's
+       hold at FF
+   * - E2
+     - A ``STATUS`` read loads the read data register while ``HALTED`` is 0,
+       and the APB side samples it for tens of core cycles. A term joined at
+       the register's D pin would change bit 5 or 6 under that sample when a
+       halt lands, so software could read a cause at 1 with ``HALTED`` at 0.
+     - medium
+     - Each bit's read term joins the read value at the input of the load
+       selection (the ``AO332`` input that carries the register value), so
+       the register holds what it loaded.
+     - Testbench cases with a ``STATUS`` read in flight when a halt lands and
+       during an APB reset (``make compact-eco-bench``), sign-off's bench on
+       the revision's netlist
+   * - E3
+     - A fresh synthesis of the patched copy could put the new registers
+       behind a clock gate, with their RTL names and true polarity, while the
+       layout uses spare flops on ``clk`` with spare names, so the compare
+       points of read data bits 5 and 6 could fail or stay undecided.
+     - medium
+     - The patch writes the registers as the layout builds them, on ``clk``
+       in every cycle with an explicit hold term, storing the true value.
+       Synthesis gives two plain flops, and the rtl check compares the final
+       netlist with the patched RTL as well.
+     - Sign-off's equiv and rtl checks on ``kelvin_aru_compact_eco``, with
+       their unproved points listed in the release record
+   * - E4
+     - Timing only the new paths misses old paths moved by the change: a
+       clock leaf wire moved by the router shifts its arrival and breaks an
+       old hold path, and the tapped nets gain pins and wire on drivers that
+       cannot be resized.
+     - medium
+     - No clock net is touched or rerouted. Every routed net that the patch
+       does not change is held in the detailed route, so the router moves no
+       neighbour. Each tapped net gains one short branch. The whole layout is
+       extracted and timed in both modes at SS and FF after the route, and
+       every endpoint that loses more than 1 ps must have its worst path
+       through a patch net.
+     - The stage's count of rerouted nets, ``make compact-eco-timing``,
+       sign-off's timing, slew and capacitance checks and its
+       ``nets_rerouted`` goal
+   * - E5
+     - ``STATUS`` takes several ``pclk`` cycles to read, so a port-level
+       testbench cannot compare ``HALTED`` with the two bits in every cycle,
+       and on the netlist the bits carry spare names.
+     - low
+     - The every-cycle assertion stands in the unit testbench of the patched
+       RTL, and the top-level testbench reads ``STATUS`` after each collision
+       case.
+     - The unit testbench and the top-level testbench on the patched RTL
+       (``make compact-eco-bench``), the top-level testbench on the revision's
+       netlist in sign-off's bench and gatesim checks

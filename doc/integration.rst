@@ -532,6 +532,39 @@ its place and, for a flop, its chain and place on the chain
   frozen check with ``base_layers`` kept shows that the change is
   metal-only.
 
+Metal revision of the derivative
+================================
+
+Release 1.6 is a metal revision of the compact derivative, for the same
+accelerator, signed off as ``kelvin_aru_compact_eco`` (doc/plan.rst, Metal
+revision of the derivative). It adds ``STATUS.HALT_FAILED`` (bit 5) and
+``STATUS.HALT_PARITY`` (bit 6), which tell software whether a checksum verdict
+or the output buffer's parity halted the unit, so that it can choose between
+a replay from the source and a memory test (doc/interface.rst, Halt cause).
+On the 1.0 GHz block, the 1.1 GHz grade and the derivative of release 1.5
+both bits are reserved and read 0, so a driver that reads them sees 0 on
+every product but this revision. The event output and every other register
+are unchanged.
+
+The revision is built from release 1.5's routed derivative with 16 of its
+spare cells and changes no cell, master or place, fill included. Its ports,
+pins, outline, clock tree, scan chains and bumps are release 1.5's, so its
+LEF abstract and bump view equal release 1.5's derivative byte for byte
+(``make compact-eco-abstract``) and a top that integrates release 1.5's
+derivative takes the revision with the same floorplan, pin routes and bump
+map; only its GDS, netlist, SPEF, timing models and constraints are new
+(``build/compact_eco/handoff``). The masks to be cut are the routing metals
+M1 to M7 and the vias V1 to V6, 13 in all, as listed in
+``kelvin_aru_masks.tsv`` of the views; V7, M8, V8 and M9 and every base layer
+stay. The spare table of the views names the 16 used cells in its use
+column; the other 608 spares stay tied and remain for later fixes, the 49
+groups that the revision does not touch whole.
+
+The revision's timing, power and drop equal release 1.5's derivative within
+a fraction of a picosecond, microwatt and millivolt, so the port timing, the
+clock arrival table (doc/clock_arrival_compact.rst) and the power figures of
+the derivative above hold for it.
+
 Hand-off views
 ==============
 

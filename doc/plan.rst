@@ -988,3 +988,153 @@ sources from the derivative's bump table. Its ``[frozen]`` table starts from
 the 1.2 final layout and keeps the ports and the pin order, which sign-off
 compares by edge and order across the two outlines; pin shapes, outline and
 the M8/M9 shapes are new and are not kept.
+
+Metal revision of the derivative
+================================
+
+Release 1.6 is the derivative's first metal revision, signed off as
+``kelvin_aru_compact_eco``. It adds ``STATUS.HALT_FAILED`` (bit 5) and
+``STATUS.HALT_PARITY`` (bit 6), which tell software whether a FAILED or a
+PARITY_FAILED event halted the unit (doc/interface.rst gives the fields and
+their collisions). The change is made on the routed database of release 1.5
+with the derivative's spare cells: every cell, its master and its place,
+fill included, stay as they are, and only routing metals and their vias
+change. The 1.0 GHz block and the 1.1 GHz grade keep the function of release
+1.2. The patch is ``eco/halt_cause.patch`` on a copy of the frozen RTL with
+the counter clear patch; its benches are ``eco/halt_cause_bench.patch``. The
+build folder is ``build/compact_eco`` and the make targets are
+``compact-eco*`` (mk/compact_eco.mk).
+
+Function and RTL
+----------------
+
+The verdict unit's halt request has two terms: a flagged result at the retry
+limit (FAILED) and a parity event at the retry limit (PARITY_FAILED). The
+patch brings both terms out of the verdict unit and keeps one register per
+term beside ``halted`` in the sequencer. Each register takes its term in the
+cycle in which ``halted`` goes from 0 to 1, holds while ``halted`` is 1 and
+clears with it on a restart or a core reset, so its next state is built from
+the same terms as ``halted``'s:
+
+.. code-block:: systemverilog
+
+   halt_failed_next = restart ? 1'b0 : halted ? halt_failed : halt_failed_request;
+
+The registers are written on ``clk`` in every cycle with this explicit hold
+term, as the layout builds them, so that synthesis gives them no clock gate
+and the equivalence check can match them to spare flops that keep their
+spare names. The register file joins both registers into the ``STATUS`` read
+value. Synthesis of the patched copy (``make compact-eco-synth``) gives
+``sequencer.halt_failed$_DFF_P_`` and ``sequencer.halt_parity$_DFF_P_``, with
+no clock gate; it is the netlist that sign-off's equivalence check compares
+the revision with.
+
+Logic in spare cells
+--------------------
+
+A spare group holds a tie cell, two ``INVx2``, two ``NAND2x1``, two
+``NOR2x1``, two ``AO22x1``, one ``BUFx2`` and two ``SDFHx1``. The flop has only
+QN and no reset, so each cause register stores its true value, its QN feeds
+the logic, and the clear is a gate on the existing reset-qualified net. The
+nets that the patch reads are found by their function, not their names:
+``eco/find_terms.py`` evaluates every net of the routed netlist on 4,096
+random register states and matches it with the RTL's expression of each
+term. It finds one net each for the result's flag (``result_flagged``), the
+retry limit of the result's slot, the parity event and the retry limit of the
+parity slot, the inverted ``STATUS`` address decode, and eight copies of the
+synchronized core reset, inverted. It also checks ``halted``'s next state
+against its reference and finds, at each read data register, the input that
+carries the read value ahead of the load selection.
+
+=========================  ========================================================  ==========
+Net                        Logic                                                     Cells
+=========================  ========================================================  ==========
+clear                      NAND2 (core reset inverted, restart inverted)             1 NAND2
+halted                     INV (``halted``'s QN)                                     1 INV
+keep, per bit              AO22 (halted & own QN, halted inverted & term inverted)   1 AO22
+next, per bit              NOR2 (clear, keep)                                        1 NOR2
+FAILED term, inverted      NAND2 (flag, limit), NOR2 (that, valid inverted), INV      3
+PARITY_FAILED term, inv.   NAND2 (parity event, limit)                               1 NAND2
+read term, per bit         NOR2 (``STATUS`` decode inverted, own QN)                 1 NOR2
+read value, per bit        AO22 (read term, read term, old value, old value)         1 AO22
+=========================  ========================================================  ==========
+
+With the keep term inverted, the next state is ``~clear & (halted ? q : term)``,
+which is the RTL's. The two ``AO22`` of the read side serve as OR gates: each
+joins its bit's read term into the read value at the input of the read data
+register's load selection (an ``AO332``), never at its D pin, so the register
+holds what it loaded while the APB side samples it. The patch uses 16 spare
+cells: both flops, an inverter, a NAND2, both NOR2 and both AO22 of the group
+nearest ``halted`` (``spare_49``, 8 um away), a NAND2 pair, a NOR2 and an
+inverter of the group nearest the term nets (``spare_46``), and both NOR2 and
+both AO22 of the group nearest the two read data registers (``spare_51``).
+
+Hold windows
+------------
+
+No buffer can be added, so hold at FF rests on the choice of the cause
+registers. Each captures from the verdict, checker, sequencer and output
+buffer registers through the term logic and from ``halted``, ``restart_pulse``
+and the reset through two gates, and launches into the read data register
+through three. ``halted`` has the same place in the logic, so its FF hold
+slack on each side bounds how far a cause register's leaf may stand from
+``halted``'s less the 10 ps margin: its late arrival at most
+``halted``'s late arrival plus (hold slack at D minus 10 ps), and its early
+arrival at least ``halted``'s early arrival minus (hold slack into
+``STATUS.HALTED``'s read register minus 10 ps), corrected by the difference
+between bit 0's and bits 5 and 6's read registers. The ECO stage prints the
+window and each candidate flop's arrivals before it chooses. On release
+1.5's parasitics ``halted`` arrives at 157.8/179.1 ps (early/late) with 29.5 ps
+of hold at D and 81.0 ps into bit 0, so the window is an early arrival of at
+least 86.7 ps and a late arrival of at most 198.6 ps. Every spare flop of the
+eight groups nearest ``halted`` lies in it, and ``spare_49_ff0`` and
+``spare_49_ff1`` arrive at 158.6/180.2 and 158.4/179.9 ps. The window is an
+estimate from an analogous path; the stage then times the new paths on the
+global routes and stops before the detailed route if one keeps less than
+9 ps, and the whole layout is extracted and timed again after it.
+
+Routing
+-------
+
+The stage (``eco/halt_cause.tcl``, ``make compact-eco-layout``) starts from
+``build/compact/layout/9_eco.odb``, which make rebuilds byte for byte. It
+clears the keep flag of the used cells and their tie nets, moves each used
+pin off its tie net onto its new net, and moves the two read data registers'
+value inputs onto the patched values. Nets that only gain a pin (11 of them:
+the seven term and decode nets, the core reset copy, ``halted``'s and
+``restart_pulse``'s QN and the two cause registers' QN, which stay on their
+scan chain) keep their wires and gain a branch. Nets that lose a pin (the
+three tie nets and the two old read values) lose their wires. Both, and the
+14 new nets, are routed by an incremental global route and a detailed route
+with every other routed net held, on the layout's own layers (M2 to M7). No
+clock net is touched. The stage checks that no cell was added, removed,
+moved or changed and writes the used spares and the patch's endpoints for
+the checks that follow.
+
+Masks
+-----
+
+A metal revision changes only routing metals and vias, but every layer that
+a new wire or via touches is a new mask. The revision's new wires reach from
+M2 to M7, and each new pin access needs a V1 via with its M1 landing pad, so
+the masks that change are M1 to M7 and V1 to V6, 13 in all; V7, M8, V8 and M9
+and every base layer stay. A patch route held to M2 to M4 would have changed
+7 masks, but the router then counts every held wire above M4 as a violation
+(15,483 in the trial of runs/halt-1.rst), so the revision keeps the layout's
+own layers. ``scripts/mask_list.py`` compares the two GDS files cell by cell
+and layer by layer and writes the list that goes with the views.
+
+Targets and sign-off
+--------------------
+
+No cell added, removed, moved or resized; hold at least +9 ps at FF and setup
+at least 0 at SS in both modes, with the new paths' slack reported; static
+drop at most 2.4% a rail; no overflow, no router violation, signals on M1 to
+M7; the other figures within 2 ps, 0.1 mW and 0.05% of release 1.5's
+derivative (signoff-31). ``signoff/kelvin_aru_compact_eco.toml`` includes the
+block's and the derivative's limits unchanged, takes the patched copy, its
+synthesis and the revision's layout, and states these targets as goals. Its
+``[frozen]`` table starts from release 1.5's derivative and keeps the base
+layers, ports, pins, pin order, outline and clock tree, and holds V7, M8, V8
+and M9 with ``layers``; no ``except`` is needed, since the used spares keep
+their names, masters and places.
