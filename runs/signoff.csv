@@ -31,6 +31,22 @@ kelvin_aru_compact,setup_slack_ns,0.034088
 kelvin_aru_compact,synth_cells,59352
 kelvin_aru_compact,timed_endpoints,51240
 kelvin_aru_compact,wire_length_um,502545
+kelvin_aru_compact_eco,bench_beats_per_kilocycle,1000
+kelvin_aru_compact_eco,bench_port_latency_cycles,5
+kelvin_aru_compact_eco,bench_verdict_latency_cycles,17
+kelvin_aru_compact_eco,cell_area_um2,10026
+kelvin_aru_compact_eco,core_area_um2,26325.6
+kelvin_aru_compact_eco,die_area_um2,27776.6
+kelvin_aru_compact_eco,excepted_endpoints,314
+kelvin_aru_compact_eco,exceptions,16
+kelvin_aru_compact_eco,hold_slack_ns,0.010033
+kelvin_aru_compact_eco,max_delays_ns,1
+kelvin_aru_compact_eco,period_ns,1
+kelvin_aru_compact_eco,power_mw,99.5728
+kelvin_aru_compact_eco,setup_slack_ns,0.034088
+kelvin_aru_compact_eco,synth_cells,59562
+kelvin_aru_compact_eco,timed_endpoints,51244
+kelvin_aru_compact_eco,wire_length_um,502722
 kelvin_aru_eco1,bench_beats_per_kilocycle,1000
 kelvin_aru_eco1,bench_port_latency_cycles,5
 kelvin_aru_eco1,bench_verdict_latency_cycles,17
