@@ -203,6 +203,10 @@ and the matching exit code. A check whose input is missing or cannot be read fai
      - every group whole, placed and tied; every spare flop on a core chain on ``clk``'s tree
      - ``spare-table``
      - ``final.def``, ``scan_chains_ordered.txt``, ``flow/grades/spares.tcl``
+   * - Mask list, metal revision only
+     - every layer that differs from release 1.5's derivative is a routing metal or via
+     - ``mask-list``
+     - both GDS files, the kit's layer names
 
 SLVT share
    The share of SLVT cells (names ending in ``_SL``) among the standard cells. Taps and endcaps,
@@ -293,6 +297,19 @@ Spare cells
    through the tree and its scan enable driven. The same script writes the spare cell table of the
    views, one row a cell with its instance, cell, place in um, group and, for a flop, its chain
    and position on it.
+
+   For a revision, ``--used`` names the spare cells that it uses (``used_spares.tsv``, which the
+   ECO stage writes). A listed cell must be off its tie net, with its output driving a net, and
+   every other spare must stay tied as above. The table then gains a use column.
+
+Mask list
+   ``scripts/mask_list.py`` compares the revision's GDS with release 1.5's derivative cell by cell
+   and layer by layer: each cell's own shapes and texts, and the placements of other cells in it,
+   a placement that is in one file only counting for every layer that the placed cell holds. It
+   writes one row for each layer that differs (layer and datatype, the kit's name, the purpose
+   and whether it is a routing metal M1 to M9 or a via V1 to V8) into ``kelvin_aru_masks.tsv`` of
+   the views, and fails if any other layer differs. ``tests/test_mask_list.py`` fails it on a
+   moved cell and on a new base shape.
 
 The cell models of the kit are RVT-named, so ``scripts/gate_models.py`` writes a wrapper for each
 LVT and SLVT cell name of the netlist into the build folder. The tests in ``tests/`` feed each

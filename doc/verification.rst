@@ -238,6 +238,54 @@ Not checked: the saturation cases force the counter through the hierarchy,
 the sweep of the reset release assumes the crossing's present latency, and a
 read that meets an increment is not made to happen.
 
+Release 1.6 halt cause
+======================
+
+The halt cause of release 1.6 is carried as ``eco/halt_cause.patch`` and its
+benches as ``eco/halt_cause_bench.patch``, applied after the counter change
+to a copy in ``build/compact_eco/src``. ``make compact-eco-bench`` runs the
+copy's unit testbenches, its twelve top-level runs in Verilator and the same
+runs in the four-state simulator.
+
+The unit testbench ``tb_halt_cause`` drives the sequencer alone against a
+cycle reference and asserts in every cycle that ``HALTED`` equals
+``HALT_FAILED`` or ``HALT_PARITY``. Directed cases and 40,000 random cycles
+bring each cause alone, both terms in one cycle, a second halting event
+while halted in both orders of cause, a restart clearing each cause, a
+restart meeting a halt request, a core reset while halted and meeting a term
+or a restart, and a term in the first cycle after reset. It prints a count
+for each case and fails the run on a case with none. ``tb_apb_crossing``
+sweeps a halt or a clear over every core cycle of a ``STATUS`` read and
+expects the value loaded at the access, puts an APB reset at 40 points of a
+read, and reads all 128 values of the seven bits.
+
+The top-level ``+test=halt_cause`` uses the ports alone, so sign-off also
+runs it on the synthesized and the final netlist. From a random start it
+applies both resets at their minimum length, then halts by each cause alone
+(``STATUS`` reads 0x23 and 0x43), retries below the limit, releases a held
+parity beat 2 to 31 cycles after a failing chunk's last input so that the
+two causes land in either order or together (exactly one delay gives 0x63),
+restarts, resets the core in mid-traffic while halted, resets the APB side
+alone while halted, and reads ``STATUS`` while each halt lands, over an APB
+reset and around the end of each reset. The bench is limited to twelve runs,
+so ``+then=NAME`` and ``+then_seed=N`` chain a second test in one run: the
+halt cause test runs ahead of ``+test=inject`` at seed 3 and of
+``+test=special`` at seed 4, whose logs equal their standalone runs but for
+cycle numbers. ``make compact-eco-mutants`` (eco/mutate_halt_cause.sh) builds
+38 mutants of the new lines, and every one fails a run.
+
+Not checked: through the ports a restart cannot meet a halt request (doc/interface.rst,
+Halt cause), so that case and the one-cycle clear after a restart or reset are
+checked by the unit testbench and, on the netlist, by equivalence alone. The
+top-level mirror cannot tell two causes raised together from two in
+consecutive cycles and accepts either, and the sweep's shape check stands in.
+In the four-state simulator ``+test=backpressure`` at seeds 1 and 2 fails on
+the verdict latency bound and stays in as a listed miss
+(``eco/bench_misses.tsv``, runs/latency-1.rst). From random starts other than
+their own seeds, the RTL's ``credit_bound`` and ``queue_bound`` assertions
+fire in the first cycle before the reset has reached them, in every run but
+the halt cause test, which holds assertions off during power-on.
+
 Release 1.3 power recovery
 ==========================
 

@@ -82,12 +82,15 @@ compact-2  ECO             func   +29.1    0         +26.0 / +9.0   0         0 
 compact-2  ECO             shift  +802.9   0         +26.0 / +9.0   0         0    16,570
 compact-3  ECO             func   +29.1    0         +26.6 / +10.0  0         0    16,576
 compact-3  ECO             shift  +802.9   0         +26.6 / +10.0  0         0    16,576
+halt-1     metal ECO       func   +29.1    0         n/a / +10.0    0         0    16,576
+halt-1     metal ECO       shift  +802.9   0         n/a / +10.0    0         0    16,576
 =========  ==============  =====  =======  ========  =============  ========  ===  ========
 
 The fast rows are the 1.1 GHz grade at a period of 909 ps, so their slacks are against 909 ps;
 every other row is at 1000 ps. fast-2's synthesis and placement are fast-1's. The compact rows are
 the derivative of release 1.5 on its own outline (204.12 x 136.08 um); compact-2 and compact-3
-share every stage before the ECO, and compact-1 has no spare cells.
+share every stage before the ECO, and compact-1 has no spare cells. The halt-1 rows are the metal revision of compact-3,
+timed by ``make compact-eco-timing``, which times hold at FF alone.
 
 The placed rows come from ``make timing``. place-1 kept only its worst negative slack, so its
 functional setup slack is known to be non-negative but not its value. place-3 is the placement
@@ -198,3 +201,8 @@ netlist of a later state of the RTL, with no change to the layout scripts.
   signoff-24, whose hold at FF (8.93 ps) was under the 9 ps target.
 - ``compact-3.rst``: the derivative with the ECO keeping 10 ps of hold, its sign-off run
   signoff-26 with ``--record``, and the project's checks and views.
+- ``halt-1.rst``: the derivative's metal revision (halt cause) on compact-3's routed database,
+  the trial held to M2 to M4, the endpoint comparison and new paths, signoff-32 (partial),
+  signoff-33 (failed on fourteen bench runs) and signoff-34 with ``--record``, and the checks.
+- ``latency-1.rst``: the verdict latency over 300 back-pressure seeds, 17 of them over the
+  24-cycle bound, and the revision's two four-state runs kept as listed misses.

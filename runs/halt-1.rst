@@ -67,3 +67,38 @@ on the three bench figures that the bench, left out, did not measure. Its figure
 signoff-31: setup +34.1 ps and hold +10.0 ps unchanged, power 99.5728 against 99.5726 mW, clock
 latency 239.73 against 239.73 ps, skew 37.64 against 37.61 ps, drop unchanged, wire length
 502,722 against 502,545 um, 30 nets rerouted, 0 cells added, removed, moved or resized.
+
+Sign-off and the project's checks
+---------------------------------
+
+signoff-33, the first whole run (``make compact-eco-signoff --record``), failed the design check
+alone::
+
+    FAIL  design       13 of 14 items passed
+            fail bench/runs: 14 runs (at most 12)
+    SIGNOFF FAIL kelvin_aru_compact_eco (not signed off): 29 passed; failed: design
+
+The bench patch had added two runs to the twelve. The patched testbench now chains the halt
+cause test ahead of ``inject`` at seed 3 and ``special`` at seed 4 (``+then``), which keeps
+twelve runs; the rows that signoff-33 wrote were taken back. signoff-34 (8 threads, 1,135 s,
+largest process 10.2 GB, ``--record``) ended::
+
+    SIGNOFF PASS kelvin_aru_compact_eco: 30 passed; not applicable: antenna, levels, faults, record
+
+with gatesim passing all twelve runs on both netlists, equiv and rtl passing (508 of 37,836
+rtl compare points rest on random cycles, the checksum trees' adders as in earlier releases),
+frozen with 0 changes in every kept item and 30 nets rerouted, and all 31 goals met.
+
+The first call of ``make compact-eco-checks`` ran in a sub-make whose build folder was
+``build/compact_eco``, and with the revision at ``build/compact_eco/layout/final.def`` the
+sub-make took the block flow's rule for that file and laid the patched synthesis out afresh in
+its place; the chain check then failed on the fresh layout. The revision now stands in
+``build/compact_eco/metal``, which no flow rule names, and its DEF was unchanged. The checks
+then gave 14 passed, 0 failed: SLVT 11.85%, utilization 60.40% and 62.97%, clock insertion
+267.2 ps and skew 51.4 ps at SS, X check, scan shift through 16 chains of 12,238 flops with the
+two used spare flops in them, chain order, port cells, outline and pins, hand-off SDC, models
+12/0, abstract, access, spare table (624 cells, 16 used) and mask list (13 layers, all routing
+metals and vias). The revision's LEF and bump view equal release 1.5's derivative (rel-10)
+byte for byte; in the development build the derivative's own bump view was older than the
+rule that names its table, so ``make compact-eco-abstract`` failed there on its first line
+alone.
