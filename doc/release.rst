@@ -2,15 +2,155 @@
 Kelvin-ARU release notes
 ==========================
 
-Release 1.5 hands Kelvin-ARU to chip integration as a hard block,
-``kelvin_aru``, with 14 SRAM macros inside, in three products of one
-function: the 1.0 GHz block of release 1.3 and the 1.1 GHz grade of release
-1.4, both 219.51 by 146.34 um, and the compact derivative of release 1.5,
-204.12 by 136.08 um at 1.0 GHz, with spare cells for metal-only fixes. Each is
-signed off in the functional mode at its core clock and in scan shift at
-100 MHz, at the SS, TT and FF corners of the ASAP7 kit. The integration notes
-(doc/integration.rst) give the clock, port, reset, supply and margin rules
-that go with the views, how to choose a grade and what the derivative needs.
+Release 1.6 hands Kelvin-ARU to chip integration as a hard block,
+``kelvin_aru``, with 14 SRAM macros inside, in three products: the 1.0 GHz
+block of release 1.3 and the 1.1 GHz grade of release 1.4, both 219.51 by
+146.34 um with the function of release 1.2, and the compact derivative,
+204.12 by 136.08 um at 1.0 GHz, in its first metal revision, which adds the
+halt cause to ``STATUS``. Each is signed off in the functional mode at its
+core clock and in scan shift at 100 MHz, at the SS, TT and FF corners of the
+ASAP7 kit. The integration notes (doc/integration.rst) give the clock, port,
+reset, supply and margin rules that go with the views, how to choose a grade
+and what the derivative and its revision need.
+
+Release 1.6
+===========
+
+Release 1.6 is the compact derivative's first metal revision, signed off as
+``kelvin_aru_compact_eco``. It adds ``STATUS.HALT_FAILED`` (bit 5) and
+``STATUS.HALT_PARITY`` (bit 6), which say whether a FAILED or a PARITY_FAILED
+event halted the unit (doc/interface.rst, Halt cause). The change is made on
+release 1.5's routed derivative with 16 of its spare cells: no cell is added,
+removed, moved or resized, 30 nets are routed, and only routing metals and
+vias change. The 1.0 GHz block and the 1.1 GHz grade keep the function of
+release 1.2 and read both bits as 0. doc/plan.rst (Metal revision of the
+derivative) gives the logic, the spares, the hold window, the routing stage
+and the masks, doc/design_review.rst (rows E1 to E5) its findings, and
+doc/integration.rst (Metal revision of the derivative) what a top needs.
+
+The RTL change is ``eco/halt_cause.patch`` and its benches
+``eco/halt_cause_bench.patch``, both applied by make to a copy of the frozen
+sources after the counter clear patch; rtl/ and tb/ stay as the lock holds
+them. ``make compact-eco-bench`` ran the copy's unit benches (22 passed),
+its twelve top-level runs in Verilator (12 passed) and in the four-state
+simulator (10 passed, 2 listed misses), and ``make compact-eco-mutants``
+killed 38 of 38 mutants of the new lines (doc/verification.rst).
+
+Figures
+-------
+
+From the revision's whole sign-off run in the release build (signoff-40 on
+rel-11-compact-eco) and the project's checks on the same layout, beside release 1.5's
+derivative (signoff-31). Power, leakage and IR drop rest on the SRAM views
+and are estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Derivative, release 1.5
+     - Revision, release 1.6
+   * - Setup at SS, func and shift
+     - +34.088 ps, +802.916 ps
+     - +34.088 ps, +802.918 ps
+   * - Hold at FF, func and shift
+     - +10.033 ps, +10.033 ps
+     - +10.033 ps, +10.033 ps
+   * - New paths at FF: into the cause registers, into the read data register
+     - none
+     - +40.4 and +41.1 ps, +48.7 and +48.4 ps (``make compact-eco-timing``)
+   * - New paths at SS, setup
+     - none
+     - +435.9 and +458.7 ps, +739.0 and +738.7 ps
+   * - Workload power at SS; leakage
+     - 99.5726 mW; 3.0485 mW
+     - 99.5728 mW; 3.0485 mW
+   * - Workload power at TT and FF; leakage
+     - 102.94, 111.42 mW; 1.97, 1.90 mW
+     - 102.94, 111.42 mW; 1.97, 1.90 mW
+   * - Static drop at workload power, VDD and VSS
+     - 1.79%, 1.74%
+     - 1.79%, 1.74%
+   * - Clock latency and skew (sign-off); insertion and skew at SS (own)
+     - 239.73 ps, 37.61 ps; 267.2 ps, 51.3 ps
+     - 239.73 ps, 37.64 ps; 267.2 ps, 51.4 ps
+   * - Wire length; vias
+     - 502,545 um; 674,525
+     - 502,722 um; 674,664
+   * - Cells added, removed, moved, resized; nets rerouted
+     - 
+     - 0, 0, 0, 0; 30
+   * - Spare cells used; left
+     - 0; 624
+     - 16 (3 groups); 608, 49 groups whole
+   * - Masks changed against release 1.5's derivative
+     - 
+     - M1 to M7, V1 to V6 (13); V7 to M9 and every base layer unchanged
+   * - Router violations; signal layers
+     - 0; M2 to M7
+     - 0; M2 to M7
+
+Every other figure of the derivative's table above (die, utilization, SLVT
+share, port cells, chains, cells) is unchanged, since no cell changed.
+
+Views
+-----
+
+``make signoff`` writes the revision's views into
+``build/compact_eco/handoff`` (``make compact-eco-handoff`` from a built
+revision): the GDS, LEF, bump view, netlist, SPEF, six Liberty models, six
+hand-off SDCs and the IR map, as for the derivative, with the spare cell
+table naming the 16 used cells in its use column and the mask list
+``kelvin_aru_masks.tsv``. The LEF abstract and the bump view equal release
+1.5's derivative byte for byte (``make compact-eco-abstract``), because the
+ports, pins, outline and the blocked layers of the abstract do not change. The
+GDS, netlist, SPEF, models, SDCs and IR map are the revision's.
+
+Sign-off
+--------
+
+``signoff/kelvin_aru_compact_eco.toml`` includes the block's and the
+derivative's limits unchanged, takes the patched copy and its synthesis, and
+holds the revision to goals: no cell added, removed, moved or resized, at most
+30 nets rerouted, no router violation, hold at least 9 ps at FF and setup at
+least 0 at SS in both modes, static drop at most 2.4%, and setup, hold, clock
+latency and skew within 2 ps, power within 0.1 mW and drop and utilization
+within 0.05% of signoff-31. Its ``[frozen]`` table starts from release 1.5's
+routed derivative and keeps the base layers, ports, pins, pin order, outline
+and clock tree, with ``layers`` holding V7, M8, V8 and M9; ``except`` is
+empty. In the development build, signoff-34 (``--record``) ended::
+
+    SIGNOFF PASS kelvin_aru_compact_eco: 30 passed; not applicable: antenna, levels, faults, record
+
+Release 1.6 is rel-11-compact-eco, built by ``make signoff`` from a clean
+checkout of ``c051536`` with ``build/`` empty (runs/release-7.rst), whose
+revision run signoff-40 ended::
+
+    SIGNOFF PASS kelvin_aru_compact_eco: 31 passed; not applicable: antenna, levels, faults
+
+and ``make release`` on the same build at ``c051536`` (release-7)::
+
+    SIGNOFF PASS kelvin_aru_compact_eco: 31 passed; not applicable: antenna, levels, faults
+
+The same ``make signoff`` rebuilt the 1.1, 1.2, 1.3, 1.1 GHz and 1.5 layouts
+byte for byte as release 1.5 had them and signed off each of them
+(signoff-35 to signoff-39, each SIGNOFF PASS), one whole sign-off at a time,
+with a machine peak of 34.3 GB, printed every lane's log and the memory
+report, and exited 0 from make itself. The project's checks gave 12 passed,
+0 failed on each of the first four layouts, 13 on the derivative and 14 on
+the revision, and the revision's endpoint comparison passed in all four
+sessions.
+
+Rebuilding
+----------
+
+``make signoff`` from a clean checkout rebuilds releases 1.1 to 1.5, each
+routed DEF byte for byte as in release 1.5, and builds, signs off and checks
+the revision. ``make release`` runs the revision's configuration with the
+release bars; ``make compact-release``, ``make fast-release`` and
+``make eco2-release`` do the same for the derivative, the grade and the
+1.0 GHz block.
 
 Release 1.5
 ===========
@@ -324,17 +464,32 @@ the 1.0 GHz block.
 Open items
 ==========
 
+Every product leaves this target open:
+
+- The verdict latency bound of 24 cycles from a chunk's last upstream transfer is missed under some back-pressure patterns: over 300 seeds of ``+test=backpressure`` 17 exceed it, by up to 5 cycles (``make backpressure-sweep``, runs/latency-1.rst). A beat accepted upstream waits in the skid buffer for an output buffer entry while ``dn_ready`` is low; this cause is the documented mechanism and was not traced in a waveform. The RTL is locked, so no release changes it. The bound holds with ``dn_ready`` high, and from the downstream transfer of the last beat. The sign-off bench's seeds stay within it; the revision's four-state runs of ``+test=backpressure`` at seeds 1 and 2 fail on it and stay in as listed misses (``eco/bench_misses.tsv``).
+
+The metal revision of release 1.6 leaves these open or unchecked:
+
+- The masks M1 to M7 and V1 to V6 change, 13 in all, since the new wires reach from M2 to M7 and each pin access takes a V1 via with its M1 pad. The patch routed on M2 to M4 alone left 15,483 router violations, because every held wire above M4 counted as one (runs/halt-1.rst). Routing the patch in a scratch session with the other nets as special wires, which could hold it to fewer masks, was not tried.
+- A restart cannot meet a halt request through the ports, and a clear one cycle late shows at no port, so those cases rest on the unit testbench and, on the netlist, on the equivalence check. The top-level mirror accepts either cause or both where two halting events arrive in consecutive cycles.
+- The hold window of the cause registers is taken from ``halted``'s own slacks as an analogous path, not from the new paths' delays; the new paths were then timed on the global routes (42.7 ps and more) and after the route (40.4 ps and more).
+- The tapped nets slow the paths through them: at SS 39 endpoints lost more than 1 ps, up to 33.8 ps at ``verdict.signature_write``, each keeping at least 260 ps. Six endpoints outside the patch lost 1.0 to 3.8 ps to the coupling of new wires and keep at least 632 ps; the revision's endpoint check lets such a loss stand where the endpoint keeps the start's worst slack of its session, which the 1.2 ECO's strict rule does not allow.
+- ``eco/find_terms.py`` matches nets by their function over 4,096 random register states, which is not a proof; sign-off's equivalence and rtl checks of the revision stand in for one.
+- From random start states other than their own seeds, the RTL's ``credit_bound`` and ``queue_bound`` assertions fire in the first cycle, before the reset has reached them, in every top-level run but the halt cause test, which holds assertions off during power-on. The gate-level runs from random starts pass.
+- The plan section of the revision (doc/plan.rst) and its review rows were written after the stage and its first layout had run in the development build.
+- DRC is sampled, ``rtl`` leaves 508 of 37,836 compare points on random cycles, and the SRAM figures are estimates, as for the derivative.
+
 The compact derivative of release 1.5 leaves these open or unchecked:
 
-- No metal-only fix was made with the spare cells, so their use rests on the table, the check that every group is whole, tied and placed and every spare flop is on a core chain on ``clk``'s tree (``scripts/spare_table.py``), and the ECO method of release 1.2; a spare's reach to a given net is not known until a fix asks for it.
+- Release 1.6 made the first metal-only fix with the spare cells, 16 of them in three groups near the sequencer, the verdict unit and the register file; how far other spares reach other nets is not known until a fix asks for it.
 - The spare groups keep clear of the lane array where the placer put it (the west strip), not of the band between the hold and staging macros, which holds the output tree: 7 of the 52 groups stand in that band.
-- The spare flops' data inputs are tied low, so in functional mode they hold 0 after the first clock edge; nothing but the scan shift simulation and the equivalence check (``scan_en`` and ``test_mode`` at 0) looks at them.
+- The unused spare flops' data inputs are tied low, so in functional mode they hold 0 after the first clock edge; nothing but the scan shift simulation and the equivalence check (``scan_en`` and ``test_mode`` at 0) looks at them.
 - The derivative's first layout read 8.93 ps of hold at FF in sign-off (signoff-24), under the 9 ps target, while its ECO's own timing read 9.0 ps; its ECO now keeps 10 ps (compact-3, +10.0 ps). The 1 ps between the ECO's timing and sign-off's (runs/corr-1.rst) is what the margin covers; it is not modelled.
 - The plan section of the derivative (doc/plan.rst) was committed after the trial compact-1 and the first layout compact-2 had run in the development build; the outline and spare settings, and the trial that froze the outline, came before it.
 - The derivative's pin positions are given by its LEF abstract alone; ``doc/pin_table.rst`` is the block's.
 - DRC ran on 59 of the die's 294 windows of 10 um (sign-off's own draw), ``rtl`` leaves 504 of 37,832 compare points on random cycles, and the SRAM figures, power and drop are estimates, as for the block.
 - The derivative shares the block's other open items (no antenna rules, the shift SDC cell filters, the ``scan_en`` budget, the synchronizers' resolution time, SS activity for the models at every corner, mutant 25).
-- In release 1.5's ``make signoff`` the last lane ended the recipe early, so the command exited with that lane's status (0) and printed neither the lane logs nor the memory report, which were read by hand; every sign-off run and lane had passed. The fix (``b4f312e``, each lane in a subshell) has not been run from a clean checkout.
+- Closed in release 1.6: in release 1.5's ``make signoff`` the last lane ended the recipe early and the lane logs and memory report were read by hand. The fix (``b4f312e``, each lane in a subshell) ran from a clean checkout in release 1.6, which printed every lane and the memory report and exited 0 from make itself.
 - The memory figures of ``make signoff`` give each sign-off run's largest process (GNU time) and the machine's used memory sampled every 5 s while it ran, which counts the other lane's jobs beside it (``free``'s used memory, without buffers and cache); no run measured a sign-off alone.
 
 The 1.1 GHz grade leaves these open or unchecked:

@@ -204,5 +204,7 @@ netlist of a later state of the RTL, with no change to the layout scripts.
 - ``halt-1.rst``: the derivative's metal revision (halt cause) on compact-3's routed database,
   the trial held to M2 to M4, the endpoint comparison and new paths, signoff-32 (partial),
   signoff-33 (failed on fourteen bench runs) and signoff-34 with ``--record``, and the checks.
+- ``release-7.rst``: release 1.6, ``make signoff`` from a clean checkout (rel-11, every level
+  and the metal revision) and the revision's release run.
 - ``latency-1.rst``: the verdict latency over 300 back-pressure seeds, 17 of them over the
   24-cycle bound, and the revision's two four-state runs kept as listed misses.
