@@ -168,8 +168,9 @@ it in a development build; p2's routed DEF is byte for byte rel-6's.
   accumulators, the lane adders and the port cells along the west and east edges.
 - ``release-4.rst``: release 1.3, ``make signoff`` from a clean checkout (rel-8, its 1.2 ECO
   rel-8-eco1 and the recovery rel-8-eco2) and the release run, with the project's checks.
-- ``density.png``: cell density and routed wire density of the compact derivative as released
-  (rel-10-compact, the same DEF as compact-3) on 5 um bins (``make compact-picture``). Cell density
+- ``density.png``: cell density and routed wire density of the compact derivative's metal
+  revision as released (rel-11-compact-eco, the same DEF as halt-1) on 5 um bins
+  (``make compact-eco-picture``); the peaks read as on release 1.5's derivative. Cell density
   peaks at 0.84 on the south edge in the DMA input, and wire density at 1.24 at (37, 88) um, at the
   mouth of hold macro 0's channel where the lane array's and the hold path's wires meet (99th
   percentile 0.91). Releases 1.1 to 1.4 had their wire peak of 1.10 in the output tree at
