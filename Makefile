@@ -345,7 +345,7 @@ signoff: $(LAYOUT)/final.def $(LAYOUT)/final.gds
 	status=0; rm -f $(MEMORY_LOG) $(MEMORY_SAMPLES) $(BUILD)/lane-*.log; $(TIMED); \
 	{ while sleep 5; do echo "$$(date +%s) $$(free -m | awk '/^Mem:/ {print $$3}')"; done; } > $(MEMORY_SAMPLES) & sampler=$$!; \
 	$(MAKE) --no-print-directory eco1-source || status=1; \
-	{ $(MAKE) --no-print-directory eco1 && $(MAKE) --no-print-directory eco2; \
+	{ $(MAKE) --no-print-directory eco1 && $(MAKE) --no-print-directory eco2 && $(MAKE) --no-print-directory eco3; \
 	  s1=$$?; $(MAKE) --no-print-directory fast; s2=$$?; \
 	  $(MAKE) --no-print-directory compact && $(MAKE) --no-print-directory compact-eco; s3=$$?; \
 	  test $$s1 -eq 0 -a $$s2 -eq 0 -a $$s3 -eq 0; } > $(BUILD)/lane-layouts.log 2>&1 & layouts=$$!; \
@@ -372,8 +372,13 @@ signoff: $(LAYOUT)/final.def $(LAYOUT)/final.gds
 	wait $$checks || status=1; \
 	( s=0; for t in compact-eco-timing compact-eco-checks compact-eco-handoff compact-eco-abstract; do \
 	      $(MAKE) --no-print-directory $$t || s=1; done; exit $$s ) \
-	    > $(BUILD)/lane-1.6.log 2>&1 || status=1; \
-	for level in layouts 1.1 1.2 1.3 1.4 1.5 1.6; do echo "== signoff: lane $$level ($(BUILD)/lane-$$level.log)"; \
+	    > $(BUILD)/lane-1.6.log 2>&1 & checks=$$!; \
+	timed kelvin_aru_eco3/j$(THREADS) $(MAKE) --no-print-directory eco3-signoff || status=1; \
+	wait $$checks || status=1; \
+	( s=0; for t in eco3-timing eco3-checks eco3-handoff eco3-abstract; do \
+	      $(MAKE) --no-print-directory $$t || s=1; done; exit $$s ) \
+	    > $(BUILD)/lane-1.7.log 2>&1 || status=1; \
+	for level in layouts 1.1 1.2 1.3 1.4 1.5 1.6 1.7; do echo "== signoff: lane $$level ($(BUILD)/lane-$$level.log)"; \
 	    cat $(BUILD)/lane-$$level.log; done; \
 	kill $$sampler; echo "== signoff: memory of each sign-off run"; \
 	$(PYTHON) scripts/memory_peaks.py --runs $(MEMORY_LOG) --samples $(MEMORY_SAMPLES) || status=1; \
@@ -439,8 +444,8 @@ model:
 
 # continuous integration
 # The unit testbenches take about eleven minutes and run outside CI, with make unit.
-CI_STEPS := signoff-function eco1-function eco2-function fast-function compact-function compact-eco-function bench-sim eco1-bench \
-            compact-eco-bench model-test synth place equivalence early check-floorplan
+CI_STEPS := signoff-function eco1-function eco2-function fast-function compact-function compact-eco-function eco3-function bench-sim eco1-bench \
+            compact-eco-bench eco3-bench model-test synth place equivalence early check-floorplan
 
 ci:
 	@passed=0; failed=0; \
@@ -471,5 +476,6 @@ include mk/eco2.mk
 include mk/fast.mk
 include mk/compact.mk
 include mk/compact_eco.mk
+include mk/eco3.mk
 
 FORCE:

@@ -315,3 +315,79 @@ first cycle after each reset), since both bits come from the same terms as
      - The unit testbench and the top-level testbench on the patched RTL
        (``make compact-eco-bench``), the top-level testbench on the revision's
        netlist in sign-off's bench and gatesim checks
+
+Verdict latency review
+======================
+
+These findings on the plan of the verdict latency fix (doc/plan.rst, Verdict
+latency fix on the 1.0 GHz block) shaped the patch. The three acceptance
+conditions apply to a chunk's last beat alone, so that every other beat keeps
+the flow control of release 1.2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 31 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - A replay held until every accepted beat of an unstarted chunk has
+       entered the lanes deadlocks or interleaves two chunks. Step 1,
+       ``CHUNK_SIZE`` 17, an error injected in chunk N: the DMA has opened
+       N+1 and its local beats 0 to 3 wait for upstream partners that the
+       link still holds. The retry closes the ports, and a replay that waits
+       for those beats never starts. Under back pressure N+1's upstream beats
+       0 to 2 are let in and beats 3 to 16 refused, so N+1 never ends, or the
+       replay starts inside it and N+1 takes in N's replayed sums.
+     - high
+     - The bound starts only at a chunk's last beat. A replay waits only for
+       a chunk whose last beat has been accepted, which is admitted while
+       the replay waits. A chunk only partly accepted waits behind the replay
+       with its ports closed, as before.
+     - Testbench runs with a next chunk of 1, 17 and 128 beats partly or
+       wholly queued when the retry is requested, with its upstream on time
+       and late, each checking for a hang, the downstream order and clean
+       chunks staying clean (``make eco3-bench``)
+   * - L2
+     - A step-0 chunk's last local beat waits behind an earlier chunk whose
+       upstream the link holds back. ``RING_SIZE`` 2, ``CHUNK_SIZE`` 2,
+       ``dn_ready`` high: the local FIFO holds step-1 chunk N-1's beats and
+       step-0 chunk N's beats, N's last beat is accepted, and the link
+       releases N-1's upstream 20 cycles later, so N's verdict comes about
+       37 cycles after its last beat.
+     - high
+     - A step-0 chunk's last local beat is accepted only when no upstream
+       chunk opened before it still has upstream beats to come.
+     - Testbench runs with late upstream before step-0 chunks of 1, 2 and 4
+       beats (``make eco3-bench``)
+   * - L3
+     - Counting queued beats on both input paths stalls the last beat of
+       every chunk at full rate. At the ready decision for upstream beat 31
+       of a 32-beat step-1 chunk, counting local beat 31 and N+1's beats 0 to
+       2 besides the upstream beat ahead asks for six free entries where about
+       three are free, so the last beat waits about three cycles in every
+       chunk (about 914 beats per 1000 cycles).
+     - medium
+     - Entries are counted once per lane beat, for the last beat and the
+       beats ahead of it on the path that carries the chunk. The step-0 count
+       also takes the entries returned by the previous and the current
+       downstream transfer, without which every step-0 chunk cost one lane
+       cycle at full rate (999 beats per 1000 cycles in the workload run, 989
+       in the ring run's 32-beat chunks). doc/interface.rst gives the
+       full-rate count.
+     - The workload run's throughput goal (1000 beats per 1000 cycles) and
+       port latency, the ring run's 32-beat rate, and the count in
+       doc/interface.rst
+   * - L4
+     - ``LANES`` 8 is let off the 24-cycle bound. Step 0, ``dn_ready`` high:
+       the last local beat is accepted with three beats ahead at two cycles
+       each, so the sum reaches 26 cycles.
+     - medium
+     - The bound is required at both ``LANES`` values. At ``LANES`` 8 a
+       step-0 chunk's last local beat is accepted with at most one beat
+       queued ahead of it, and none while a beat is in flight.
+     - The back-pressure sweep at 300 seeds at ``LANES`` 8 as well as 16
+       (``make eco3-sweep``), and the sums in doc/interface.rst

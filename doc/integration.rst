@@ -565,6 +565,38 @@ a fraction of a picosecond, microwatt and millivolt, so the port timing, the
 clock arrival table (doc/clock_arrival_compact.rst) and the power figures of
 the derivative above hold for it.
 
+Verdict latency fix
+===================
+
+Release 1.7 is the 1.0 GHz block with the verdict latency fix, signed off as
+``kelvin_aru_eco3`` (doc/plan.rst, Verdict latency fix on the 1.0 GHz block).
+Only this product holds the 24-cycle verdict bound whatever ``dn_ready``
+does. The 1.1 GHz grade of release 1.4 and the compact derivative of releases
+1.5 and 1.6 keep the function of release 1.2 and miss the bound under some
+back-pressure patterns (doc/interface.rst, Latency and throughput).
+
+A sender sees one change at the ports. The unit lowers ``up_ready`` before a
+chunk's last upstream beat, and ``dma_ready`` before a step-0 chunk's last
+local beat, until the output buffer has an entry for that beat and every beat
+ahead of it, and it holds ``dma_ready`` low before a step-0 chunk's last local
+beat while an earlier upstream chunk still has beats to come. With
+``dn_ready`` high at full rate neither ready falls for this, so the throughput
+and the port latency are those of release 1.3. Under back pressure the ready
+of the last beat can fall a few cycles earlier than before, and the beat
+then waits at the sender instead of inside the unit. A replay now waits for a
+chunk whose last beat has been accepted, which goes downstream first, so a
+receiver can see that chunk ahead of the replay of an earlier chunk, as it
+already could for a chunk that had entered the lanes. Every other behaviour at
+the ports, the event output and the register map is unchanged.
+
+The level is release 1.3's routed layout with the patch cells added in free
+sites. Its ports, pins, outline, clock tree, supply metals above M7 and bumps
+are release 1.3's, so a top that integrates release 1.3 takes release 1.7 with
+the same floorplan, pin routes and bump map. Whether the LEF abstract and the
+bump view equal release 1.3's byte for byte is checked by
+``make eco3-abstract`` and recorded in doc/release.rst. The GDS, netlist,
+SPEF, timing models and constraints are new (``build/eco3/handoff``).
+
 Hand-off views
 ==============
 

@@ -333,11 +333,12 @@ event is on ``evt_valid`` in the cycle after, at cycle 15.
        with ``dn_ready`` high and no replay
      - 5 cycles at ``LANES`` 16, one more at ``LANES`` 8
      - 8 cycles
-   * - Verdict latency, last upstream transfer of a chunk to its event on
-       ``evt_valid``
-     - 15 cycles, 17 for a step-0 chunk counted from its last DMA transfer,
-       with ``dn_ready`` high; up to 29 seen under random back pressure
-     - 24 cycles, missed under some back-pressure patterns (see below)
+   * - Verdict latency, transfer of a chunk's last beat on the port that
+       carries it to the chunk's first-pass event on ``evt_valid``, whatever
+       ``dn_ready`` does
+     - 15 cycles from the upstream port, 17 from the DMA port for a step-0
+       chunk, with ``dn_ready`` high; at most 23 by the sums below
+     - 24 cycles
    * - Throughput with every stream at full rate, ``dn_ready`` high and
        chunks of 32 beats or more
      - 1000 downstream beats per 1000 cycles over whole chunks after the first,
@@ -347,25 +348,118 @@ event is on ``evt_valid`` in the cycle after, at cycle 15.
      - at most 8 cycles (``PARITY_WINDOW``)
      - 8 cycles
 
-For a step-0 chunk the verdict latency counts from the cycle in which its last
-local beat enters the lanes, which is not visible at the ports. With
-``dn_ready`` high you can measure it from the DMA transfer of that beat, and
-the verdict must still arrive within 24 cycles. The verdict is taken from
-the output buffer write and never from the port. For any pass, first or replay, the verdict event follows
-the downstream transfer of the pass's last beat by at most 10 cycles. An event
-that finds others waiting in the event queue is sent one cycle later for each
-of them. Under back pressure an accepted upstream beat can also wait in the
-skid buffer for an output buffer entry, which adds to its verdict latency,
-so the latency from the last upstream transfer depends on ``dn_ready``. The
-testbench's back-pressure runs of the sign-off set stay within 24 cycles, but
-over 300 seeds of the same test (``make backpressure-sweep``) 17 exceed it,
-by up to 5 cycles (runs/latency-1.rst). The bound therefore holds with
-``dn_ready`` high, and under back pressure only as measured from the
-downstream transfer of the chunk's last beat.
+The verdict bound starts at the transfer of the chunk's last beat on the port
+that carries the chunk: ``up_valid`` and ``up_ready`` for step 1 and later,
+``dma_valid`` and ``dma_ready`` for step 0. It holds whatever ``dn_ready``
+does. The 1.0 GHz block holds it from release 1.7 (sign-off level
+``kelvin_aru_eco3``). The products of releases 1.1 to 1.6, the 1.1 GHz grade
+and the compact derivative included, miss it under some back-pressure
+patterns: over 300 seeds of the back-pressure test 17 exceed it, by up to
+5 cycles (runs/latency-1.rst). The rest of this section describes release 1.7.
+
+Acceptance of a chunk's last beat
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+An output buffer entry is reserved for a beat when it enters the lanes. A
+beat that has been accepted at a port can therefore wait for an entry, and
+for a chunk's last beat such a wait would count towards its verdict latency.
+The unit accepts a chunk's last beat only when three conditions hold. Other
+beats are accepted as before. The input and the sequencer both count the
+chunk's beats against the size that the chunk copied when it opened, so the
+last beat is known before it arrives, and ``up_last`` is not needed for this.
+
+* Output entries. The count of free entries covers the last beat itself and
+  every lane beat that enters the lanes before it. For an upstream chunk these
+  are the local beats queued ahead of its local partner. For a step-0 chunk
+  they are the local beats in the DMA input register and the local FIFO, and
+  a beat still in flight on the DMA port. An upstream beat and its local
+  partner share one entry. Beats behind the last beat are not counted.
+* No wait on the other port. An upstream beat is accepted only after its local
+  partner has been staged, as before. A step-0 chunk's last local beat is in
+  addition accepted only when no upstream chunk opened before it still has
+  upstream beats to come, since their local partners sit ahead of it in the
+  local FIFO and the link may hold that upstream chunk back.
+* Replay order. A replay starts only after every chunk whose last beat has
+  been accepted has entered the lanes. Such a chunk is admitted while the
+  replay waits. A chunk that is only partly accepted waits behind the replay,
+  with ``up_ready`` and ``dma_ready`` low from the retry request as before,
+  and goes on after it. The downstream port therefore never interleaves two
+  chunks, and no chunk waits for a beat that a closed port refuses. A replay
+  still never starts inside a chunk that has entered the lanes.
+
+The count of free entries is taken from registers, so that ``up_ready`` and
+``dma_ready`` stay driven from registers. For an upstream last beat it is the
+credit counter alone. For a step-0 last beat it adds the entry given back by
+the previous downstream transfer and the entry of the transfer in the current
+cycle (``dn_valid`` and ``dn_ready``), which are certain to be free before the
+beat can use them.
+
+At full rate with ``dn_ready`` high, 5 of the 8 entries are held at any time
+by beats between lane entry and the return of their credit, so the credit
+counter reads 3 at the ready decision. An upstream chunk's last beat then has
+one lane beat ahead of its partner and needs 2 entries, against the 3 counted.
+A step-0 chunk's last local beat has three local beats queued (the FIFO head,
+the FIFO store and the DMA input register) and one in flight on the DMA port,
+so it needs 5 entries, against the 3 of the counter and the 2 returned entries.
+Neither last beat is held back at full rate, so the throughput stays at 1000
+beats per 1000 cycles. The step-0 count has no entry to spare. Counted without
+the current cycle's transfer, every step-0 chunk would cost one lane cycle.
+
+Worst-case verdict latency
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Once the last beat is accepted, nothing that the ports, ``dn_ready`` or a
+replay do delays it, and its verdict latency is the sum of the following
+terms.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 28 28
+
+   * - Term
+     - ``LANES`` 16
+     - ``LANES`` 8
+   * - Transfer to lane entry, upstream last beat: at least one cycle, or
+       one lane slot for each beat ahead of its partner (at most
+       ``LOCAL_LEAD``, which is 3 at ``LANES`` 16 and 0 at ``LANES`` 8), plus
+       the second half of a beat already in the lanes at ``LANES`` 8
+     - 3 cycles
+     - 2 cycles
+   * - Transfer to lane entry, step-0 last beat: two cycles through the DMA
+       input register and the FIFO head, or one lane slot for each beat ahead
+       (at most 3 at ``LANES`` 16, 1 at ``LANES`` 8), plus a cycle in which
+       the beat ahead waits for the last beat to reach the FIFO store
+     - 3 cycles
+     - 4 cycles
+   * - Lane entry to the event on ``evt_valid``
+     - 14 cycles
+     - 15 cycles
+   * - Wait in the event queue behind parity events, at most its depth
+     - 4 cycles
+     - 4 cycles
+   * - Sum, upstream last beat
+     - 21 cycles
+     - 21 cycles
+   * - Sum, step-0 last beat
+     - 21 cycles
+     - 23 cycles
+
+For any pass, first or replay, the verdict event follows the downstream
+transfer of the pass's last beat by at most 10 cycles, and an event that finds
+others waiting in the event queue is sent one cycle later for each of them.
+
+At ``LANES`` 8 a step-0 chunk's last local beat is accepted with at most one
+beat queued ahead of it, and none when a beat is in flight, because three beats
+ahead at two cycles each would exceed the bound. ``LOCAL_LEAD`` is 0 there,
+so an upstream last beat has at most one beat ahead of its partner. The bound
+is required at both ``LANES`` values, since the specification relaxes only the
+throughput for 8 lanes.
 
 ``dn_ready`` acts on the output buffer alone. A beat enters the lanes only
 with an output buffer entry reserved for it. Back pressure therefore lowers
 ``up_ready`` and ``dma_ready`` once the buffer is full, and no beat is lost.
+From release 1.7 it lowers them one beat earlier for a chunk's last beat, as
+described above.
 The testbench reports the three figures as ``beats_per_kilocycle``,
 ``port_latency_cycles`` and ``verdict_latency_cycles``.
 

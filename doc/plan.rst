@@ -1138,3 +1138,86 @@ synthesis and the revision's layout, and states these targets as goals. Its
 layers, ports, pins, pin order, outline and clock tree, and holds V7, M8, V8
 and M9 with ``layers``; no ``except`` is needed, since the used spares keep
 their names, masters and places.
+
+Verdict latency fix on the 1.0 GHz block
+========================================
+
+Release 1.7 makes the 1.0 GHz block meet the 24-cycle verdict latency bound
+whatever ``dn_ready`` does, and is signed off as ``kelvin_aru_eco3``. It
+carries the function of release 1.2 and the fix. The 1.1 GHz grade and the
+compact derivative keep the miss in this release. The fix is
+``eco/verdict_latency.patch`` on a copy of the frozen RTL with the counter
+clear patch, and its benches are ``eco/verdict_latency_bench.patch``. The
+build folder is ``build/eco3`` and the make targets are ``eco3*``
+(mk/eco3.mk).
+
+Cause
+-----
+
+The RTL reserves an output buffer entry when a beat enters the lanes, not
+when the port accepts it. Up to three upstream beats (the input register and
+the two skid entries) and up to four local beats can therefore be accepted
+while the output buffer is full, and they then wait for ``dn_ready``. The
+same gap lets an accepted beat of a new chunk wait behind a replay that
+starts while it is still queued, since a new chunk is not admitted while a
+replay waits and a replay of 128 beats takes 128 cycles or more. A step-0
+chunk is exposed in the same way through the DMA input. runs/latency-2.rst
+traces a failing seed and records the directed runs on the released RTL.
+
+Rule and conditions
+-------------------
+
+Once a chunk's last beat has been transferred on the port that carries the
+chunk, nothing that the ports or a replay can delay stands between that beat
+and the output buffer write. The three conditions on the last beat (output
+entries, no wait on the other port, replay order), the full-rate count of
+entries and the worst-case sums at ``LANES`` 16 and 8 are given in
+doc/interface.rst (Latency and throughput). They apply to the last beat
+alone, so the credit loop of every other beat stays as it is.
+
+RTL
+---
+
+The sequencer counts the entries for an upstream chunk's last beat from the
+credit counter, its local partner's position (``up_partner``) and the
+admission count, and the upstream input gates its ready terms with the result
+wherever the next transfer is the chunk's last beat (``beat`` against
+``context_final_beat``, or a one-beat chunk that is being taken). For a
+step-0 chunk the sequencer finds the last local beat from the DMA chunk's
+next state and gates the DMA permit with the count of local beats queued, the
+credit counter, the entry given back by the previous downstream transfer and
+the current one, and the state of the upstream chunks. A replay hold term
+(``replay_hold``) admits the chunk at the local FIFO head while a replay
+waits, once every beat of that chunk has been taken, and keeps the replay
+from starting until then. All the new terms come from registers, except the
+current downstream transfer, which selects between two precomputed gates at
+the end, and ``up_valid``, which selects the upstream gate as the ready
+register already does. ``up_ready`` and ``dma_ready`` stay driven from their
+registers.
+
+Patch netlist and proof
+-----------------------
+
+The patch is built on release 1.3's routed netlist from the registers that
+the fix reads. ``eco/latency_patch.sv`` states the new logic over those
+registers' inverted outputs, and synthesis maps it for the budgets of
+``constraints/latency_patch.sdc`` into the patch cells, LVT at SS with the
+block's barred cells. Three gates join it to the netlist: an AND at the D
+input of each ready register, and an OR on the net that carries
+``midchunk | replay_queue_count == 0`` into the admission term, found by its
+function in the start (``eco/find_hold_net.py``). ``make eco3-netlist``
+applies the patch to the start netlist without any layout and proves it
+equal, register by register with ``scan_en`` held at 0, to a synthesis of the
+patched RTL.
+
+Layout
+------
+
+``eco/verdict_latency.tcl`` starts from release 1.3's routed database, which
+make rebuilds byte for byte. Each new cell starts at the mean place of the
+cells that it joins and is legalized alone, with every start cell locked.
+Fillers come out only under the new cells and the gaps beside them are
+filled again. The stage then routes globally in increments, times the two
+ready registers on the global routes, routes the patch's new and touched nets
+in detail with every other routed net held, and writes the database for
+extraction and GDS.

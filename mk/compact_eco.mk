@@ -226,7 +226,7 @@ compact-eco-chain:
 	exit $$status
 
 # The release run of release 1.6 applies the release bars to the revision, in a folder of its own.
-release compact-eco-release: compact-eco-layout
+compact-eco-release: compact-eco-layout
 	signoff run $(CECO_CONFIG) --release -j $(THREADS) --out $(BUILD)/signoff-release-compact-eco
 
 # picture of the revision, with the used spares marked

@@ -67,6 +67,9 @@ def main():
     parser.add_argument("--candidates", required=True, help="endpoints that lost more than the limit")
     parser.add_argument("--paths", help="their worst paths, marked; without it, only the candidates are written")
     parser.add_argument("--strict", action="store_true", help="no loss over the limit outside the patch")
+    parser.add_argument("--floor-ps", type=float,
+                        help="the least slack that every endpoint may keep; a loss outside the patch then stands "
+                             "where the endpoint keeps it, and a port's arrival is left to the port budgets")
     parser.add_argument("--out")
     args = parser.parse_args()
 
@@ -112,12 +115,20 @@ def main():
             problems.append(f"{name} lost {loss:.3f} ps and its path was not reported")
         elif paths[name][0] == "outside":
             kind, value = after[name]
-            if not args.strict and kind == "slack" and value >= start_worst + args.limit_ps:
+            if args.floor_ps is not None and not args.strict and (kind != "slack" or value >= args.floor_ps):
+                far.append((loss, name, value))
+            elif not args.strict and kind == "slack" and value >= start_worst + args.limit_ps:
                 far.append((loss, name, value))
             else:
                 problems.append(f"{name} lost {loss:.3f} ps on a path outside the patch")
         else:
             through_patch.append((loss, name, paths[name][1]))
+
+    # Every endpoint keeps the floor, where one is given
+    if args.floor_ps is not None:
+        for name, (kind, value) in sorted(after.items()):
+            if kind == "slack" and value < args.floor_ps:
+                problems.append(f"{name} keeps {value:.3f} ps, under the floor of {args.floor_ps} ps")
 
     # The patch endpoints keep their own bound
     patch_rows = []
@@ -140,8 +151,8 @@ def main():
         out.write(f"endpoints over the limit through patch nets {len(through_patch)}\n")
         for loss, name, nets in through_patch[:20]:
             out.write(f"through_patch\t{name}\t{loss:.3f}\t{nets}\n")
-        out.write(f"endpoints over the limit outside the patch, above the start's worst slack "
-                  f"{start_worst:.3f} ps: {len(far)}\n")
+        kept = f"the floor {args.floor_ps} ps" if args.floor_ps is not None else f"the start's worst slack {start_worst:.3f} ps"
+        out.write(f"endpoints over the limit outside the patch, above {kept}: {len(far)}\n")
         for loss, name, value in far:
             out.write(f"outside_far\t{name}\t{loss:.3f}\t{value:.3f}\n")
         for name, old, new in patch_rows:
@@ -157,9 +168,10 @@ def main():
               f"{args.limit_ps} ps through patch nets, worst {loss:.3f} ps at {name} ({nets})")
     if far:
         loss, name, value = far[0]
+        kept = (f"the floor {args.floor_ps} ps, ports left to their budgets" if args.floor_ps is not None
+                else f"at least the start's worst slack {start_worst:.3f} ps and the limit")
         print(f"compare_slacks: {args.session}: {len(far)} endpoints lost more than {args.limit_ps} ps outside "
-              f"the patch and keep at least the start's worst slack {start_worst:.3f} ps and the limit, "
-              f"worst {loss:.3f} ps at {name} (now {value:.3f} ps)")
+              f"the patch and keep {kept}, worst {loss:.3f} ps at {name} (now {value:.3f})")
     worst_patch = min(patch_rows, key=lambda row: row[2])
     print(f"compare_slacks: {args.session}: worst patch endpoint {worst_patch[0]} "
           f"{worst_patch[1]:.1f} -> {worst_patch[2]:.1f} ps")
