@@ -1199,16 +1199,32 @@ Patch netlist and proof
 -----------------------
 
 The patch is built on release 1.3's routed netlist from the registers that
-the fix reads. ``eco/latency_patch.sv`` states the new logic over those
-registers' inverted outputs, and synthesis maps it for the budgets of
-``constraints/latency_patch.sdc`` into the patch cells, LVT at SS with the
-block's barred cells. Three gates join it to the netlist: an AND at the D
-input of each ready register, and an OR on the net that carries
-``midchunk | replay_queue_count == 0`` into the admission term, found by its
-function in the start (``eco/find_hold_net.py``). ``make eco3-netlist``
-applies the patch to the start netlist without any layout and proves it
-equal, register by register with ``scan_en`` held at 0, to a synthesis of the
-patched RTL.
+the fix reads. It has three parts.
+
+* Ready gates. ``eco/latency_patch.sv`` states the last-beat conditions over
+  the registers' inverted outputs, ``up_valid`` behind its input buffer and
+  the output buffer's pop (the data input of ``out_buffer.left_valid``).
+  Synthesis maps it into 198 cells for the budgets of
+  ``constraints/latency_patch.sdc``, which take the register outputs, the
+  port arrivals and the pop as the routed block times them, so that the pop
+  and ``up_valid`` select between precomputed terms at the end. An AND gate at
+  the D input of each ready register joins it.
+* Taps. Each net that the gates read gains a ``BUFx2`` beside its driver and
+  nothing else, 96 in all, because most of those registers lie on paths of
+  the start with little slack and a wire to the patch would slow them.
+* Admission term. The term ``midchunk | replay_queue_count == 0`` that feeds
+  the admission of every beat and the replay start is found by its function
+  in the start (``eco/find_hold_net.py``). Its two loads move to nine cells
+  built by hand (``eco/admission_cells.tsv``) that add the replay hold: the
+  replay start takes the whole term, and the admission gate, which reads
+  ``head_valid`` itself, takes the term without it. The late
+  ``up_queue_count`` outputs enter the last gate of each term, because the
+  admission path of release 1.3 has 35 ps of slack at SS.
+
+``make eco3-netlist`` applies the patch to the start netlist without any
+layout and proves it equal, register by register with ``scan_en`` held at 0,
+to a synthesis of the patched RTL. runs/eco3-1.rst records the layouts that
+led to this form.
 
 Layout
 ------

@@ -70,7 +70,7 @@ diff -ruN a/tb/kelvin_aru_tb.sv b/tb/kelvin_aru_tb.sv
      forever #5.0 pclk = !pclk;
    end
  
-@@ -224,7 +223,10 @@
+@@ -224,7 +223,14 @@
    ext_t         rec_c_loc       [RECORDS];
    tol_t         rec_tol_in      [RECORDS];
    bit           rec_unchecked   [RECORDS];
@@ -78,16 +78,22 @@ diff -ruN a/tb/kelvin_aru_tb.sv b/tb/kelvin_aru_tb.sv
 +  int           rec_up_lag      [RECORDS];
 +  int           rec_up_lag_beat [RECORDS];
 +  int           rec_latency     [RECORDS];
++  int           rec_release_after[RECORDS];
++  int           rec_release_lag [RECORDS];
++  int           rec_dma_pause_beat[RECORDS];
++  int           rec_dma_pause   [RECORDS];
 +  longint       rec_t_pass_start[RECORDS][4];
  
    int planned = 0;
    int opened = 0;
-@@ -248,9 +250,17 @@
+@@ -248,9 +254,19 @@
    int dn_mode = DN_ALWAYS;
    int dn_ready_pct = 100;
    bit dn_hold = 0;
 +  bit dn_stall = 0;
    bit dn_random = 1;
++  longint dn_pause_from = 0;
++  longint dn_pause_to = 0;
    bit check_port_latency = 0;
 -  int stall_count = 0;
 +
@@ -101,7 +107,7 @@ diff -ruN a/tb/kelvin_aru_tb.sv b/tb/kelvin_aru_tb.sv
  
    // Downstream pass tracking
    bit dn_in_pass = 0;
-@@ -266,6 +276,7 @@
+@@ -266,6 +282,7 @@
    // Figures
    int     max_port_latency = 0;
    int     max_verdict_latency = 0;
@@ -109,7 +115,7 @@ diff -ruN a/tb/kelvin_aru_tb.sv b/tb/kelvin_aru_tb.sv
    int     max_origin_latency = 0;
    int     max_upstream_latency = 0;
    int     max_apb_waits = 0;
-@@ -275,6 +286,20 @@
+@@ -275,6 +292,20 @@
    longint rate_start = -1;
    longint rate_end = -1;
    int     rate_beats = 0;
@@ -130,7 +136,7 @@ diff -ruN a/tb/kelvin_aru_tb.sv b/tb/kelvin_aru_tb.sv
  
    // Event tallies since the last clear
    int tally_chunks = 0;
-@@ -352,7 +377,11 @@
+@@ -352,7 +383,15 @@
      rec_dropped[o] = 0;
      rec_inputs_done[o] = 0;
      rec_unchecked[o] = 0;
@@ -138,25 +144,87 @@ diff -ruN a/tb/kelvin_aru_tb.sv b/tb/kelvin_aru_tb.sv
 +    rec_up_lag[o] = 0;
 +    rec_up_lag_beat[o] = 0;
 +    rec_latency[o] = -1;
++    rec_release_after[o] = -1;
++    rec_release_lag[o] = 0;
++    rec_dma_pause_beat[o] = -1;
++    rec_dma_pause[o] = 0;
 +    for (int p = 0; p < 4; p++)
 +      rec_t_pass_start[o][p] = -1;
    endfunction
  
    // Plan the next chunk from the sequencer mirror, as the DMA will open it
-@@ -527,9 +556,9 @@
+@@ -525,14 +564,39 @@
+ 
+   // Downstream ready
    always @(negedge clk) begin
++    bit paused;
      dn_random = ($urandom_range(99) < dn_ready_pct);
++    paused = (cycle >= dn_pause_from && cycle < dn_pause_to);
      case (dn_mode)
 -      DN_RANDOM: dn_ready <= !dn_hold && dn_random;
 -      DN_LINK: dn_ready <= !dn_hold && (dn_in_pass || link_count < 2);
 -      default: dn_ready <= !dn_hold;
-+      DN_RANDOM: dn_ready <= !dn_hold && !dn_stall && dn_random;
-+      DN_LINK: dn_ready <= !dn_hold && !dn_stall && (dn_in_pass || link_count < 2);
-+      default: dn_ready <= !dn_hold && !dn_stall;
++      DN_RANDOM: dn_ready <= !dn_hold && !dn_stall && !paused && dn_random;
++      DN_LINK: dn_ready <= !dn_hold && !dn_stall && !paused && (dn_in_pass || link_count < 2);
++      default: dn_ready <= !dn_hold && !dn_stall && !paused;
      endcase
    end
  
-@@ -583,11 +612,14 @@
++  // Beats of a chunk on the port that carries it
++  function automatic bit carried_all(input int o);
++    if (rec_step[o] == 0)
++      return rec_dma_count[o] >= rec_size[o];
++    return rec_up_count[o] >= rec_size[o];
++  endfunction
++
++  function automatic longint last_carried(input int o);
++    return (rec_step[o] == 0) ? rec_t_dma_last[o] : rec_t_up_last[o];
++  endfunction
++
++  // A chunk with a release point sends its beats back to back, so that the last one can cross its
++  // port the set number of cycles after the last beat of the chunk named
++  function automatic bit released(input int o, input int k);
++    int r;
++    r = rec_release_after[o];
++    if (r < 0)
++      return 1;
++    if (!carried_all(r))
++      return 0;
++    return cycle + longint'(rec_size[o] - 1 - k) >= last_carried(r) + rec_release_lag[o];
++  endfunction
++
+   // DMA driver
+ 
+   function automatic bit dma_may_open(input int o);
+@@ -542,13 +606,16 @@
+   endfunction
+ 
+   initial begin : dma_driver
+-    bit sent;
+-    bit holding;
++    bit     sent;
++    bit     holding;
++    longint last_sent;
+     sent = 0;
+     holding = 0;
++    last_sent = 0;
+     forever begin
+       @(negedge clk);
+       if (sent) begin
++        last_sent = cycle;
+         dma_beat++;
+         if (dma_beat >= rec_size[dma_next]) begin
+           dma_next++;
+@@ -566,6 +633,8 @@
+         end
+         if (dma_next < planned && !rec_dropped[dma_next] &&
+             (dma_beat > 0 || dma_may_open(dma_next)) &&
++            (rec_step[dma_next] != 0 || released(dma_next, dma_beat)) &&
++            !(dma_beat == rec_dma_pause_beat[dma_next] && cycle < last_sent + rec_dma_pause[dma_next]) &&
+             !(dma_gap_pct > 0 && $urandom_range(99) < dma_gap_pct)) begin
+           dma_valid = 1;
+           dma_data = rec_local[dma_next][dma_beat];
+@@ -583,11 +652,16 @@
  
    // Upstream driver
  
@@ -166,13 +234,15 @@ diff -ruN a/tb/kelvin_aru_tb.sv b/tb/kelvin_aru_tb.sv
        return 0;
      if (rec_up_hold[o] >= 0 && !(rec_final[rec_up_hold[o]] && !rec_retry_wait[rec_up_hold[o]]))
        return 0;
++    if (!released(o, k))
++      return 0;
 +    if (rec_up_lag[o] > 0 && k >= rec_up_lag_beat[o] &&
 +        (rec_dma_count[o] < rec_size[o] || cycle < rec_t_dma_last[o] + rec_up_lag[o]))
 +      return 0;
      return 1;
    endfunction
  
-@@ -618,7 +650,7 @@
+@@ -618,7 +692,7 @@
            up_next++;
            up_beat = 0;
          end
@@ -181,7 +251,7 @@ diff -ruN a/tb/kelvin_aru_tb.sv b/tb/kelvin_aru_tb.sv
              !(up_beat == 0 && cycle < last_done + rec_up_delay[up_next]) &&
              !(up_gap_pct > 0 && $urandom_range(99) < up_gap_pct)) begin
            up_valid = 1;
-@@ -699,10 +731,8 @@
+@@ -699,10 +773,8 @@
      if (k == 0)
        on_open(o);
      rec_dma_count[o]++;
@@ -193,7 +263,7 @@ diff -ruN a/tb/kelvin_aru_tb.sv b/tb/kelvin_aru_tb.sv
    endfunction
  
    function automatic void link_remove(input int o);
-@@ -740,6 +770,8 @@
+@@ -740,6 +812,8 @@
        end
        rec_passes[o]++;
        rec_pass_beats[o] = 0;
@@ -202,7 +272,7 @@ diff -ruN a/tb/kelvin_aru_tb.sv b/tb/kelvin_aru_tb.sv
        dn_in_pass = 1;
        dn_pass_rec = o;
        if (dn_mode == DN_LINK)
-@@ -865,16 +897,17 @@
+@@ -865,16 +939,17 @@
      if (p == 1) begin
        int latency;
        latency = int'(cycle - (step0 ? rec_t_dma_last[o] : rec_t_up_last[o]));
@@ -230,7 +300,7 @@ diff -ruN a/tb/kelvin_aru_tb.sv b/tb/kelvin_aru_tb.sv
      end
      rec_verdict_due[o] = 0;
      rec_t_verdict[o] = cycle;
-@@ -1055,6 +1088,9 @@
+@@ -1055,6 +1130,9 @@
      dn_next = planned;
      dn_in_pass = 0;
      dn_pass_rec = -1;
@@ -240,7 +310,7 @@ diff -ruN a/tb/kelvin_aru_tb.sv b/tb/kelvin_aru_tb.sv
      replay_count = 0;
      link_count = 0;
      link_next = planned;
-@@ -1078,6 +1114,43 @@
+@@ -1078,6 +1156,43 @@
      tally_parity = 0;
    endfunction
  
@@ -284,7 +354,7 @@ diff -ruN a/tb/kelvin_aru_tb.sv b/tb/kelvin_aru_tb.sv
    // Monitor
    always @(posedge clk) begin
      if (!rst_n) begin
-@@ -1101,9 +1174,6 @@
+@@ -1101,9 +1216,6 @@
                           evt_valid !== 1'b0))
          fail($sformatf("core in reset (%0d clk edges with rst_n low, %0d high): up_ready %b dma_ready %b dn_valid %b evt_valid %b",
                         rst_low_edges, rst_high_edges, up_ready, dma_ready, dn_valid, evt_valid));
@@ -294,7 +364,7 @@ diff -ruN a/tb/kelvin_aru_tb.sv b/tb/kelvin_aru_tb.sv
        if (trace) begin
          if (up_valid && up_ready === 1'b1)
            note($sformatf("up chunk %0d beat %0d id %02h last %b", up_bus_rec, up_bus_beat, up_chunk, up_last));
-@@ -1123,11 +1193,18 @@
+@@ -1123,11 +1235,18 @@
        if (dma_valid && dma_ready === 1'b1)
          on_dma_transfer();
        track_records();
@@ -314,7 +384,7 @@ diff -ruN a/tb/kelvin_aru_tb.sv b/tb/kelvin_aru_tb.sv
        fail($sformatf("watchdog: %0d cycles", watchdog_cycles));
        finish_run();
      end
-@@ -1373,6 +1450,33 @@
+@@ -1373,6 +1492,33 @@
      return 1;
    endfunction
  
@@ -348,7 +418,7 @@ diff -ruN a/tb/kelvin_aru_tb.sv b/tb/kelvin_aru_tb.sv
    task automatic wait_done(input int limit, input string what);
      int waited;
      waited = 0;
-@@ -1605,11 +1709,8 @@
+@@ -1605,11 +1751,8 @@
      rate = rate_figure();
      $display("FIGURE beats_per_kilocycle %0d", rate);
      $display("FIGURE port_latency_cycles %0d", max_port_latency);
@@ -362,7 +432,7 @@ diff -ruN a/tb/kelvin_aru_tb.sv b/tb/kelvin_aru_tb.sv
      if (max_port_latency == 0 || max_verdict_latency == 0)
        fail("latency figures were not measured");
    endtask
-@@ -1639,8 +1740,6 @@
+@@ -1639,8 +1782,6 @@
      end
      wait_done(6000, "backpressure");
      check_counters("after back pressure");
@@ -371,7 +441,7 @@ diff -ruN a/tb/kelvin_aru_tb.sv b/tb/kelvin_aru_tb.sv
    endtask
  
    // Ring order and chunk settings
-@@ -1669,8 +1768,8 @@
+@@ -1669,8 +1810,8 @@
      wait_done(2000, "32-beat chunks");
      rate = rate_figure();
      note($sformatf("%0d downstream beats per 1000 cycles at 32-beat chunks", rate));
@@ -382,7 +452,7 @@ diff -ruN a/tb/kelvin_aru_tb.sv b/tb/kelvin_aru_tb.sv
      check_port_latency = 0;
  
      // order and framing errors, an order error timed against the previous verdict
-@@ -2782,12 +2881,261 @@
+@@ -2782,12 +2923,405 @@
      check_counters("at the end");
    endtask
  
@@ -440,6 +510,49 @@ diff -ruN a/tb/kelvin_aru_tb.sv b/tb/kelvin_aru_tb.sv
 +      end
 +    end
 +    note($sformatf("dn_ready held low for up to %0d cycles", stall_longest));
++
++    // one-beat upstream chunks, with the upstream on time or opening each chunk late
++    configure(1, 4, 1, 1);
++    for (int delay = 0; delay <= 3; delay += 3)
++      stall_stream(1, delay, 0, 0);
++
++    // step-0 chunks whose last two local beats follow a DMA gap
++    configure(2, 2, 0, 1);
++    for (int gap = 2; gap <= 4; gap += 2)
++      stall_stream(2, 0, 0, gap);
++    write_config(ADDR_CHUNK_SIZE, 3);
++    for (int gap = 2; gap <= 4; gap += 2)
++      stall_stream(3, 0, 1, gap);
++  endtask
++
++  // A stream of short chunks with dn_ready low for 30 cycles, from each of 16 start cycles
++  task automatic stall_stream(input int size, input int up_delay, input int pause_beat, input int dma_gap);
++    int first;
++    int o;
++    int worst;
++    for (int start = 0; start < 16; start++) begin
++      rewind_records();
++      first = planned;
++      for (int m = 0; m < 24; m++) begin
++        o = plan_chunk(KIND_GRADIENT);
++        expect_codes(o, 1, CLEAN);
++        rec_up_delay[o] = up_delay;
++        if (rec_step[o] == 0 && dma_gap > 0) begin
++          rec_dma_pause_beat[o] = pause_beat;
++          rec_dma_pause[o] = dma_gap;
++        end
++      end
++      wait_until_opened(first, 500);
++      dn_pause_from = rec_t_open[first] + 4 + start;
++      dn_pause_to = dn_pause_from + 30;
++      wait_done(3000, "short chunks under a held dn_ready");
++    end
++    worst = 0;
++    for (int r = 0; r < planned; r++)
++      if (rec_latency[r] > worst)
++        worst = rec_latency[r];
++    note($sformatf("%0d-beat chunks, upstream delay %0d, DMA gap %0d: largest verdict latency %0d cycles in the last stream",
++                   size, up_delay, dma_gap, worst));
 +  endtask
 +
 +  // A flagged 128-beat chunk followed by a chunk of 1, 17 or 128 beats that is partly or wholly
@@ -458,8 +571,17 @@ diff -ruN a/tb/kelvin_aru_tb.sv b/tb/kelvin_aru_tb.sv
 +    int local_at_retry;
 +    longint t_last;
 +    string upstream;
++    int window_sizes [4];
++    int retry_delay;
++    int offset;
++    int earliest;
++    int latest;
++    int ahead;
++    int waited;
++    string steps;
 +    sizes = '{1, 17, 128};
-+    watchdog_cycles = 90000;
++    window_sizes = '{1, 2, 4, 17};
++    watchdog_cycles = 200000;
 +    power_on(16, 50.0);
 +    configure(128, 4, 1, 1);
 +    set_enable(1);
@@ -534,6 +656,96 @@ diff -ruN a/tb/kelvin_aru_tb.sv b/tb/kelvin_aru_tb.sv
 +          fail("the next chunk was never queued at a retry");
 +      end
 +    end
++
++    // sweep the last beat of the next chunk across the retry
++    for (int origin = 0; origin < 2; origin++) begin
++      replay_window_case(origin, 1, 0, 0, offset, retry_delay);
++      note($sformatf("retry %0d cycles after the flagged chunk's last beat on %s", retry_delay,
++                     origin ? "step 3" : "step 1"));
++      foreach (window_sizes[n]) begin
++        for (int pause = 0; pause < 2; pause++) begin
++          earliest = 1000;
++          latest = -1000;
++          ahead = 0;
++          for (int shift = -8; shift <= 4; shift++) begin
++            replay_window_case(origin, window_sizes[n], retry_delay + shift, pause, offset, waited);
++            if (offset < earliest)
++              earliest = offset;
++            if (offset > latest)
++              latest = offset;
++            if (offset <= 0)
++              ahead++;
++          end
++          steps = origin ? "step 0" : "step 2";
++          if (pause)
++            steps = {steps, ", dn_ready held"};
++          note($sformatf("%0d-beat chunk on %s behind a retry: last beat from %0d to %0d cycles after the retry, %0d cases not after it",
++                         window_sizes[n], steps, earliest, latest, ahead));
++        end
++      end
++    end
++  endtask
++
++  // A flagged 32-beat chunk and a next chunk held back so that its last beat crosses its port LAG cycles
++  // after the flagged chunk's last beat, with dn_ready held low for 8 cycles before that if PAUSE is set
++  task automatic replay_window_case(input int origin, input int size, input int lag, input bit pause,
++                                    output int offset, output int delay);
++    int c;
++    int c1;
++    int k;
++    int bit_index;
++    int waited;
++
++    // put the flagged chunk on step 1 for a next chunk on step 2, or on step 3 for one on step 0
++    while (next_step() != (origin ? 3 : 1))
++      void'(plan_chunk(KIND_GRADIENT));
++    wait_done(2000, "filler chunks");
++    rewind_records();
++    write_config(ADDR_CHUNK_SIZE, 32);
++    dma_auto = 0;
++    dma_limit = planned;
++    c = plan_chunk(KIND_GRADIENT);
++    k = 20;
++    bit_index = pick_sum_flip(beat_add(rec_up[c][k], rec_local[c][k]));
++    arm_injection(ADDR_INJ_LANE, k, bit_index);
++    add_lane_injection(c, 1, k, bit_index);
++    expect_codes(c, 2, RETRY, REPLAY_CLEAN);
++
++    // Hold the flagged chunk's last local beat while the next size is written, which takes longer
++    // than 32 beats at full rate
++    rec_dma_pause_beat[c] = rec_size[c] - 1;
++    rec_dma_pause[c] = 100000;
++    dma_limit = planned;
++    wait_until_opened(c, 500);
++    write_config(ADDR_CHUNK_SIZE, size);
++    rec_dma_pause[c] = 0;
++    c1 = plan_chunk(KIND_GRADIENT);
++    void'(plan_chunk(KIND_GRADIENT));
++    expect_codes(c1, 1, CLEAN);
++    expect_codes(c1 + 1, 1, CLEAN);
++    rec_release_after[c1] = c;
++    rec_release_lag[c1] = lag;
++    dma_auto = 1;
++
++    // hold dn_ready while the next chunk's beats arrive
++    if (pause) begin
++      waited = 0;
++      while (!carried_all(c) && waited < 1000) begin
++        @(posedge clk);
++        waited++;
++      end
++      dn_pause_from = last_carried(c) + lag - 10;
++      dn_pause_to = dn_pause_from + 8;
++    end
++    wait_done(3000, "chunk behind a retry");
++    offset = int'(last_carried(c1) - rec_t_retry[c]);
++    delay = int'(rec_t_retry[c] - last_carried(c));
++    if (last_carried(c1) <= rec_t_retry[c] && rec_t_pass_start[c1][1] > rec_t_pass_start[c][2])
++      fail($sformatf("chunk %02h: last beat accepted at cycle %0d, sent after the replay of chunk %02h retried at %0d",
++                     rec_id[c1], last_carried(c1), rec_id[c], rec_t_retry[c]));
++    if (trace)
++      note($sformatf("release %0d cycles after the flagged chunk: last beat %0d cycles after the retry, latency %0d",
++                     lag, offset, rec_latency[c1]));
 +  endtask
 +
 +  // Late upstream of a chunk whose local beats sit ahead of a step-0 chunk of 1, 2 or 4 beats
@@ -613,6 +825,8 @@ diff -ruN a/tb/kelvin_aru_tb.sv b/tb/kelvin_aru_tb.sv
 +    dn_mode = DN_ALWAYS;
 +    dn_ready_pct = 100;
 +    dn_hold = 0;
++    dn_pause_from = 0;
++    dn_pause_to = 0;
 +    stall_longest = 0;
 +    check_port_latency = 0;
 +    max_port_latency = 0;
@@ -644,7 +858,7 @@ diff -ruN a/tb/kelvin_aru_tb.sv b/tb/kelvin_aru_tb.sv
      if (!$value$plusargs("test=%s", test_name))
        test_name = "workload";
      if ($value$plusargs("seed=%d", seed))
-@@ -2805,17 +3153,52 @@
+@@ -2805,17 +3339,52 @@
      note($sformatf("seed %0d, clk period %0.3f ns", seed, period_ns));
  
      if (!(test_name inside {"workload", "backpressure", "ring", "inject", "special", "apb",
@@ -699,7 +913,7 @@ diff -ruN a/tb/kelvin_aru_tb.sv b/tb/kelvin_aru_tb.sv
        test_workload();
        test_finished = 1;
      end
-@@ -2823,7 +3206,9 @@
+@@ -2823,7 +3392,9 @@
  
    initial begin
      wait (test_started);
@@ -710,7 +924,7 @@ diff -ruN a/tb/kelvin_aru_tb.sv b/tb/kelvin_aru_tb.sv
        test_backpressure();
        test_finished = 1;
      end
-@@ -2831,7 +3216,9 @@
+@@ -2831,7 +3402,9 @@
  
    initial begin
      wait (test_started);
@@ -721,7 +935,7 @@ diff -ruN a/tb/kelvin_aru_tb.sv b/tb/kelvin_aru_tb.sv
        test_ring();
        test_finished = 1;
      end
-@@ -2839,7 +3226,9 @@
+@@ -2839,7 +3412,9 @@
  
    initial begin
      wait (test_started);
@@ -732,7 +946,7 @@ diff -ruN a/tb/kelvin_aru_tb.sv b/tb/kelvin_aru_tb.sv
        test_inject();
        test_finished = 1;
      end
-@@ -2847,7 +3236,9 @@
+@@ -2847,7 +3422,9 @@
  
    initial begin
      wait (test_started);
@@ -743,7 +957,7 @@ diff -ruN a/tb/kelvin_aru_tb.sv b/tb/kelvin_aru_tb.sv
        test_special();
        test_finished = 1;
      end
-@@ -2855,7 +3246,9 @@
+@@ -2855,7 +3432,9 @@
  
    initial begin
      wait (test_started);
@@ -754,7 +968,7 @@ diff -ruN a/tb/kelvin_aru_tb.sv b/tb/kelvin_aru_tb.sv
        test_apb();
        test_finished = 1;
      end
-@@ -2863,7 +3256,9 @@
+@@ -2863,7 +3442,9 @@
  
    initial begin
      wait (test_started);
@@ -765,7 +979,7 @@ diff -ruN a/tb/kelvin_aru_tb.sv b/tb/kelvin_aru_tb.sv
        test_reset_core();
        test_finished = 1;
      end
-@@ -2871,7 +3266,9 @@
+@@ -2871,7 +3452,9 @@
  
    initial begin
      wait (test_started);
@@ -776,7 +990,7 @@ diff -ruN a/tb/kelvin_aru_tb.sv b/tb/kelvin_aru_tb.sv
        test_reset_apb();
        test_finished = 1;
      end
-@@ -2879,16 +3276,50 @@
+@@ -2879,16 +3462,50 @@
  
    initial begin
      wait (test_started);

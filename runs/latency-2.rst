@@ -185,6 +185,86 @@ From the figures, the ring's six 32-beat chunks take 387 cycles where the releas
 only in the sweep, because the sign-off runs are built at ``LANES`` 16, so sign-off would not see
 this loss.
 
+Mutants
+=======
+
+``eco/mutate_verdict_latency.sh`` runs the twelve design.json runs on each of 34 single edits of
+the fix. With the bench as first added, 26 were killed. Eight survived: ``hold_never``,
+``replay_without_hold``, ``admit_without_hold``, ``head_taken_origin_inverted`` and
+``taken_queued_chunk`` in the replay order, ``up_single_one_short`` and ``last_idle_no_single`` in the
+one-beat upstream entry check, and ``dma_fire_plain_never`` in the step-0 look-ahead. The bench patch
+now extends two of the new tests, and design.json still has twelve runs.
+
+==================  ============================================================================
+Test                Cases added
+==================  ============================================================================
+``replay_queue``    A 32-beat chunk on step 1 or 3 with a lane error, followed by a chunk of 1, 2,
+                    4 or 17 beats on step 2 or step 0. The next chunk's beats are held and then
+                    sent back to back so that its last beat is due on its port from 8 cycles
+                    before to 4 cycles after the RETRY event (15 cycles after the flagged chunk's
+                    last upstream beat, measured in a first case). ``dn_ready`` is high, or low for
+                    the 8 cycles that end 2 cycles before the last beat is due. 208 cases.
+``stall_last``      Streams of 24 short chunks with ``dn_ready`` low for 30 cycles from each of 16
+                    start cycles. One-beat chunks on a ring of four, with the upstream on time or
+                    each chunk's first upstream beat 3 cycles late. Step-0 chunks of 2 and 3 beats
+                    on a ring of two, whose last two local beats follow a DMA gap of 2 or 4 cycles.
+                    96 streams.
+==================  ============================================================================
+
+Every case keeps the checks of the three tests (deadlines, order, clean chunks and the 24-cycle
+bound on every first pass), and the sweep also checks that a next chunk whose last beat crossed its
+port no later than the retry is sent ahead of the replay. The twelve runs pass on the fix, in
+Verilator in 2.8 s together and in the four-state simulator.
+
+With the 1, 2 and 4-beat chunks the last beat crossed its port in each of the 7 or 8 cycles before
+the RETRY event, and otherwise after the replay. A 17-beat chunk cannot finish before the retry,
+because its upstream follows the flagged chunk's, so its last beat crossed 2 to 13 cycles after it.
+
+============================  ====================  ==========================================
+Mutant                        Bench as first added  Extended bench
+============================  ====================  ==========================================
+hold_never                    survived              killed, replay_queue (latency 50 cycles)
+admit_without_hold            survived              killed, replay_queue (hang)
+head_taken_origin_inverted    survived              killed, replay_queue (step 0, latency 52)
+replay_without_hold           survived              survived
+taken_queued_chunk            survived              survived, equivalent
+up_single_one_short           survived              survived
+last_idle_no_single           survived              survived
+dma_fire_plain_never          survived              survived
+All 34                        26 killed             29 killed
+============================  ====================  ==========================================
+
+``taken_queued_chunk`` drops ``up_queue_count == 0`` from ``up_chunks_taken``. This cannot be seen at
+the ports, because the upstream queue is never occupied while the upstream context is closed. In a
+cycle with the context closed no beat fires, because ``up_ready`` was registered from
+``valid_if_fire``, which is low after a last beat with nothing offered. A queued chunk makes
+``up_offer_valid`` high, so ``take_if_idle`` takes it in that cycle and the context is open in the
+next. A chunk that opens with the queue empty is offered in its opening cycle and taken at once
+without being stored. The context closes only on a last beat with no offer, which leaves the queue
+empty. Both registers are cleared by the same core reset, so from reset the state with the
+context closed and the queue occupied is unreachable. A probe in a copy outside the repository
+printed no such cycle in replay_queue, stall_last, late_upstream, backpressure and inject.
+
+``replay_without_hold`` was not killed and was not shown to be equivalent. The same probe printed
+the cycles in which the fix holds a replay that could otherwise start. There were two in
+replay_queue, both with a one-beat upstream chunk whose beat entered the lanes in the same cycle,
+so the replay still followed it. A held chunk of two beats or more was never seen in that state,
+because its first beat entered the lanes, which blocks the replay anyway, before the ports were
+quiet. The short-chunk streams of ``stall_last`` killed none of the three entry check mutants.
+These probably need the credit count at an exact value in the cycle the beat is taken, which the
+bench cannot see or steer from the ports. Their cases were not traced.
+
+The mutant runs were made with::
+
+    MUTANT_DIR=/var/cache/kelvin-aru/tb4/mutants JOBS=4 MUTANTS="hold_never ..." bash eco/mutate_verdict_latency.sh /var/cache/kelvin-aru/tb4
+    MUTANT_DIR=/var/cache/kelvin-aru/tb4/mutants_all JOBS=4 bash eco/mutate_verdict_latency.sh /var/cache/kelvin-aru/tb4
+
+    unmutated copy: passed 12 runs
+    29 of 34 mutants killed
+
+The new cases were run at their default seeds only. The sweeps of ``tests/bench/sweep.sh``, the
+sign-off command and the gate-level runs were not run on the extended bench.
+
 Not run
 =======
 
