@@ -286,6 +286,42 @@ their own seeds, the RTL's ``credit_bound`` and ``queue_bound`` assertions
 fire in the first cycle before the reset has reached them, in every run but
 the halt cause test, which holds assertions off during power-on.
 
+Release 1.7 verdict latency
+===========================
+
+The verdict latency fix of release 1.7 is carried as
+``eco/verdict_latency.patch`` and its benches as
+``eco/verdict_latency_bench.patch``, applied after the counter change to a
+copy in ``build/eco3/src``. ``make eco3-bench`` runs the copy's unit
+testbenches, its twelve top-level runs in Verilator and the same runs in the
+four-state simulator, and ``make eco3-sweep`` runs the back-pressure test at
+300 seeds, with ``LANES=8`` at the half-width lane count.
+
+Every first pass's verdict latency is checked against 24 cycles from the
+transfer of the chunk's last beat on the port that carries it, a step-0
+chunk's under back pressure included, and every run prints
+``FIGURE verdict_latency_cycles``. Three directed tests are chained ahead of
+existing runs: ``+test=stall_last`` holds ``dn_ready`` low around a chunk's
+last beat for chunks of 1, 17, 32 and 128 beats on step 0 and later steps,
+and streams short chunks through timed stalls; ``+test=replay_queue`` puts a
+next chunk of 1, 2, 4, 17 or 128 beats behind a flagged chunk, with its last
+beat swept cycle by cycle around the retry request; ``+test=late_upstream``
+holds a step-1 upstream back ahead of step-0 chunks of 1, 2 and 4 beats.
+Each checks for a hang, the downstream order and that clean chunks stay
+clean. The RTL's assertions are held off until the reset has acted, and an
+assertion that fires after it still fails the run. runs/latency-2.rst records
+the runs failing on the released RTL and passing on the fix.
+
+``make eco3-mutants`` (eco/mutate_verdict_latency.sh) builds 34 mutants of
+the new lines and runs the twelve runs on each: 29 fail a run. Of the five
+that pass, ``taken_queued_chunk`` is equivalent (a closed upstream context
+implies an empty upstream queue), and ``replay_without_hold``,
+``up_single_one_short``, ``last_idle_no_single`` and
+``dma_fire_plain_never`` were not killed and are open: the replay case needs
+a replay that could start in the same cycle as a held chunk's first beat, and
+the three entry checks need the credit count at one exact value in the cycle
+the beat is taken.
+
 Release 1.3 power recovery
 ==========================
 

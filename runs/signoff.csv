@@ -79,6 +79,22 @@ kelvin_aru_eco2,setup_slack_ns,0.035599
 kelvin_aru_eco2,synth_cells,59352
 kelvin_aru_eco2,timed_endpoints,51032
 kelvin_aru_eco2,wire_length_um,479851
+kelvin_aru_eco3,bench_beats_per_kilocycle,1000
+kelvin_aru_eco3,bench_port_latency_cycles,5
+kelvin_aru_eco3,bench_verdict_latency_cycles,17
+kelvin_aru_eco3,cell_area_um2,10040.5
+kelvin_aru_eco3,core_area_um2,30561.3
+kelvin_aru_eco3,die_area_um2,32123.1
+kelvin_aru_eco3,excepted_endpoints,314
+kelvin_aru_eco3,exceptions,16
+kelvin_aru_eco3,hold_slack_ns,0.009042
+kelvin_aru_eco3,max_delays_ns,1
+kelvin_aru_eco3,period_ns,1
+kelvin_aru_eco3,power_mw,97.5434
+kelvin_aru_eco3,setup_slack_ns,0.002893
+kelvin_aru_eco3,synth_cells,60034
+kelvin_aru_eco3,timed_endpoints,51032
+kelvin_aru_eco3,wire_length_um,481629
 kelvin_aru_fast,bench_beats_per_kilocycle,1000
 kelvin_aru_fast,bench_port_latency_cycles,5
 kelvin_aru_fast,bench_verdict_latency_cycles,17
