@@ -255,16 +255,19 @@ PICTURE_DEF ?= $(LAYOUT)/final.def
 
 picture: doc/layout.png runs/density.png
 
-# A revision's picture rings the cells of PICTURE_MARK, such as its used spares.
+# A revision's picture rings the cells of PICTURE_MARK, such as its used spares, under the legend
+# PICTURE_MARK_LABEL.
 PICTURE_MARK ?=
+PICTURE_MARK_LABEL ?= used spare cell
 
 $(BUILD)/picture/inputs.sha256: FORCE $(PICTURE_DEF)
-	$(call record_inputs,$(RUN_NAME),scripts/draw_layout.py scripts/draw_density.py scripts/unit_map.py $(PICTURE_DEF) \
-	    $(PICTURE_MARK))
+	$(call record_inputs,$(RUN_NAME) $(PICTURE_MARK_LABEL),scripts/draw_layout.py scripts/draw_density.py scripts/unit_map.py \
+	    $(PICTURE_DEF) $(PICTURE_MARK))
 
 doc/layout.png runs/density.png &: $(BUILD)/picture/inputs.sha256
 	$(KLAYOUT_PYTHON) scripts/draw_layout.py --def $(PICTURE_DEF) --lef $(CELL_LEFS) --run $(RUN_NAME) \
-	    --png doc/layout.png $(if $(PICTURE_MARK),--mark $(PICTURE_MARK)) 2>&1 | tee $(BUILD)/picture/layout.log
+	    --png doc/layout.png $(if $(PICTURE_MARK),--mark $(PICTURE_MARK) --mark-label "$(PICTURE_MARK_LABEL)") \
+	    2>&1 | tee $(BUILD)/picture/layout.log
 	$(KLAYOUT_PYTHON) scripts/draw_density.py --def $(PICTURE_DEF) --lef $(CELL_LEFS) \
 	    --tech-lef $(ASAP7)/lef/asap7_tech_1x_201209.lef --run $(RUN_NAME) --png runs/density.png \
 	    2>&1 | tee $(BUILD)/picture/density.log

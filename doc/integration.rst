@@ -592,9 +592,8 @@ the ports, the event output and the register map is unchanged.
 The level is release 1.3's routed layout with the patch cells added in free
 sites. Its ports, pins, outline, clock tree, supply metals above M7 and bumps
 are release 1.3's, so a top that integrates release 1.3 takes release 1.7 with
-the same floorplan, pin routes and bump map. Whether the LEF abstract and the
-bump view equal release 1.3's byte for byte is checked by
-``make eco3-abstract`` and recorded in doc/release.rst. The GDS, netlist,
+the same floorplan, pin routes and bump map. Its LEF abstract and bump view equal
+release 1.3's byte for byte (``make eco3-abstract``). The GDS, netlist,
 SPEF, timing models and constraints are new (``build/eco3/handoff``).
 
 Hand-off views

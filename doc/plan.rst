@@ -1237,3 +1237,21 @@ filled again. The stage then routes globally in increments, times the two
 ready registers on the global routes, routes the patch's new and touched nets
 in detail with every other routed net held, and writes the database for
 extraction and GDS.
+
+Targets and sign-off
+--------------------
+
+The level keeps every locked limit of the block, with hold of at least 9 ps
+at FF and setup of at least 0 at SS in both modes, static drop of at most
+2.4%, no router violation, power within 0.3 mW of release 1.3's, and the
+largest verdict latency over all bench runs at most 24 cycles, beside the
+workload's 1000 beats per 1000 cycles and port latency of 5.
+``signoff/kelvin_aru_eco3.toml`` includes the block's limits unchanged, takes
+the patched copy, its synthesis and the level's layout, and states these
+targets as goals, with the patch's 305 cells added and none removed, moved or
+resized. Its ``[frozen]`` table starts from release 1.3's layout and keeps
+the ports, pins, pin order, outline and clock tree, and holds V7, M8, V8 and
+M9 with ``layers``. ``make eco3-timing`` times every endpoint of the layout in
+both modes at SS and FF against release 1.3, prints the two ready registers
+before and after, and lists every endpoint that lost more than 1 ps.
+

@@ -2,16 +2,135 @@
 Kelvin-ARU release notes
 ==========================
 
-Release 1.6 hands Kelvin-ARU to chip integration as a hard block,
+Release 1.7 hands Kelvin-ARU to chip integration as a hard block,
 ``kelvin_aru``, with 14 SRAM macros inside, in three products: the 1.0 GHz
-block of release 1.3 and the 1.1 GHz grade of release 1.4, both 219.51 by
-146.34 um with the function of release 1.2, and the compact derivative,
-204.12 by 136.08 um at 1.0 GHz, in its first metal revision, which adds the
-halt cause to ``STATUS``. Each is signed off in the functional mode at its
-core clock and in scan shift at 100 MHz, at the SS, TT and FF corners of the
-ASAP7 kit. The integration notes (doc/integration.rst) give the clock, port,
-reset, supply and margin rules that go with the views, how to choose a grade
-and what the derivative and its revision need.
+block, 219.51 by 146.34 um, with the verdict latency fix on release 1.3's
+layout, the 1.1 GHz grade of release 1.4 on the same outline with the
+function of release 1.2, and the compact derivative, 204.12 by 136.08 um at
+1.0 GHz, in the metal revision of release 1.6. Each is signed off in the
+functional mode at its core clock and in scan shift at 100 MHz, at the SS, TT
+and FF corners of the ASAP7 kit. The integration notes (doc/integration.rst)
+give the clock, port, reset, supply and margin rules that go with the views,
+how to choose a grade and what the derivative and its revision need.
+
+Release 1.7
+===========
+
+Release 1.7 makes the 1.0 GHz block meet the 24-cycle bound from a chunk's
+last beat to its verdict whatever ``dn_ready`` does, signed off as
+``kelvin_aru_eco3``. Every product up to release 1.6 misses that bound under
+some back-pressure patterns (runs/latency-1.rst, runs/latency-2.rst). A
+chunk's last beat is now accepted only with output entries for it and every
+beat ahead of it, with no wait on the other port, and a replay waits for a
+chunk whose last beat is in (doc/interface.rst, Latency and throughput). The
+change is ``eco/verdict_latency.patch`` on a copy of the frozen sources with
+the counter clear patch, and its benches ``eco/verdict_latency_bench.patch``;
+rtl/ and tb/ stay as the lock holds them. It is built on release 1.3's routed
+database with 305 new cells in free sites, and no cell of release 1.3 is
+moved, resized or removed. doc/plan.rst (Verdict latency fix on the 1.0 GHz
+block) gives the patch and its layout, doc/design_review.rst (rows L1 to L4)
+its findings, and doc/integration.rst (Verdict latency fix) what a sender
+sees. The 1.1 GHz grade and the compact derivative keep the miss.
+
+``make eco3-bench`` ran the copy's unit benches, its twelve top-level runs in
+Verilator (12 passed) and in the four-state simulator (12 passed), and
+``make eco3-sweep`` ran the back-pressure test at 300 seeds with none over
+24 cycles, every seed at 17 cycles at ``LANES`` 16, and 295 seeds at 19 and 5 at
+20 at ``LANES`` 8, where the workload keeps 500 beats per 1000 cycles.
+``make eco3-mutants`` killed 29 of 34 mutants of the new lines; one survivor
+is equivalent and four are open (doc/verification.rst).
+
+Figures
+-------
+
+From the level's whole sign-off run in the development build (signoff-42,
+``--record``, runs/eco3-2.rst) and the project's checks on the same layout,
+beside release 1.3 (signoff-17). Power, leakage and IR drop rest on the SRAM
+views and are estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 1.3
+     - Release 1.7
+   * - Setup at SS, func and shift
+     - +35.6 ps, +766.6 ps
+     - +2.9 ps, +766.6 ps
+   * - Hold at FF, func and shift
+     - +9.0 ps, +9.0 ps
+     - +9.0 ps, +9.0 ps
+   * - Ready registers at SS: ``up_input.ready``, ``dma_input.ready``
+     - +36.2 ps, +36.0 ps
+     - +2.4 ps, +14.7 ps (``make eco3-timing``)
+   * - Workload power at SS; leakage
+     - 97.52 mW; 2.43 mW
+     - 97.54 mW; 2.44 mW
+   * - Static drop at workload power
+     - 2.18%
+     - 2.18%
+   * - Clock insertion and skew at SS (own)
+     - 268.9 ps, 43.6 ps
+     - 268.9 ps, 43.6 ps
+   * - SLVT share; utilization, start and routed
+     - 6.1%; 52.0%, 54.2%
+     - 6.2%; 52.0%, 54.3%
+   * - Cells added, removed, moved, resized; nets rerouted
+     - 
+     - 305, 0, 0, 0; 426
+   * - Throughput; port latency; verdict latency, largest over the runs
+     - 1000; 5; 17 in the workload, up to 29 under back pressure
+     - 1000; 5; 17
+   * - Router violations; signal layers
+     - 0; M2 to M7
+     - 0; M2 to M7
+
+Views
+-----
+
+``make eco3-handoff`` writes the level's views into ``build/eco3/handoff``:
+the GDS, LEF, bump view, netlist, SPEF, six Liberty models (SS, TT and FF,
+functional and shift), six hand-off SDCs and the IR map. The LEF abstract and the bump view equal
+release 1.3's byte for byte (``make eco3-abstract``), because the ports, pins,
+outline and the blocked layers of the abstract do not change. The GDS,
+netlist, SPEF, models, SDCs and IR map are the level's. The project's checks
+on the layout (``make eco3-checks``) gave 12 passed, 0 failed, and
+``make eco3-netlist-sweep`` ran the back-pressure test at seeds 3 to 7 on the
+final netlist in the four-state simulator, each passing with a largest
+verdict latency of 17 cycles.
+
+Sign-off
+--------
+
+``signoff/kelvin_aru_eco3.toml`` includes the block's limits unchanged, takes
+the patched copy and its synthesis, and holds the level to goals: 305 cells
+added and none removed, moved or resized, the largest verdict latency over
+all bench runs at most 24 cycles, hold at least 9 ps at FF and setup at least
+0 at SS in both modes, static drop at most 2.4%, no router violation, and
+power within 0.3 mW of release 1.3's 97.52 mW. Its ``[frozen]`` table starts
+from release 1.3's layout and keeps the ports, pins, pin order, outline and
+clock tree, with ``layers`` holding V7, M8, V8 and M9. In the development
+build signoff-42 (``--record``) ended::
+
+    SIGNOFF OPEN kelvin_aru_eco3 (not signed off): 29 passed; open: equiv; not applicable: antenna, levels, faults, record
+
+Sign-off's equivalence engine leaves 14 registers of the output tolerance
+unit, outside the patch, undecided (runs/eco3-2.rst). The item stands in
+``signoff/pending`` as a ``tool:`` row, and the equivalence tool's proof of
+the same synthesis against the patched netlist (``make eco3-netlist``) stands
+in for it. The level is therefore not signed off, and its release run cannot
+pass while the item is open.
+
+Rebuilding
+----------
+
+``make signoff`` from a clean checkout rebuilds releases 1.1 to 1.6 and builds,
+signs off and checks the new level; runs/release-8.rst records that run.
+``make release`` runs the new level's configuration with the release bars;
+``make compact-eco-release``, ``make compact-release``, ``make fast-release``
+and ``make eco2-release`` do the same for the revision, the derivative, the
+grade and release 1.3.
 
 Release 1.6
 ===========
@@ -464,7 +583,17 @@ the 1.0 GHz block.
 Open items
 ==========
 
-Every product leaves this target open:
+The verdict latency level of release 1.7 leaves these open or unchecked:
+
+- Sign-off's equivalence engine leaves 14 registers of the output tolerance unit undecided (``signoff/pending``), so the level is SIGNOFF OPEN and not signed off; the equivalence tool's own proof and sign-off's rtl check stand in.
+- Setup at SS keeps +2.9 ps (release 1.3: +35.6 ps). The patch's AND gate sits in front of ``up_input.ready``, whose permit path from the chunk opening had 36.2 ps, and the admission term was rebuilt within the 35 ps of the block's critical cone (runs/eco3-1.rst).
+- Four mutants of the fix's logic survive (``replay_without_hold``, ``up_single_one_short``, ``last_idle_no_single``, ``dma_fire_plain_never``); their cases need a replay that could start in the cycle of a held chunk's first beat, or a credit count at one exact value when a one-beat or back-to-back last beat is taken, and no test reaches them.
+- The worst-case sums of doc/interface.rst are derived from the RTL's structure and not proved; the bench's largest figures (17 cycles at ``LANES`` 16, 20 at 8) stay well under them. The event queue's wait behind parity events was not combined with back pressure in a directed run.
+- 157 endpoints (func SS) lost more than 1 ps outside the patch, at most 6.6 ps and all with 254 ps or more left, and four ports lost 1.1 to 1.7 ps to the coupling of new wires; the level's endpoint check lists them and leaves the ports to sign-off's budgets.
+- The new tests ran at their default seeds only, and the back-pressure test ran at five seeds on the final netlist, not 300.
+- The plan section of the fix (doc/plan.rst) and the review rows were written while the patch and its layouts were being worked out in the development build.
+
+Every product up to release 1.6, and the 1.1 GHz grade and the compact derivative of release 1.7, leave this target open:
 
 - The verdict latency bound of 24 cycles from a chunk's last upstream transfer is missed under some back-pressure patterns: over 300 seeds of ``+test=backpressure`` 17 exceed it, by up to 5 cycles (``make backpressure-sweep``, runs/latency-1.rst). A beat accepted upstream waits in the skid buffer for an output buffer entry while ``dn_ready`` is low; this cause is the documented mechanism and was not traced in a waveform. The RTL is locked, so no release changes it. The bound holds with ``dn_ready`` high, and from the downstream transfer of the last beat. The sign-off bench's seeds stay within it; the revision's four-state runs of ``+test=backpressure`` at seeds 1 and 2 fail on it and stay in as listed misses (``eco/bench_misses.tsv``).
 

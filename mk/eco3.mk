@@ -250,4 +250,27 @@ release eco3-release: $(ECO3)/synth/kelvin_aru.v $(ECO3_LAYOUT)/final.def $(ECO3
 # picture of the new level, with the patch cells marked
 eco3-picture: $(ECO3_LAYOUT)/final.def
 	$(MAKE) --no-print-directory picture PICTURE_DEF=$(ECO3_LAYOUT)/final.def RUN_NAME=$(RUN_NAME) \
-	    PICTURE_MARK=$(ECO3_LAYOUT)/patch_cells.tsv
+	    PICTURE_MARK=$(ECO3_LAYOUT)/patch_cells.tsv PICTURE_MARK_LABEL="patch cell"
+
+# The back-pressure test at five seeds on the level's final netlist, in the four-state simulator,
+# with the cell models that the project's X check wrote
+ECO3_NETLIST_SEEDS ?= 3 4 5 6 7
+
+.PHONY: eco3-netlist-sweep
+
+eco3-netlist-sweep: $(ECO3)/design.json
+	@test -s $(ECO3)/checks/xprop/models.list || { echo "run make eco3-checks first"; exit 1; }
+	@mkdir -p $(ECO3)/netlist-sweep
+	@failed=0; for seed in $(ECO3_NETLIST_SEEDS); do \
+	    log=$(ECO3)/netlist-sweep/backpressure_$$seed.log; \
+	    $(SIM_GATES) --top kelvin_aru_tb $$(cat $(ECO3)/checks/xprop/models.list) $(ECO3)/checks/xprop/cells.v \
+	        $(ECO3)/handoff/kelvin_aru.v $(ECO3_SOURCE)/tb/aru_ref_pkg.sv $(ECO3_SOURCE)/tb/kelvin_aru_tb.sv \
+	        +test=backpressure +seed=$$seed +period_ns=1 > $$log 2>&1; \
+	    if grep -qx 'BENCH PASS' $$log && ! grep -q '^ERROR' $$log; then \
+	        echo "PASS seed $$seed: $$(grep -m1 'largest verdict latency' $$log | sed 's/.*largest/largest/')"; \
+	    else \
+	        failed=$$((failed + 1)); echo "FAIL seed $$seed, see $$log"; \
+	    fi; \
+	done; \
+	echo "$(words $(ECO3_NETLIST_SEEDS)) seeds on the final netlist, $$failed failed"; \
+	test $$failed -eq 0

@@ -209,3 +209,11 @@ netlist of a later state of the RTL, with no change to the layout scripts.
   and the metal revision) and the revision's release run.
 - ``latency-1.rst``: the verdict latency over 300 back-pressure seeds, 17 of them over the
   24-cycle bound, and the revision's two four-state runs kept as listed misses.
+- ``latency-2.rst``: the verdict latency of seed 56 traced, the directed runs of the latency
+  fix failing on the released RTL and passing on the fix, both 300-seed sweeps, and the mutants
+  of the fix's logic (29 of 34 killed).
+- ``eco3-1.rst``: the latency patch on release 1.3's routed database, eight layouts from the
+  first (-158.7 ps) to the one kept, and its endpoint timing in both modes at SS and FF.
+- ``eco3-2.rst``: the latency level's sign-off runs, signoff-41 (failed on equiv and record),
+  the equiv check with ``patience = 4``, and signoff-42 with ``--record`` (SIGNOFF OPEN, equiv
+  pending as a ``tool:`` row).

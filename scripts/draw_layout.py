@@ -76,7 +76,7 @@ def text(shapes, words, x, y, size, halign=db.HAlign.HAlignLeft, valign=db.VAlig
     shapes.insert(label)
 
 
-def build(design, masters, assignment, title, marked=()):
+def build(design, masters, assignment, title, marked=(), mark_label="used spare cell"):
     dbu = design.dbu
     layout = db.Layout()
     layout.dbu = 1.0 / dbu
@@ -136,7 +136,7 @@ def build(design, masters, assignment, title, marked=()):
     entries = [(key, f"{unit_map.TITLES[key]} ({drawn[key]:,})") for key in COLOURS if drawn[key]]
     entries.append(("macro", "SRAM macro"))
     if marked:
-        entries.append(("mark", f"used spare cell ({len(marked)})"))
+        entries.append(("mark", f"{mark_label} ({len(marked)})"))
     rows = -(-len(entries) // LEGEND_COLUMNS)
     longest = [max(len(words) for _, words in entries[start:start + rows]) for start in range(0, len(entries), rows)]
     spare = (x2 - x1) - sum(longest) * LEGEND_TEXT_UM * 0.78 * dbu
@@ -200,6 +200,7 @@ def main():
     parser.add_argument("--run", required=True, help="name of the run that made the DEF, for the title")
     parser.add_argument("--png", required=True, help="picture to write")
     parser.add_argument("--mark", help="table whose first column names cells to ring, such as the used spares")
+    parser.add_argument("--mark-label", default="used spare cell", help="legend of the ringed cells")
     args = parser.parse_args()
 
     try:
@@ -211,7 +212,7 @@ def main():
         if args.mark:
             with open(args.mark) as handle:
                 marked = {line.split("\t")[0].strip() for line in handle if line.strip() and not line.startswith("#")}
-        layout, top, layers, outlines, frame = build(design, masters, assignment, title, marked)
+        layout, top, layers, outlines, frame = build(design, masters, assignment, title, marked, args.mark_label)
         render(layout, layers, outlines, frame, args.png)
     except (InputError, OSError, ValueError) as error:
         print(f"draw_layout: error: {error}", file=sys.stderr)

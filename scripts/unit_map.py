@@ -77,6 +77,8 @@ ANONYMOUS = re.compile(r"^_\d+_$")
 
 # Cells of the release 1.2 ECO, which feed bit 0 of the register file's counters
 ECO_NAMES = re.compile(r"^eco_clear_\w+$")
+# Cells of the release 1.7 ECO, between the sequencer and the inputs, placed by their connections
+LATENCY_NAMES = re.compile(r"^eco_(latency|admit)_\w+$")
 SCAN_NAMES = re.compile(r"^scan_")
 # Spare cells for metal-only fixes (the compact derivative, flow/grades/spares.tcl)
 SPARE_NAMES = re.compile(r"^spare_\d+_\w+$")
@@ -103,7 +105,7 @@ def say(message):
 
 def unit_of_name(name):
     """Unit of a cell by its hierarchical name, or None for a cell without one."""
-    if ANONYMOUS.match(name) or FLOW_NAMES.match(name):
+    if ANONYMOUS.match(name) or FLOW_NAMES.match(name) or LATENCY_NAMES.match(name):
         return None
     if ECO_NAMES.match(name):
         return TOP_LEVEL["regfile"]
