@@ -320,7 +320,10 @@ implies an empty upstream queue), and ``replay_without_hold``,
 ``dma_fire_plain_never`` were not killed and are open: the replay case needs
 a replay that could start in the same cycle as a held chunk's first beat, and
 the three entry checks need the credit count at one exact value in the cycle
-the beat is taken.
+the beat is taken. The five are listed with their reasons in
+``eco/mutant_survivors.tsv``: ``make eco3-mutants`` prints each with its
+reason, fails on any other survivor, and fails if a listed mutant is killed,
+so that the list stays true.
 
 Release 1.3 power recovery
 ==========================

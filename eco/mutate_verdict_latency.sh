@@ -7,6 +7,7 @@ source_root=$(cd "${1:-$(dirname "$0")/..}" && pwd)
 work=${MUTANT_DIR:-$source_root/build/mutants}
 parallel=${JOBS:-2}
 chosen=${MUTANTS:-}
+survivors=${SURVIVORS:-}
 
 if ! command -v verilator > /dev/null; then
   echo "verilator not found"
@@ -236,12 +237,22 @@ if [[ $top_none != passed* ]]; then
   echo "the unmutated copy does not pass"
   status=1
 fi
+# A survivor named in SURVIVORS (a name, a tab, the reason) is a known one: it is printed with its
+# reason, and the run fails if it is killed, so that the list stays true.
 killed=0
+listed=0
 for name in "${names[@]}"; do
   top_result=$(cat "$work/$name.top" 2>/dev/null || echo "not run")
-  if [[ $top_result == killed* ]]; then
+  reason=$( [[ -n $survivors ]] && awk -F'\t' -v n="$name" '$1 == n {print $2}' "$survivors" )
+  if [[ $top_result == killed* && -n $reason ]]; then
+    printf '%-34s killed, but listed as a survivor in %s\n' "$name" "$survivors"
+    status=1
+  elif [[ $top_result == killed* ]]; then
     killed=$((killed + 1))
     printf '%-34s %s\n' "$name" "${top_result#killed by }"
+  elif [[ $top_result == passed* && -n $reason ]]; then
+    listed=$((listed + 1))
+    printf '%-34s SURVIVED, listed: %s\n' "$name" "$reason"
   elif [[ $top_result == passed* ]]; then
     printf '%-34s SURVIVED\n' "$name"
     status=1
@@ -250,5 +261,5 @@ for name in "${names[@]}"; do
     status=1
   fi
 done
-echo "$killed of ${#names[@]} mutants killed"
+echo "$killed of ${#names[@]} mutants killed, $listed listed survivors"
 exit $status

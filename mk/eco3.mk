@@ -207,7 +207,8 @@ eco3-bench: $(ECO3)/design.json
 
 # Every mutant of the new logic must fail a run of the patched benches.
 eco3-mutants: $(ECO3)/design.json
-	MUTANT_DIR=$(ECO3)/mutants JOBS=$(or $(MUTANT_JOBS),4) bash eco/mutate_verdict_latency.sh $(ECO3_SOURCE)
+	MUTANT_DIR=$(ECO3)/mutants JOBS=$(or $(MUTANT_JOBS),4) SURVIVORS=eco/mutant_survivors.tsv \
+	    bash eco/mutate_verdict_latency.sh $(ECO3_SOURCE)
 
 # the level's configuration, design and bench checks, for CI
 eco3-function: $(ECO3)/design.json
