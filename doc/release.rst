@@ -43,8 +43,9 @@ is equivalent and four are open (doc/verification.rst).
 Figures
 -------
 
-From the level's whole sign-off run in the development build (signoff-42,
-``--record``, runs/eco3-2.rst) and the project's checks on the same layout,
+From the level's whole sign-off runs, signoff-42 in the development build
+(``--record``, runs/eco3-2.rst) and signoff-49 in the release build, whose
+figures are equal, and the project's checks on the same layout,
 beside release 1.3 (signoff-17). Power, leakage and IR drop rest on the SRAM
 views and are estimates.
 
@@ -125,8 +126,29 @@ pass while the item is open.
 Rebuilding
 ----------
 
+Release 1.7 is rel-12-eco3, built by ``make signoff`` from a clean checkout
+of ``87caa68`` with ``build/`` empty (runs/release-8.rst), whose level run
+signoff-49 ended::
+
+    SIGNOFF OPEN kelvin_aru_eco3 (not signed off): 30 passed; open: equiv; not applicable: antenna, levels, faults
+
+with the same figures as signoff-42. The same ``make signoff`` rebuilt the
+routed DEFs of releases 1.1 to 1.6 byte for byte as release 1.6 had them and
+signed off each of them (signoff-43 to signoff-48, each SIGNOFF PASS), one
+whole sign-off at a time, with a machine peak of 33.1 GB, and printed every
+lane's log and the memory report. It exited with status 1, because the layout
+lane's ``eco3-mutants`` failed on the five surviving mutants; ``f6986d3``
+lists them with their reasons, and has not run through a whole
+``make signoff``. The project's checks gave 12 passed, 0 failed on the 1.1,
+1.2, 1.3, grade and 1.7 layouts, 13 on the derivative and 14 on the revision.
+
+``make release`` on the same build (release-8) failed on the same item, since
+the release bars allow nothing open::
+
+    SIGNOFF FAIL kelvin_aru_eco3 (not signed off): 30 passed; failed: equiv; not applicable: antenna, levels, faults
+
 ``make signoff`` from a clean checkout rebuilds releases 1.1 to 1.6 and builds,
-signs off and checks the new level; runs/release-8.rst records that run.
+signs off and checks the new level.
 ``make release`` runs the new level's configuration with the release bars;
 ``make compact-eco-release``, ``make compact-release``, ``make fast-release``
 and ``make eco2-release`` do the same for the revision, the derivative, the

@@ -217,3 +217,4 @@ netlist of a later state of the RTL, with no change to the layout scripts.
 - ``eco3-2.rst``: the latency level's sign-off runs, signoff-41 (failed on equiv and record),
   the equiv check with ``patience = 4``, and signoff-42 with ``--record`` (SIGNOFF OPEN, equiv
   pending as a ``tool:`` row).
+- ``release-8.rst``: release 1.7, ``make signoff`` from a clean checkout (rel-12, every level), its exit status and the release run.
