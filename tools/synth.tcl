@@ -38,11 +38,18 @@ read_rtl -top kelvin_aru -parameter LANES=$::env(LANES) {*}$::env(RTL_FILES)
 read_sdc -read_dir /opt/signoff $::env(SDC_FUNC)
 
 # build
-synthesize -stages $out/stages
+# SYNTH_LIKE names the operator choices of an earlier build: a patched copy then keeps the adder
+# trees of the netlist that it is proved against, which the equivalence check needs.
+set build_options [list -stages $out/stages]
+if {[info exists ::env(SYNTH_LIKE)]} {
+    lappend build_options -like $::env(SYNTH_LIKE)
+}
+synthesize {*}$build_options
 write_netlist $out/kelvin_aru.v
 
 # reports
 report_results > $out/results.txt
+report_choices > $out/choices.txt
 report_cell_usage > $out/cells.txt
 report_checks -path_count 20 > $out/timing.txt
 report_estimate -path_count 20 > $out/estimate.txt
