@@ -28,15 +28,29 @@ $(ECO3)/design.json: $(ECO3)/source.sha256
 	$(PYTHON) scripts/eco_design.py --design $(ECO3_SOURCE)/design.json --prefix $(ECO3_SOURCE) --out $@
 
 # synthesis of the patched copy with the frozen script, for sign-off's equivalence check
+# It builds each operator as release 1.1's synthesis did, since the final netlist keeps that
+# synthesis outside the patch (runs/equiv-1.rst).
 eco3-synth: $(ECO3)/synth/kelvin_aru.v
 
-$(ECO3)/synth/inputs.sha256: FORCE $(ECO3)/design.json
-	$(call record_inputs,LANES=$(LANES),tools/synth.tcl tools/flow.mk $(ECO3_RTL) $(SDC_FUNC))
+$(ECO3)/synth/inputs.sha256: FORCE $(ECO3)/design.json $(NETLIST)
+	$(call record_inputs,LANES=$(LANES),tools/synth.tcl tools/flow.mk $(ECO3_RTL) $(SDC_FUNC) $(BUILD)/synth/choices.txt)
 
 $(ECO3)/synth/kelvin_aru.v: $(ECO3)/synth/inputs.sha256
 	rm -rf $(ECO3)/synth/stages
-	SYNTH_DIR=$(ECO3)/synth RTL_FILES="$(ECO3_RTL)" LIBERTY="$(LIBERTY)" \
+	SYNTH_DIR=$(ECO3)/synth RTL_FILES="$(ECO3_RTL)" LIBERTY="$(LIBERTY)" SYNTH_LIKE=$(BUILD)/synth/choices.txt \
 	    $(SYNTH_RUN) tools/synth.tcl 2>&1 | tee $(ECO3)/synth/synth.log
+
+# adder inputs of the tolerance unit's sum registers in release 1.1's synthesis, the 1.7 final
+# netlist, the counter clear copy's synthesis and the latency copy's
+ECO3_CONE_REGISTERS := $(foreach bit,4 5 6 7 8 9 10 11 12 13,checksum_checker.out_tolerance_unit.grid_sum_lower_2[$(bit)]) \
+    $(foreach bit,8 9 10 11 12 13,checksum_checker.out_tolerance_unit.grid_sum_upper_2[$(bit)])
+
+.PHONY: eco3-cones
+eco3-cones: $(NETLIST) $(ECO3)/synth/kelvin_aru.v
+	$(PYTHON) scripts/cone_compare.py --liberty "$(ASAP7_LIB_DIR)/*_SS_nldm_2*.lib*" "$(ASAP7_LIB_DIR)/fakeram*.lib" \
+	    --netlist rel11=$(NETLIST) --netlist final=$(ECO3)/handoff/kelvin_aru.v \
+	    --netlist clear=$(BUILD)/eco1/synth/kelvin_aru.v --netlist latency=$(ECO3)/synth/kelvin_aru.v \
+	    $(addprefix --register ,$(ECO3_CONE_REGISTERS))
 
 ECO3_START := $(RECOVERY_LAYOUT)/12_checked.odb
 ECO3_START_DEF := $(RECOVERY_LAYOUT)/12_checked.def

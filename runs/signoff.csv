@@ -92,7 +92,7 @@ kelvin_aru_eco3,max_delays_ns,1
 kelvin_aru_eco3,period_ns,1
 kelvin_aru_eco3,power_mw,97.5434
 kelvin_aru_eco3,setup_slack_ns,0.002893
-kelvin_aru_eco3,synth_cells,60034
+kelvin_aru_eco3,synth_cells,59736
 kelvin_aru_eco3,timed_endpoints,51032
 kelvin_aru_eco3,wire_length_um,481629
 kelvin_aru_fast,bench_beats_per_kilocycle,1000
