@@ -337,7 +337,8 @@ event is on ``evt_valid`` in the cycle after, at cycle 15.
        carries it to the chunk's first-pass event on ``evt_valid``, whatever
        ``dn_ready`` does
      - 15 cycles from the upstream port, 17 from the DMA port for a step-0
-       chunk, with ``dn_ready`` high; at most 23 by the sums below
+       chunk, with ``dn_ready`` high; at most 22 at ``LANES`` 16 by the
+       sums below, and 25 at ``LANES`` 8, which misses the bound
      - 24 cycles
    * - Throughput with every stream at full rate, ``dn_ready`` high and
        chunks of 32 beats or more
@@ -428,9 +429,10 @@ terms.
    * - Transfer to lane entry, step-0 last beat: two cycles through the DMA
        input register and the FIFO head, or one lane slot for each beat ahead
        (at most 3 at ``LANES`` 16, 1 at ``LANES`` 8), plus a cycle in which
-       the beat ahead waits for the last beat to reach the FIFO store
-     - 3 cycles
-     - 4 cycles
+       the beat ahead waits for the last beat to reach the FIFO store; one
+       cycle more for a chunk held while a replay waits
+     - 3 cycles, 4 behind a replay
+     - 5 cycles, 6 behind a replay
    * - Lane entry to the event on ``evt_valid``
      - 14 cycles
      - 15 cycles
@@ -441,8 +443,8 @@ terms.
      - 21 cycles
      - 21 cycles
    * - Sum, step-0 last beat
-     - 21 cycles
-     - 23 cycles
+     - 22 cycles
+     - 25 cycles
 
 For any pass, first or replay, the verdict event follows the downstream
 transfer of the pass's last beat by at most 10 cycles, and an event that finds
@@ -454,6 +456,15 @@ ahead at two cycles each would exceed the bound. ``LOCAL_LEAD`` is 0 there,
 so an upstream last beat has at most one beat ahead of its partner. The bound
 is required at both ``LANES`` values, since the specification relaxes only the
 throughput for 8 lanes.
+
+The step-0 terms are those that the admission testbench measured
+(runs/mutants-2.rst). At full rate a step-0 last beat reaches the lanes one
+cycle later at ``LANES`` 8 than the beats ahead alone would give, and a
+three-beat step-0 chunk whose last beat is taken while a replay waits is held
+until the cycle after that beat is staged. At ``LANES`` 8 such a chunk can
+therefore reach 25 cycles with a full event queue, one over the bound. Release
+1.7 keeps this miss at ``LANES`` 8. The top-level sweep at ``LANES`` 8 has not
+shown it (largest 20 cycles), and ``LANES`` 16 keeps 2 cycles of margin.
 
 ``dn_ready`` acts on the output buffer alone. A beat enters the lanes only
 with an output buffer entry reserved for it. Back pressure therefore lowers

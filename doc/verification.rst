@@ -313,17 +313,30 @@ assertion that fires after it still fails the run. runs/latency-2.rst records
 the runs failing on the released RTL and passing on the fix.
 
 ``make eco3-mutants`` (eco/mutate_verdict_latency.sh) builds 34 mutants of
-the new lines and runs the twelve runs on each: 29 fail a run. Of the five
-that pass, ``taken_queued_chunk`` is equivalent (a closed upstream context
-implies an empty upstream queue), and ``replay_without_hold``,
-``up_single_one_short``, ``last_idle_no_single`` and
-``dma_fire_plain_never`` were not killed and are open: the replay case needs
-a replay that could start in the same cycle as a held chunk's first beat, and
-the three entry checks need the credit count at one exact value in the cycle
-the beat is taken. The five are listed with their reasons in
-``eco/mutant_survivors.tsv``: ``make eco3-mutants`` prints each with its
-reason, fails on any other survivor, and fails if a listed mutant is killed,
-so that the list stays true.
+the new lines and runs on each the twelve top-level runs and the admission
+testbench (``eco/unit/admission_tb.sv``, run by ``eco/unit/run.sh``), in which
+the sequencer sits between the real upstream and DMA inputs and the ports, the
+output buffer returns and the verdicts are driven cycle by cycle. The testbench
+checks the lane order, the 8 output entries, that a chunk's last beat enters
+the lanes within the part of the 24-cycle bound left before lane entry (6
+cycles, 5 at ``LANES`` 8) whatever ``dn_ready`` does, and that a replay starts
+only after every chunk whose last beat has been taken is in the lanes. The top
+level kills 29 mutants and the testbench three more: ``last_idle_no_single``,
+``dma_fire_plain_never`` and ``replay_without_hold``. ``taken_queued_chunk``
+is proved equivalent by ``eco/prove_mutants.sh``, a sequential equivalence
+proof with ``abc pdr`` of the sequencer and its upstream input against the
+mutant at ``LANES`` 16 and 8. The proof starts both copies from one arbitrary
+state with a reset in the first cycle and leaves every other input free, apart
+from the scan controls and the upstream data path. ``up_single_one_short``
+stays open: the testbench reaches its state and the mutant raises ``up_ready``
+a cycle early there, but the upstream input leaves at most two beats ahead of
+the partner, so the beat keeps its entries and no check fails.
+``eco/mutant_survivors.tsv`` lists the two survivors: ``make eco3-mutants``
+prints each with its reason, proves the one marked ``proved`` again, and fails
+on any other survivor, on a listed mutant that is killed and on a proof that
+does not hold. runs/mutants-2.rst gives the tests, the proof's assumptions and
+the testbench's two misses at ``LANES`` 8, where a step-0 chunk held behind a
+retry enters the lanes 6 cycles after its last beat.
 
 Release 1.3 power recovery
 ==========================

@@ -1,5 +1,2 @@
-taken_queued_chunk	equivalent: a closed upstream context implies an empty upstream queue (doc/verification.rst)
-replay_without_hold	open: needs a replay that could start in the cycle of a held chunk's first beat; no test reaches it
-up_single_one_short	open: needs the credit count at exactly 4 when a one-beat upstream chunk's beat is taken with its context opening
-last_idle_no_single	open: needs a one-beat upstream chunk taken into a closed context with the output buffer nearly full
-dma_fire_plain_never	open: needs a step-0 last beat right behind its predecessor after an empty DMA input register, at one credit count
+taken_queued_chunk	proved: eco/prove_mutants.sh, sequencer with its upstream input equal to the original at LANES 16 and 8, from one arbitrary start state with reset in the first cycle, scan controls 0 and the upstream data path left out, every other input free (runs/mutants-2.rst)
+up_single_one_short	open: unit test single_behind_final reaches the state at LANES 16 (credit count 4 as a one-beat chunk is taken behind a final beat) and the mutant raises up_ready a cycle early there, but the upstream input then holds at most two beats ahead of the partner, so the beat keeps its entries and no check fails; not reached at LANES 8; not equivalent, since up_ready differs

@@ -8,6 +8,8 @@ work=${MUTANT_DIR:-$source_root/build/mutants}
 parallel=${JOBS:-2}
 chosen=${MUTANTS:-}
 survivors=${SURVIVORS:-}
+eco=$(cd "$(dirname "$0")" && pwd)
+unit_lanes=${MUTANT_UNIT_LANES:-16}
 
 if ! command -v verilator > /dev/null; then
   echo "verilator not found"
@@ -197,6 +199,23 @@ run_top() {
   fi
 }
 
+# Run the admission unit bench of the sequencer and its input ports
+run_unit() {
+  local name=$1
+  local tree=$work/$name
+  local log=$work/$name.unit.log
+  local failing
+  UNIT_LANES=$unit_lanes bash "$eco/unit/run.sh" "$tree" "$tree/build/unit" > "$log" 2>&1
+  failing=$(grep -E '^FAIL ' "$log" | cut -d' ' -f2,3 | tr ' ' ':' | tr '\n' ' ')
+  if [[ -n $failing ]]; then
+    echo "killed by unit ${failing% }" > "$work/$name.unit"
+  elif grep -qE '^[0-9]+ passed, 0 failed$' "$log"; then
+    echo "passed $(grep -cE '^PASS ' "$log") unit tests" > "$work/$name.unit"
+  else
+    echo "unit bench did not run, see $log" > "$work/$name.unit"
+  fi
+}
+
 # Run one step for every tree, a few at a time
 run_all() {
   local step=$1
@@ -226,40 +245,62 @@ for name in "${names[@]}"; do
   fi
 done
 
-# Run the top-level tests on the unmutated copy and every mutant
+# Run the top-level tests and the unit bench on the unmutated copy and every mutant
 run_all run_top none "${names[@]}"
+run_all run_unit none "${names[@]}"
 
 # Report one line per mutant
 status=0
 top_none=$(cat "$work/none.top" 2>/dev/null || echo "no result")
-echo "unmutated copy: $top_none"
-if [[ $top_none != passed* ]]; then
+unit_none=$(cat "$work/none.unit" 2>/dev/null || echo "no result")
+echo "unmutated copy: $top_none; $unit_none"
+if [[ $top_none != passed* || $unit_none != passed* ]]; then
   echo "the unmutated copy does not pass"
   status=1
 fi
 # A survivor named in SURVIVORS (a name, a tab, the reason) is a known one: it is printed with its
-# reason, and the run fails if it is killed, so that the list stays true.
+# reason, and the run fails if it is killed, so that the list stays true. A reason that starts with
+# "proved" names an equivalence proof, which is run again here and must hold.
 killed=0
 listed=0
+proved=()
 for name in "${names[@]}"; do
   top_result=$(cat "$work/$name.top" 2>/dev/null || echo "not run")
+  unit_result=$(cat "$work/$name.unit" 2>/dev/null || echo "not run")
   reason=$( [[ -n $survivors ]] && awk -F'\t' -v n="$name" '$1 == n {print $2}' "$survivors" )
-  if [[ $top_result == killed* && -n $reason ]]; then
-    printf '%-34s killed, but listed as a survivor in %s\n' "$name" "$survivors"
+  killers=()
+  [[ $top_result == killed* ]] && killers+=("${top_result#killed by }")
+  [[ $unit_result == killed* ]] && killers+=("${unit_result#killed by }")
+  if (( ${#killers[@]} > 0 )) && [[ -n $reason ]]; then
+    printf '%-34s killed (%s), but listed as a survivor in %s\n' "$name" "${killers[*]}" "$survivors"
     status=1
-  elif [[ $top_result == killed* ]]; then
+  elif (( ${#killers[@]} > 0 )); then
     killed=$((killed + 1))
-    printf '%-34s %s\n' "$name" "${top_result#killed by }"
-  elif [[ $top_result == passed* && -n $reason ]]; then
+    printf '%-34s %s\n' "$name" "${killers[*]}"
+  elif [[ $top_result == passed* && $unit_result == passed* && $reason == proved* ]]; then
+    listed=$((listed + 1))
+    proved+=("$name")
+    printf '%-34s SURVIVED, listed: %s\n' "$name" "$reason"
+  elif [[ $top_result == passed* && $unit_result == passed* && -n $reason ]]; then
     listed=$((listed + 1))
     printf '%-34s SURVIVED, listed: %s\n' "$name" "$reason"
-  elif [[ $top_result == passed* ]]; then
+  elif [[ $top_result == passed* && $unit_result == passed* ]]; then
     printf '%-34s SURVIVED\n' "$name"
     status=1
   else
-    printf '%-34s ERROR (%s)\n' "$name" "$top_result"
+    printf '%-34s ERROR (%s; %s)\n' "$name" "$top_result" "$unit_result"
     status=1
   fi
 done
 echo "$killed of ${#names[@]} mutants killed, $listed listed survivors"
+
+# Prove the survivors listed as equivalent again
+if (( ${#proved[@]} > 0 )); then
+  if PROOF_DIR=$work/proofs bash "$eco/prove_mutants.sh" "$source_root" "$work" "${proved[@]}"; then
+    echo "${#proved[@]} listed survivors proved equivalent"
+  else
+    echo "a survivor listed as proved is not proved equivalent"
+    status=1
+  fi
+fi
 exit $status

@@ -213,9 +213,11 @@ $(ECO3_TIMING)/passed: $(ECO3_SLACKS) $(ECO3_PATCH_TABLE) scripts/compare_slacks
 	test $$status -eq 0
 	touch $@
 
-# patched benches: unit benches, the top-level runs in both simulators, and the sweep
+# patched benches: unit benches, the admission bench at both lane counts with its listed misses,
+# and the top-level runs in both simulators
 eco3-bench: $(ECO3)/design.json
 	bash $(ECO3_SOURCE)/tests/unit/run_infra.sh
+	UNIT_LANES="16 8" UNIT_MISSES=eco/unit/misses.tsv bash eco/unit/run.sh $(ECO3_SOURCE) $(ECO3)/unit
 	bash $(ECO3_SOURCE)/tests/bench/run.sh
 	$(MAKE) --no-print-directory bench-sim DESIGN_JSON=$(ECO3)/design.json BUILD=$(ECO3)
 

@@ -218,6 +218,9 @@ netlist of a later state of the RTL, with no change to the layout scripts.
   the equiv check with ``patience = 4``, and signoff-42 with ``--record`` (SIGNOFF OPEN, equiv
   pending as a ``tool:`` row).
 - ``release-8.rst``: release 1.7, ``make signoff`` from a clean checkout (rel-12, every level), its exit status and the release run.
+- ``mutants-2.rst``: the admission testbench of the sequencer and its input ports, which kills
+  three of the latency fix's four open mutants, the sequential proof of ``taken_queued_chunk``,
+  the one mutant left open, and the testbench's two misses at ``LANES`` 8.
 - ``equiv-1.rst``: the latency level's 14 undecided registers traced to the adder trees that
   its synthesis regrouped, the synthesis with release 1.1's operator choices, and signoff-50 with
   ``--record`` (SIGNOFF PASS).
