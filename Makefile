@@ -332,7 +332,9 @@ early: $(LAYOUT)/6_dplace.def
 # then runs each level's own checks and views once its sign-off has ended, beside the next
 # sign-off. Each level's checks and views go to a log of their own, printed at the end, and are
 # run even where a check fails; each lane runs in a subshell of its own, so that its exit ends only
-# the lane. The end gives each sign-off run's time, thread count and memory.
+# the lane. The inject and special tests run over 300 seeds on the released RTL beside the 1.1
+# checks and on the latency copy beside its own. The end gives each sign-off run's time, thread
+# count and memory.
 # SIGNOFF_FLAGS=--record writes the runs' figures to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 FROZEN_CHECK_VARIABLES = CHECKS=$(BUILD)/frozen/checks
@@ -353,7 +355,9 @@ signoff: $(LAYOUT)/final.def $(LAYOUT)/final.gds
 	  $(MAKE) --no-print-directory compact && $(MAKE) --no-print-directory compact-eco; s3=$$?; \
 	  test $$s1 -eq 0 -a $$s2 -eq 0 -a $$s3 -eq 0; } > $(BUILD)/lane-layouts.log 2>&1 & layouts=$$!; \
 	timed kelvin_aru/j$(THREADS) signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
-	{ $(MAKE) --no-print-directory checks $(FROZEN_CHECK_VARIABLES); } > $(BUILD)/lane-1.1.log 2>&1 & checks=$$!; \
+	( s=0; $(MAKE) --no-print-directory checks $(FROZEN_CHECK_VARIABLES) || s=1; \
+	  for t in inject-sweep special-sweep; do $(MAKE) --no-print-directory $$t || s=1; done; exit $$s ) \
+	    > $(BUILD)/lane-1.1.log 2>&1 & checks=$$!; \
 	wait $$layouts || status=1; \
 	timed kelvin_aru_eco1/j$(THREADS) $(MAKE) --no-print-directory eco1-signoff || status=1; \
 	wait $$checks || status=1; \
@@ -378,7 +382,7 @@ signoff: $(LAYOUT)/final.def $(LAYOUT)/final.gds
 	    > $(BUILD)/lane-1.6.log 2>&1 & checks=$$!; \
 	timed kelvin_aru_eco3/j$(THREADS) $(MAKE) --no-print-directory eco3-signoff || status=1; \
 	wait $$checks || status=1; \
-	( s=0; for t in eco3-timing eco3-checks eco3-handoff eco3-abstract; do \
+	( s=0; for t in eco3-timing eco3-checks eco3-handoff eco3-abstract eco3-inject-sweep eco3-special-sweep; do \
 	      $(MAKE) --no-print-directory $$t || s=1; done; exit $$s ) \
 	    > $(BUILD)/lane-1.7.log 2>&1 || status=1; \
 	for level in layouts 1.1 1.2 1.3 1.4 1.5 1.6 1.7; do echo "== signoff: lane $$level ($(BUILD)/lane-$$level.log)"; \
@@ -480,5 +484,6 @@ include mk/fast.mk
 include mk/compact.mk
 include mk/compact_eco.mk
 include mk/eco3.mk
+include mk/seeds.mk
 
 FORCE:

@@ -338,6 +338,21 @@ does not hold. runs/mutants-2.rst gives the tests, the proof's assumptions and
 the testbench's two misses at ``LANES`` 8, where a step-0 chunk held behind a
 retry enters the lanes 6 cycles after its last beat.
 
+You run a seed sweep of a bench test with ``bash tests/bench/seed_sweep.sh
+TEST SEEDS [MISSES_FILE]``, or with ``make inject-sweep``, ``special-sweep``,
+``eco3-inject-sweep`` and ``eco3-special-sweep`` (``SWEEP_SEEDS``, 300 by
+default). It prints each failing seed with its first error and a summary, and
+fails on a failing seed that the list does not name and on a listed seed that
+passes. The released benches read ``tests/bench/seed_misses.tsv`` and the
+latency copy ``eco/verdict_latency_seed_misses.tsv``. The inject test expects
+each drawn flip to change its element by more than twice the chunk's
+tolerance, and in the released bench that does not always hold: at seed 19 the
+drawn error is 0.0002 of the tolerance, because the draw never flips the top
+exponent bit, and the design correctly reports CLEAN. That seed is a listed
+miss of the released benches. Release 1.7.1's bench patch corrects the draw,
+and over 300 seeds the smallest drawn error is then 15.4 times the tolerance
+(runs/inject-1.rst).
+
 Release 1.3 power recovery
 ==========================
 

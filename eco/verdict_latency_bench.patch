@@ -14,6 +14,28 @@ diff -ruN a/design.json b/design.json
      ],
      "timescale": "1ns/1ps"
    },
+diff -ruN a/tb/aru_ref_pkg.sv b/tb/aru_ref_pkg.sv
+--- a/tb/aru_ref_pkg.sv
++++ b/tb/aru_ref_pkg.sv
+@@ -567,6 +567,9 @@
+   endfunction
+ 
+   // Pick the exponent bit whose flip raises an element of the sum most, staying finite
++  // The top exponent bit counts too. Without it a beat whose sums are all below 1.0 can be raised
++  // only to about 1.0, which can lie far within the tolerance of a chunk whose other beats are
++  // larger (runs/inject-1.rst).
+   function automatic int pick_sum_flip(input logic [255:0] beat);
+     /*verilator no_inline_task*/
+     int best;
+@@ -578,7 +581,7 @@
+       x = beat[16*i +: 16];
+       if (x[14:7] == 0 || x[14:7] == 8'hFF)
+         continue;
+-      for (int b = 6; b >= 0; b--) begin
++      for (int b = 7; b >= 0; b--) begin
+         logic [7:0] raised;
+         if (x[7 + b])
+           continue;
 diff -ruN a/tb/kelvin_aru_tb.sv b/tb/kelvin_aru_tb.sv
 --- a/tb/kelvin_aru_tb.sv
 +++ b/tb/kelvin_aru_tb.sv

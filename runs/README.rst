@@ -224,3 +224,6 @@ netlist of a later state of the RTL, with no change to the layout scripts.
 - ``equiv-1.rst``: the latency level's 14 undecided registers traced to the adder trees that
   its synthesis regrouped, the synthesis with release 1.1's operator choices, and signoff-50 with
   ``--record`` (SIGNOFF PASS).
+- ``inject-1.rst``: ``+test=inject`` and ``+test=special`` over 300 seeds on every copy, seed 19 of
+  the inject test traced to the bench's draw of the error, its fix in the latency copy's bench and
+  the listed miss of the released benches.
