@@ -33,7 +33,8 @@ $(ECO3)/design.json: $(ECO3)/source.sha256
 eco3-synth: $(ECO3)/synth/kelvin_aru.v
 
 $(ECO3)/synth/inputs.sha256: FORCE $(ECO3)/design.json $(NETLIST)
-	$(call record_inputs,LANES=$(LANES),tools/synth.tcl tools/flow.mk $(ECO3_RTL) $(SDC_FUNC) $(BUILD)/synth/choices.txt)
+	$(call record_inputs,LANES=$(LANES) LIBERTY=$(notdir $(LIBERTY)),tools/synth.tcl tools/flow.mk $(ECO3_RTL) $(SDC_FUNC) \
+	    $(BUILD)/synth/choices.txt)
 
 $(ECO3)/synth/kelvin_aru.v: $(ECO3)/synth/inputs.sha256
 	rm -rf $(ECO3)/synth/stages
@@ -97,7 +98,9 @@ $(ECO3)/netlist/inputs.sha256: FORCE $(ECO3_START) $(ECO3)/synth/kelvin_aru.v $(
 	$(call record_inputs,,$(EQ_PAIR_INPUTS) $(ECO3_SCRIPTS) flow/settings.tcl $(ECO3_START) $(ECO3)/synth/kelvin_aru.v \
 	    $(ECO3_PATCH)/cells.tsv $(ECO3_TERMS))
 
-$(ECO3)/netlist/passed: LIBERTY += $(ECO3_RVT_LIBERTY)
+# Keep the RVT views to the patch proof, since a prerequisite built from here, the latency
+# copy's synthesis among them, would take them too (runs/release-9.rst).
+$(ECO3)/netlist/passed: private LIBERTY += $(ECO3_RVT_LIBERTY)
 $(ECO3)/netlist/passed: $(ECO3)/netlist/inputs.sha256
 	rm -f $@
 	rm -rf $(ECO3)/netlist/in
