@@ -84,6 +84,10 @@ compact-3  ECO             func   +29.1    0         +26.6 / +10.0  0         0 
 compact-3  ECO             shift  +802.9   0         +26.6 / +10.0  0         0    16,576
 halt-1     metal ECO       func   +29.1    0         n/a / +10.0    0         0    16,576
 halt-1     metal ECO       shift  +802.9   0         n/a / +10.0    0         0    16,576
+eco3-H     latency ECO     func   +2.4     0         n/a / +9.05    0         0    n/a
+eco3-H     latency ECO     shift  +766.6   0         n/a / +9.05    0         0    n/a
+rel-13     latency ECO     func   +2.9     0         n/a / +9.0     0         0    n/a
+rel-13     latency ECO     shift  +766.6   0         n/a / +9.0     0         0    n/a
 =========  ==============  =====  =======  ========  =============  ========  ===  ========
 
 The fast rows are the 1.1 GHz grade at a period of 909 ps, so their slacks are against 909 ps;
@@ -91,6 +95,9 @@ every other row is at 1000 ps. fast-2's synthesis and placement are fast-1's. Th
 the derivative of release 1.5 on its own outline (204.12 x 136.08 um); compact-2 and compact-3
 share every stage before the ECO, and compact-1 has no spare cells. The halt-1 rows are the metal revision of compact-3,
 timed by ``make compact-eco-timing``, which times hold at FF alone.
+The eco3-H rows are run H of runs/eco3-1.rst, the latency patch on release 1.3's routed
+database, timed by ``make eco3-timing`` at SS and FF; the rel-13 rows are the same layout as
+sign-off timed it in signoff-58 (runs/release-9.rst). Neither stage writes a design area.
 
 The placed rows come from ``make timing``. place-1 kept only its worst negative slack, so its
 functional setup slack is known to be non-negative but not its value. place-3 is the placement
@@ -227,3 +234,6 @@ netlist of a later state of the RTL, with no change to the layout scripts.
 - ``inject-1.rst``: ``+test=inject`` and ``+test=special`` over 300 seeds on every copy, seed 19 of
   the inject test traced to the bench's draw of the error, its fix in the latency copy's bench and
   the listed miss of the released benches.
+- ``release-9.rst``: release 1.7.1, ``make signoff`` from a clean checkout (rel-13, every level),
+  the latency level's failure there (signoff-57) traced to the RVT views that its synthesis took
+  from the patch proof, its sign-off after the fix (signoff-58) and the release run.
