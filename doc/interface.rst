@@ -309,14 +309,18 @@ only when all of the following hold:
 Within an open chunk, ``dma_ready`` falls when the four-beat local FIFO would
 be full, and during a replay. The DMA can therefore run up to four beats
 ahead of the lanes, in addition to the beats held in the DMA input register
-and its two-entry skid buffer.
+and its two-entry skid buffer. A beat of a step-0 chunk other than its last
+waits at the head of the local FIFO until the next local beat is queued behind
+it.
 
 Latency and throughput
 ----------------------
 
 Cycles are counted from the rising edge at which the upstream beat is
-transferred (cycle 0). The sum of that beat is written into the output buffer
-at cycle 4 and can be transferred downstream at cycle 5. The checker result
+transferred (cycle 0). An event's cycle is the rising edge at which
+``evt_valid`` is sampled high, as a transfer's cycle is the edge on which it
+takes place. The sum of that beat is written into the output buffer at
+cycle 4 and can be transferred downstream at cycle 5. The checker result
 of a chunk is ready 14 cycles after its last beat (4 cycles to the output
 buffer, 3 in the output tree, 2 to drain the accumulators, 2 to add the
 partial sums, 2 to subtract the input checksums and 1 to compare), and the
@@ -574,7 +578,8 @@ Replays
 
 A RETRY or PARITY_RETRY event queues its chunk for a replay. Up to two
 replays can wait, one for each slot, and they are sent in the order of their
-retry events. A queued replay starts when the chunk in progress has sent its
+retry events. Retry events raised in the same cycle leave the order of their
+replays free. A queued replay starts when the chunk in progress has sent its
 last beat into the lanes. If the chunk in progress has been opened but has not
 yet sent any beat into the lanes, the replay goes ahead of it at once, and
 that chunk's local beats stay in the local FIFO.
@@ -765,8 +770,8 @@ Control and status
        reset
    * - STATUS.IDLE
      - 1
-     - No chunk open, and the local FIFO, the output buffer and the replay
-       queue are empty
+     - No slot held (``OPEN_CHUNKS`` 0), and the local FIFO, the output
+       buffer, the replay queue and the event queue are empty
    * - STATUS.REPLAY_PENDING
      - 2
      - A replay is queued or being sent
@@ -782,16 +787,17 @@ Control and status
 
 A write to ``CHUNK_SIZE``, ``RING_SIZE``, ``RING_POS`` or ``RETRY_LIMIT``
 takes effect from the next chunk that the DMA opens. A chunk opened in the
-same cycle as the write takes the old value. ``START_ROUND`` is used only at
-the next reset or restart. Because ``RING_SIZE`` must exceed ``RING_POS`` at
-every write, you change a ring of eight at position 5 into a ring of four at
-position 1 by writing ``RING_POS`` first.
+same cycle as the write takes the old value. ``START_ROUND`` is read only
+when the first chunk after a reset or restart opens. Because ``RING_SIZE``
+must exceed ``RING_POS`` at every write, you change a ring of eight at
+position 5 into a ring of four at position 1 by writing ``RING_POS`` first.
 
 The step of each new chunk follows from the step of the chunk before it. If
-that step plus one is below the ``RING_SIZE`` copied by the new chunk, the new
-chunk takes it in the same round. Otherwise the new chunk is step 0 of the
-next round. To avoid a broken round, change ``RING_SIZE`` or ``RING_POS``
-only while the unit is idle and then restart.
+that step plus one is below both the ``RING_SIZE`` copied by the chunk before
+it and the one copied by the new chunk, the new chunk takes it in the same
+round. Otherwise the new chunk is step 0 of the next round. To avoid a broken
+round, change ``RING_SIZE`` or ``RING_POS`` only while the unit is idle and
+then restart.
 
 Halt cause
 ----------
@@ -833,7 +839,7 @@ cycle.
      - The restart wins: ``HALTED`` and both fields read 0 afterwards. The
        register port cannot bring the two together. A restart is accepted
        only while ``STATUS.IDLE`` is 1 and acts in the core cycle after that
-       access, and an idle unit has no chunk open, no replay queued and no
+       access, and an idle unit holds no slot, has no replay queued and no
        beat in the output buffer, so no verdict or parity event can be raised
        in that cycle.
    * - Core reset and a FAILED or PARITY_FAILED event
@@ -906,20 +912,21 @@ Each armed injection fires once, on the next beat numbered ``BEAT`` that
 passes its point, in any chunk and any pass:
 
 * ``INJ_LANE`` flips the bit in the sum as it leaves the lanes, before the
-  output tree and the output buffer see it. The verdict of that pass is
-  flagged, and a replay is correct.
+  output tree and the output buffer see it. The pass is flagged when the error
+  exceeds the tolerance, and a replay is correct.
 * ``INJ_STAGING`` flips the bit of a local beat as it is written to staging.
   The first pass does not read staging, so it is unaffected, but every replay
-  of that chunk reads the bad copy and is flagged.
+  of that chunk reads the bad copy, and is flagged when the error exceeds the
+  tolerance.
 * ``INJ_OUTBUF`` flips the bit in the output buffer after its parity has been
-  computed. The beat then fails parity as it leaves.
+  computed. The output tree does not see the flip. The beat then fails parity
+  as it leaves.
 
 An injection armed for a beat number that the current chunks do not reach
 stays armed. A write to an injection register in the cycle in which it fires
-wins, and a newly written ARM stays set. A flipped bit in a lane sum or a
-local beat is flagged only when the error it causes exceeds the tolerance.
-Flip a high exponent bit of a nonzero element to be sure of a flag, or check
-the expected verdict against the reference model.
+wins, and a newly written ARM stays set. To be sure of a flag from
+``INJ_LANE`` or ``INJ_STAGING``, flip a high exponent bit of a nonzero element,
+or check the expected verdict against the reference model.
 
 Signature store
 ---------------
@@ -983,6 +990,8 @@ Requests that meet
        ahead of it if it has sent no beat into the lanes yet.
    * - Two chunks retried
      - Both replays wait, and are sent in the order of their retry events.
+       Retry events raised in the same cycle leave the order of their replays
+       free.
    * - A FAILED verdict while another chunk is open
      - ``STATUS.HALTED`` is set. The open chunk runs to its end and is
        replayed if it is retried.
@@ -1047,8 +1056,10 @@ the synchronized reset falls again:
 An APB access that is performed in the core just before the synchronized
 reset rises, or just after it falls, completes normally (the reset then clears
 the effect of a write performed before it). An access that overlaps either
-edge of ``rst_n`` can therefore end with either outcome, but never in part. After the reset ``CTRL.ENABLE`` is 0, and nothing moves on the streams
-until you set it. The first chunk is then step 0 of round 0.
+edge of ``rst_n`` can therefore end with either outcome, but never in part.
+After the reset ``CTRL.ENABLE`` is 0, and nothing moves on the streams until
+you set it. The first chunk is then step 0 of round ``START_ROUND``, which the
+reset sets to 0.
 
 APB reset alone
 ---------------

@@ -284,10 +284,11 @@ the same number, taken together by a chunk when the DMA opens it with its
 first local beat. Its tables hold, per slot, the chunk id, the signature
 index, the copied ``CHUNK_SIZE``, ``RING_SIZE``, ``RING_POS`` and
 ``RETRY_LIMIT``, the replay count, the verdict state and the parity window
-counter. The replay queue holds slot numbers in order of their retry
-verdicts. The ring order, the rules for opening a chunk, the replay order and
-the release of a slot are the observable rules in doc/interface.rst, and are
-not repeated here.
+counter. The replay queue holds slot numbers in the order in which their
+retry events are raised, slot 0 first when both are raised in one cycle. The
+ring order, the rules for opening a chunk, the replay order and the release of
+a slot are the observable rules in doc/interface.rst, and are not repeated
+here.
 
 Three of those rules keep a ring of units from deadlocking or passing a bad
 sum:
