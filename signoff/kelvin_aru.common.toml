@@ -57,4 +57,4 @@ reason = "held stable while the request is high and sampled only once the synchr
 [[crossing]]
 scheme = "qualified"
 from = ["apb_bridge.response_rdata", "apb_bridge.response_error"]
-reason = "held stable while the acknowledge is high and sampled only once the synchronized acknowledge has risen"
+reason = "written only as an access is answered, in the cycle that the acknowledge rises, and left by the reset, so held stable until the next access is answered; sampled only once the synchronized acknowledge has risen"
