@@ -7,8 +7,17 @@ set mode [env_or MODE ""]
 if {$mode eq ""} {
   set step [env_or ODB_IN $layout_dir/8_route.odb]
   set odb_out [env_or ODB_OUT $layout_dir/9_eco.odb]
-  foreach mode {func shift} {
-    set next [expr {$mode eq "shift" ? $odb_out : "[file rootname $odb_out]_$mode.odb"}]
+  set last [expr {[llength $eco_modes] - 1}]
+  set used {}
+  foreach mode $eco_modes index [lsearch -all $eco_modes *] {
+    set next [file rootname $odb_out]_$mode.odb
+    if {$next in $used} {
+      set next [file rootname $odb_out]_${mode}_$index.odb
+    }
+    if {$index == $last} {
+      set next $odb_out
+    }
+    lappend used $next
     puts "eco: extracting $step"
     exec env DEF_IN=[file rootname $step].def SPEF_OUT=[file rootname $step].spef {*}$::env(EXTRACT_RUN) \
       flow/extract.tcl >@ stdout 2>@ stderr

@@ -35,7 +35,7 @@ set pairs [expr {int(ceil(($height - 2.0 * $m) / (2.0 * $row_height)))}]
 # Keep the outline frozen at RTL freeze, and stop if the cells no longer fit at the target
 if {[info exists frozen_row_pairs]} {
   puts "floorplan: outline frozen at $frozen_row_pairs row pairs, the netlist alone asks for $pairs"
-  if {$pairs > $frozen_row_pairs + 2} {
+  if {$pairs > $frozen_row_pairs + $frozen_pairs_over} {
     error "floorplan: the netlist needs $pairs row pairs at [expr {$utilization * 100}]%, over the frozen $frozen_row_pairs"
   }
   set pairs $frozen_row_pairs

@@ -107,6 +107,7 @@ set scan_and_tap_allowance 1.12
 set die_aspect 1.5
 # Outline frozen at RTL freeze: die 219.510 x 146.340 um, core 215.190 x 142.020 um
 set frozen_row_pairs 263
+set frozen_pairs_over 2
 set core_margin 2.16
 set site asap7sc7p5t
 set row_height 0.27
@@ -255,6 +256,8 @@ set hold_margin 5
 # sign-off's within about 1 ps (runs/corr-1.rst). It keeps 9 ps, so that 8 ps remain for the
 # few ps that flat timing at the chip top costs.
 set eco_hold_margin 9
+# Rounds of the routed ECO, one session each, in this order
+set eco_modes {func shift}
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 
 # Routing

@@ -17,5 +17,8 @@ source flow/grades/spares.tcl
 
 # Hold margin of the routed ECO. The derivative's first layout kept 9.0 ps at FF in the ECO's own
 # timing and 8.93 ps in sign-off's (runs/compact-2.rst), under the 9 ps that the integration notes
-# build on, so its ECO keeps 10 ps.
+# build on, so its ECO keeps 10 ps. Even so, the first round times its new cells before they are
+# routed, and the layout of release 1.8 read 8.5 ps after it, so a second func round repairs what
+# is left and a second shift round checks scan shift again (flow/grades/block.tcl).
 set eco_hold_margin 10
+set eco_modes {func shift func shift}
