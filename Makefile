@@ -42,8 +42,8 @@ all: place
 
 # Record a stage's inputs by content in its stamp file. The stamp changes, and the stage runs
 # again, only when the content of an input or one of the named settings changes.
-# The new record has a name of its own for each shell, since the grade's chain and the ECO chain
-# of make signoff may record the same shared stage at once.
+# The new record has a name of its own for each shell, since two lanes of make signoff may record
+# the same shared stage at once.
 define record_inputs
 	@mkdir -p $(@D)
 	@new=$@.new.$$$$; { echo "$(1)$(if $(CLK_PERIOD_PS), CLK_PERIOD_PS=$(CLK_PERIOD_PS))"; sha256sum $(2); } > $$new; \
@@ -247,7 +247,7 @@ $(BUILD)/timing/done: $(BUILD)/timing/inputs.sha256
 
 # layout pictures, drawn by KLayout from the final DEF: cells by unit for the README, and cell and
 # wire density for runs/. RUN_NAME names the run in their titles, and PICTURE_DEF the layout
-# (the ECO's is build/eco1/layout/final.def).
+# (the block's is build/block/layout/final.def).
 RUN_NAME ?= $(notdir $(realpath $(BUILD)))
 CELL_LEFS := $(filter-out %tech_1x_201209.lef,$(GDS_LEFS)) $(ASAP7)/lef/asap7sc7p5t_28_R_1x_220121a.lef
 
@@ -321,19 +321,16 @@ early: $(LAYOUT)/6_dplace.def
 	signoff run $(SIGNOFF_CONFIG) --early $(LAYOUT)/6_dplace.def
 
 # The whole run reads the routed DEF and GDS that [files] names in the configuration.
-# make signoff rebuilds and signs off every level: the frozen layout of release 1.1, the counter
-# ECO of release 1.2 on it, the power recovery of release 1.3 on that (whose views are the hand-off
-# views of the 1.0 GHz block), the 1.1 GHz grade of release 1.4, the compact derivative of
-# release 1.5 and its metal revision of release 1.6. Two lanes run side by side. The sign-off lane
-# runs one whole sign-off at a time, since two of them beside the checks ran out of memory on
-# 47 GB (runs/release-5.rst). The other lane first builds the ECOs (on the build's threads, as
-# release 1.4 did, so that each routes the same), the grade, the derivative and its revision (on
-# 6 threads each) while the 1.1 layout is signed off, and
-# then runs each level's own checks and views once its sign-off has ended, beside the next
-# sign-off. Each level's checks and views go to a log of their own, printed at the end, and are
-# run even where a check fails; each lane runs in a subshell of its own, so that its exit ends only
-# the lane. The inject and special tests run over 300 seeds on the released RTL beside the 1.1
-# checks and on the latency copy beside its own. The end gives each sign-off run's time, thread
+# make signoff rebuilds and signs off the three products of release 1.8: the 1.0 GHz block, the
+# 1.1 GHz grade and the compact derivative, each laid out afresh from its patched copy. It first
+# builds the frozen layout of release 1.1, which every product's frozen check starts from. Two
+# lanes run side by side. The sign-off lane runs one whole sign-off at a time, since two of them
+# beside the checks ran out of memory on 47 GB (runs/release-5.rst). The other lane lays out the
+# grade and the derivative (on 6 threads each) while the block is signed off, then runs the
+# block's benches, mutants and seed sweeps, and then each product's own checks and views once its
+# sign-off has ended, beside the next sign-off. Each lane's output goes to a log of its own,
+# printed at the end, and every step runs even where one fails; each lane runs in a subshell of
+# its own, so that its exit ends only the lane. The end gives each sign-off run's time, thread
 # count and memory.
 # SIGNOFF_FLAGS=--record writes the runs' figures to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
@@ -345,51 +342,41 @@ MEMORY_SAMPLES := $(BUILD)/memory-samples.log
 TIMED = timed() { label=$$1; shift; echo "$$label start $$(date +%s)" >> $(MEMORY_LOG); \
 	/usr/bin/time -a -o $(MEMORY_LOG) -f "$$label: largest process peak %M KB, %e s, exit %x" "$$@"; s=$$?; \
 	echo "$$label end $$(date +%s)" >> $(MEMORY_LOG); return $$s; }
+LANE = lane() { log=$(BUILD)/lane-$$1.log; shift; s=0; for target in "$$@"; do \
+	$(MAKE) --no-print-directory $$target >> $$log 2>&1 || { s=1; echo "== signoff: $$target FAILED" >> $$log; }; \
+	done; return $$s; }
 
-signoff: $(LAYOUT)/final.def $(LAYOUT)/final.gds
-	status=0; rm -f $(MEMORY_LOG) $(MEMORY_SAMPLES) $(BUILD)/lane-*.log; $(TIMED); \
+signoff:
+	status=0; rm -f $(MEMORY_LOG) $(MEMORY_SAMPLES) $(BUILD)/lane-*.log; $(TIMED); $(LANE); \
 	{ while sleep 5; do echo "$$(date +%s) $$(free -m | awk '/^Mem:/ {print $$3}')"; done; } > $(MEMORY_SAMPLES) & sampler=$$!; \
-	$(MAKE) --no-print-directory eco1-source || status=1; \
-	{ $(MAKE) --no-print-directory eco1 && $(MAKE) --no-print-directory eco2 && $(MAKE) --no-print-directory eco3; \
-	  s1=$$?; $(MAKE) --no-print-directory fast; s2=$$?; \
-	  $(MAKE) --no-print-directory compact && $(MAKE) --no-print-directory compact-eco; s3=$$?; \
-	  test $$s1 -eq 0 -a $$s2 -eq 0 -a $$s3 -eq 0; } > $(BUILD)/lane-layouts.log 2>&1 & layouts=$$!; \
-	timed kelvin_aru/j$(THREADS) signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
-	( s=0; $(MAKE) --no-print-directory checks $(FROZEN_CHECK_VARIABLES) || s=1; \
-	  for t in inject-sweep special-sweep; do $(MAKE) --no-print-directory $$t || s=1; done; exit $$s ) \
-	    > $(BUILD)/lane-1.1.log 2>&1 & checks=$$!; \
-	wait $$layouts || status=1; \
-	timed kelvin_aru_eco1/j$(THREADS) $(MAKE) --no-print-directory eco1-signoff || status=1; \
-	wait $$checks || status=1; \
-	( s=0; for t in eco1-checks eco1-handoff eco1-abstract; do $(MAKE) --no-print-directory $$t || s=1; done; exit $$s ) \
-	    > $(BUILD)/lane-1.2.log 2>&1 & checks=$$!; \
-	timed kelvin_aru_eco2/j$(THREADS) $(MAKE) --no-print-directory eco2-signoff || status=1; \
-	wait $$checks || status=1; \
-	( s=0; for t in eco2-checks eco2-handoff eco2-abstract; do $(MAKE) --no-print-directory $$t || s=1; done; exit $$s ) \
-	    > $(BUILD)/lane-1.3.log 2>&1 & checks=$$!; \
+	lane frozen $(LAYOUT)/final.def $(LAYOUT)/final.gds || status=1; \
+	lane block block || status=1; \
+	{ s=0; lane layouts fast compact || s=1; \
+	  lane function block-bench block-mutants mend-tests block-inject-sweep block-special-sweep || s=1; \
+	  exit $$s; } & second=$$!; \
+	timed kelvin_aru_block/j$(THREADS) $(MAKE) --no-print-directory block-signoff || status=1; \
+	wait $$second || status=1; \
+	lane block block-checks block-handoff & second=$$!; \
 	timed kelvin_aru_fast/j$(THREADS) $(MAKE) --no-print-directory fast-signoff || status=1; \
-	wait $$checks || status=1; \
-	( s=0; for t in fast-checks fast-handoff fast-abstract; do $(MAKE) --no-print-directory $$t || s=1; done; exit $$s ) \
-	    > $(BUILD)/lane-1.4.log 2>&1 & checks=$$!; \
+	wait $$second || status=1; \
+	lane fast fast-checks fast-handoff fast-abstract & second=$$!; \
 	timed kelvin_aru_compact/j$(THREADS) $(MAKE) --no-print-directory compact-signoff || status=1; \
-	wait $$checks || status=1; \
-	( s=0; for t in compact-checks compact-handoff; do $(MAKE) --no-print-directory $$t || s=1; done; exit $$s ) \
-	    > $(BUILD)/lane-1.5.log 2>&1 & checks=$$!; \
-	timed kelvin_aru_compact_eco/j$(THREADS) $(MAKE) --no-print-directory compact-eco-signoff || status=1; \
-	wait $$checks || status=1; \
-	( s=0; for t in compact-eco-timing compact-eco-checks compact-eco-handoff compact-eco-abstract; do \
-	      $(MAKE) --no-print-directory $$t || s=1; done; exit $$s ) \
-	    > $(BUILD)/lane-1.6.log 2>&1 & checks=$$!; \
-	timed kelvin_aru_eco3/j$(THREADS) $(MAKE) --no-print-directory eco3-signoff || status=1; \
-	wait $$checks || status=1; \
-	( s=0; for t in eco3-timing eco3-checks eco3-handoff eco3-abstract eco3-inject-sweep eco3-special-sweep; do \
-	      $(MAKE) --no-print-directory $$t || s=1; done; exit $$s ) \
-	    > $(BUILD)/lane-1.7.log 2>&1 || status=1; \
-	for level in layouts 1.1 1.2 1.3 1.4 1.5 1.6 1.7; do echo "== signoff: lane $$level ($(BUILD)/lane-$$level.log)"; \
+	wait $$second || status=1; \
+	lane compact compact-bench compact-mutants compact-checks compact-handoff compact-inject-sweep \
+	    compact-special-sweep || status=1; \
+	for level in frozen block layouts function fast compact; do echo "== signoff: lane $$level ($(BUILD)/lane-$$level.log)"; \
 	    cat $(BUILD)/lane-$$level.log; done; \
 	kill $$sampler; echo "== signoff: memory of each sign-off run"; \
 	$(PYTHON) scripts/memory_peaks.py --runs $(MEMORY_LOG) --samples $(MEMORY_SAMPLES) || status=1; \
 	echo "== signoff: exit status $$status"; \
+	exit $$status
+
+# The release run applies the release bars to each product, in folders of their own.
+release:
+	status=0; \
+	for target in block-release fast-release compact-release; do \
+	    $(MAKE) --no-print-directory $$target || status=1; \
+	done; \
 	exit $$status
 
 # simulation
@@ -451,8 +438,8 @@ model:
 
 # continuous integration
 # The unit testbenches take about eleven minutes and run outside CI, with make unit.
-CI_STEPS := signoff-function eco1-function eco2-function fast-function compact-function compact-eco-function eco3-function bench-sim eco1-bench \
-            compact-eco-bench eco3-bench model-test synth place equivalence early check-floorplan
+CI_STEPS := signoff-function block-function fast-function compact-function bench-sim block-bench compact-bench \
+            mend-tests model-test synth place equivalence early check-floorplan
 
 ci:
 	@passed=0; failed=0; \
@@ -478,12 +465,10 @@ clean:
 include mk/checks.mk
 include mk/access.mk
 include tools/eco.mk
-include mk/eco.mk
-include mk/eco2.mk
+include mk/sources.mk
+include mk/block.mk
 include mk/fast.mk
 include mk/compact.mk
-include mk/compact_eco.mk
-include mk/eco3.mk
 include mk/seeds.mk
 
 FORCE:

@@ -1,4 +1,4 @@
-# Compact derivative (release 1.5)
+# Compact derivative (release 1.8)
 
 COMPACT := $(BUILD)/compact
 COMPACT_LAYOUT := $(COMPACT)/layout
@@ -7,10 +7,10 @@ COMPACT_GRADE_TCL := flow/grades/compact.tcl
 COMPACT_SIGNOFF_RUN := $(BUILD)/signoff/kelvin_aru_compact
 COMPACT_THREADS := 6
 COMPACT_GRADE_FILES := flow/grades/spares.tcl flow/grades/compact_bumps.csv
-COMPACT_MAKE = $(MAKE) --no-print-directory BUILD=$(COMPACT) DESIGN_JSON=$(ECO)/design.json \
+COMPACT_MAKE = $(MAKE) --no-print-directory BUILD=$(COMPACT) DESIGN_JSON=$(COMPACT_DESIGN) \
                GRADE_TCL=$(COMPACT_GRADE_TCL) GRADE_FILES="$(COMPACT_GRADE_FILES)" THREADS=$(COMPACT_THREADS)
 
-.PHONY: compact compact-synth compact-synth-same compact-place compact-cts compact-groute compact-route compact-signoff \
+.PHONY: compact compact-synth compact-place compact-cts compact-groute compact-route compact-signoff \
         compact-checks compact-handoff compact-chain compact-function compact-floorplan compact-worst-paths \
         compact-clock-table compact-picture compact-release spare-table
 
@@ -23,32 +23,27 @@ COMPACT_CHECK_VARIABLES = SIGNOFF_RUN=$(COMPACT_SIGNOFF_RUN) HANDOFF=$(COMPACT)/
     BUMP_TABLE=flow/grades/compact_bumps.csv EXTRA_CHECKS=spare-table \
     EXTRA_VIEWS=$(COMPACT)/handoff/kelvin_aru_spares.tsv
 
-compact-synth: $(ECO)/design.json
+compact-synth: $(COMPACT_DESIGN)
 	$(COMPACT_MAKE) synth
 
-# The derivative's synthesis is release 1.2's: same script, sources and period.
-compact-synth-same: compact-synth eco1-synth
-	cmp $(ECO)/synth/kelvin_aru.v $(COMPACT)/synth/kelvin_aru.v
-	@echo "compact-synth-same: the derivative's netlist equals the 1.2 synthesis"
-
 # placed timing, for judging a change at placement
-compact-place: $(ECO)/design.json
+compact-place: $(COMPACT_DESIGN)
 	$(COMPACT_MAKE) place timing
 
-compact-cts: $(ECO)/design.json
+compact-cts: $(COMPACT_DESIGN)
 	$(COMPACT_MAKE) cts
 
-compact-groute: $(ECO)/design.json
+compact-groute: $(COMPACT_DESIGN)
 	$(COMPACT_MAKE) $(COMPACT_LAYOUT)/8_groute.odb
 
-compact-route: $(ECO)/design.json
+compact-route: $(COMPACT_DESIGN)
 	$(COMPACT_MAKE) route
 
-compact: $(ECO)/design.json
+compact: $(COMPACT_DESIGN)
 	$(COMPACT_MAKE) $(COMPACT_LAYOUT)/final.def $(COMPACT_LAYOUT)/final.gds final-timing
 
-# whole sign-off of the derivative, whose frozen check starts from the 1.2 layout
-compact-signoff: compact $(ECO_LAYOUT)/final.def
+# whole sign-off of the derivative, whose frozen check starts from the 1.1 layout
+compact-signoff: compact $(LAYOUT)/final.def
 	signoff run $(COMPACT_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS)
 
 compact-checks: compact
@@ -64,12 +59,12 @@ compact-clock-table: compact
 	$(COMPACT_MAKE) clock-table $(COMPACT_CHECK_VARIABLES) CLOCK_TABLE=doc/clock_arrival_compact.rst RUN_NAME=$(RUN_NAME)
 
 # floorplan and scan targets held against the derivative's placed design
-compact-floorplan: $(ECO)/design.json
+compact-floorplan: $(COMPACT_DESIGN)
 	$(COMPACT_MAKE) place
 	$(PYTHON) scripts/check_floorplan.py --def $(COMPACT_LAYOUT)/6_dplace.def --netlist $(COMPACT_LAYOUT)/6_dplace.v \
 	    --bumps flow/grades/compact_bumps.csv $(addprefix --settings ,$(COMPACT_SETTINGS))
 
-# The derivative's part of make signoff once the 1.2 layout is built: sign-off, checks and views
+# The derivative's part of make signoff once the 1.1 layout is built: sign-off, checks and views
 compact-chain:
 	status=0; \
 	$(MAKE) --no-print-directory compact-signoff || status=1; \
@@ -78,13 +73,13 @@ compact-chain:
 	exit $$status
 
 # the derivative's configuration, design and bench checks, for CI
-compact-function: $(ECO)/design.json
+compact-function: $(COMPACT_DESIGN)
 	signoff validate $(COMPACT_CONFIG)
 	signoff run $(COMPACT_CONFIG) --only design,bench -j $(THREADS) --out $(BUILD)/signoff-compact-function
 
-# The release run of release 1.5 applies the release bars to the derivative on the same build, in
-# a folder of its own so that the whole run's reports stay for the views.
-compact-release: compact
+# The release run applies the release bars to the derivative on the same build, in a folder of
+# its own so that the whole run's reports stay for the views.
+compact-release: compact $(LAYOUT)/final.def
 	signoff run $(COMPACT_CONFIG) --release -j $(THREADS) --out $(BUILD)/signoff-release-compact
 
 # picture of the derivative's cells by unit
@@ -105,3 +100,17 @@ spare-table: $(SPARE_INPUTS) $(SPARE_USED)
 $(HANDOFF)/kelvin_aru_spares.tsv: $(SPARE_INPUTS) $(SPARE_USED)
 	@mkdir -p $(@D)
 	$(PYTHON) scripts/spare_table.py --def $(FINAL_DEF) --chains $(SCAN_CHAINS) $(SPARE_FLAGS) --out $@
+
+# the derivative's benches
+# Unit benches (the halt cause bench among them), the admission bench at both lane counts with its
+# listed misses, the port-level benches of the two mends, and the top-level runs in both simulators
+compact-bench: $(COMPACT_DESIGN)
+	bash $(COMPACT_SOURCE)/src/tests/unit/run_infra.sh
+	UNIT_LANES="16 8" UNIT_MISSES=eco/unit/misses.tsv bash eco/unit/run.sh $(COMPACT_SOURCE)/src $(COMPACT)/unit
+	bash eco/unit/run_top.sh $(COMPACT_SOURCE)/src $(COMPACT)/top
+	bash $(COMPACT_SOURCE)/src/tests/bench/run.sh
+	$(MAKE) --no-print-directory bench-sim DESIGN_JSON=$(COMPACT_DESIGN) BUILD=$(COMPACT)
+
+# Every mutant of the halt cause logic must fail a run of the derivative's benches.
+compact-mutants: $(COMPACT_DESIGN)
+	MUTANT_DIR=$(COMPACT)/mutants JOBS=4 bash eco/mutate_halt_cause.sh $(COMPACT_SOURCE)/src

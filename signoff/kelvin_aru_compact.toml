@@ -1,13 +1,12 @@
-# Kelvin-ARU sign-off, compact derivative (release 1.5)
+# Kelvin-ARU sign-off, compact derivative (release 1.8)
 
 include = ["signoff/kelvin_aru.limits.toml", "signoff/kelvin_aru_compact.limits.toml",
            "signoff/compact_power_sources.toml", "signoff/kelvin_aru.common.toml"]
-design = "$build/eco1/design.json"
+design = "$build/source/compact/design.json"
 
 [vars]
 build = "build"
 
-# The derivative's synthesis equals release 1.2's (make compact-synth-same).
 [files]
 synth = "$build/compact/synth/kelvin_aru.v"
 def = "$build/compact/layout/final.def"
@@ -32,8 +31,13 @@ workload = "+test=workload"
 committed = "signoff/compact_power_sources.toml"
 built = "$build/compact/layout/power_sources.toml"
 
-# The same ports and pin order as the layout of release 1.2; the outline and the pin positions
-# are new, so pins, outline and the M8/M9 shapes are not kept.
+# The same ports and pin order as the frozen layout of release 1.1; the outline and the pin
+# positions are the derivative's own, so pins, outline and the M8/M9 shapes are not kept.
 [frozen]
-start = "$build/eco1/layout/final.def"
+start = "$build/layout/final.def"
 keep = ["ports", "pin_order"]
+
+# The verdict latency bound over every bench run (doc/plan.rst, Verdict latency fix)
+[[goal]]
+figure = "bench_max_verdict_latency_cycles"
+max = 24

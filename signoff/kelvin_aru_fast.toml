@@ -1,8 +1,8 @@
-# Kelvin-ARU sign-off, 1.1 GHz speed grade (release 1.4)
+# Kelvin-ARU sign-off, 1.1 GHz speed grade (release 1.8)
 
 include = ["signoff/kelvin_aru.limits.toml", "signoff/kelvin_aru_fast.limits.toml", "signoff/power_sources.toml",
            "signoff/kelvin_aru.common.toml"]
-design = "$build/eco1/design.json"
+design = "$build/source/block/design.json"
 
 [vars]
 build = "build"
@@ -33,9 +33,15 @@ workload = "+test=workload +period_ns=0.909"
 committed = "signoff/power_sources.toml"
 built = "$build/fast/layout/power_sources.toml"
 
-# A drop-in for the layout of release 1.2 at the chip top: the same ports, pin shapes, pin order,
-# outline and M8/M9 grid. The inside is laid out afresh, so no cell, net or tree is kept.
+# A drop-in for the 1.0 GHz block at the chip top: the ports, pin shapes, pin order, outline and
+# M8/M9 grid of the frozen layout of release 1.1. The inside is laid out afresh, so no cell, net or
+# tree is kept.
 [frozen]
-start = "$build/eco1/layout/final.def"
+start = "$build/layout/final.def"
 keep = ["ports", "pins", "pin_order", "outline"]
 layers = ["M8", "V8", "M9"]
+
+# The verdict latency bound over every bench run (doc/plan.rst, Verdict latency fix)
+[[goal]]
+figure = "bench_max_verdict_latency_cycles"
+max = 24
