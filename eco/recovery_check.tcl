@@ -14,7 +14,7 @@ foreach name {ODB_IN SPEF_IN BEFORE SWAPS FLOOR ODB_OUT REVERTS_OUT} {
 }
 set floor $::env(FLOOR)
 
-# The 1.2 slacks are written to 1 fs, so a slack that equals one reads up to half of that lower.
+# The start slacks are written to 1 fs, so a slack that equals one reads up to half of that lower.
 set resolution 0.001
 set delay [expr {$corner eq "ss" ? "max" : "min"}]
 
@@ -24,7 +24,7 @@ read_db $::env(ODB_IN)
 read_routed_timing [expr {$mode eq "func" ? $sdc_func : $sdc_shift}] $::env(SPEF_IN)
 sta::set_delay_calc_incremental_tolerance 0.0
 
-# Read the 1.2 slacks and the swaps
+# Read the start slacks and the swaps
 set before [dict create]
 set handle [open $::env(BEFORE)]
 while {[gets $handle line] >= 0} {
@@ -42,7 +42,7 @@ while {[gets $handle line] >= 0} {
   dict set original $name $from
 }
 close $handle
-puts "recovery_check: $mode $corner: [dict size $before] endpoints of 1.2, [dict size $original] swaps, floor $floor ps"
+puts "recovery_check: $mode $corner: [dict size $before] endpoints of the start, [dict size $original] swaps, floor $floor ps"
 
 # Endpoints under their bound
 proc failing {} {
@@ -88,7 +88,7 @@ proc slew_drivers {} {
 # Undo the swaps that drive a pin over the slew guard
 # A higher threshold drives more slowly, so a swapped cell on a long net can break the limit of
 # 320 ps that sign-off holds every pin to. The guard stands 20 ps under it, for the difference
-# between the timers. Pins over the guard behind an unswapped driver are release 1.2's own.
+# between the timers. Pins over the guard behind an unswapped driver are the start's own.
 set_max_transition 300 [current_design]
 set reverted {}
 for {set round 1} {$round <= 20} {incr round} {
@@ -108,8 +108,8 @@ if {[llength [slew_drivers]]} {
 }
 
 # Undo the swaps on the worst path of each failing endpoint
-# Every register and macro endpoint must keep min(FLOOR, its 1.2 slack). Where one falls under,
-# each swapped cell on its worst path goes back to its 1.2 flavour, and the endpoints are timed
+# Every register and macro endpoint must keep min(FLOOR, its start slack). Where one falls under,
+# each swapped cell on its worst path goes back to its start flavour, and the endpoints are timed
 # again, until none falls under.
 for {set round 1} {$round <= 20} {incr round} {
   set found [failing]
@@ -144,7 +144,7 @@ foreach entry $reverted {
   puts $out [format "%s\t%s\t%s\t%s\t%s\t%.3f" $name $master ${mode}_$corner $reason $pin $value]
 }
 close $out
-puts "recovery_check: $mode $corner: [llength $reverted] cells back to their 1.2 flavour"
+puts "recovery_check: $mode $corner: [llength $reverted] cells back to their start flavour"
 puts [format "recovery_check: $mode $corner: worst %s slack %.3f ps" $delay [expr {[sta::worst_slack_cmd $delay] * 1e12}]]
 write_db $::env(ODB_OUT)
 write_def [file rootname $::env(ODB_OUT)].def

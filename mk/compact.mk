@@ -12,7 +12,7 @@ COMPACT_MAKE = $(MAKE) --no-print-directory BUILD=$(COMPACT) DESIGN_JSON=$(COMPA
 
 .PHONY: compact compact-synth compact-place compact-cts compact-groute compact-route compact-signoff \
         compact-checks compact-handoff compact-chain compact-function compact-floorplan compact-worst-paths \
-        compact-clock-table compact-picture compact-release spare-table
+        compact-clock-table compact-picture compact-release spare-table compact-bench compact-mutants compact-sweep
 
 # The project's checks and views read the derivative's layout, its whole sign-off run, its settings
 # and bump table, hold its starting utilization to at least 60%, check the spare cells and write
@@ -114,3 +114,7 @@ compact-bench: $(COMPACT_DESIGN)
 # Every mutant of the halt cause logic must fail a run of the derivative's benches.
 compact-mutants: $(COMPACT_DESIGN)
 	MUTANT_DIR=$(COMPACT)/mutants JOBS=4 bash eco/mutate_halt_cause.sh $(COMPACT_SOURCE)/src
+
+# back-pressure sweep on the derivative's copy at both lane counts
+compact-sweep: $(COMPACT_DESIGN)
+	cd $(COMPACT_SOURCE)/src && bash tests/bench/sweep.sh $(SWEEP_SEEDS)

@@ -8,8 +8,8 @@ build = "build"
 
 [files]
 synth = "$build/block/synth/kelvin_aru.v"
-def = "$build/block/layout/final.def"
-gds = "$build/block/layout/final.gds"
+def = "$build/block/recovery/final.def"
+gds = "$build/block/recovery/final.gds"
 
 # IR sources, written by the block's power grid stage from the bump table
 [[rebuilt]]
