@@ -356,11 +356,8 @@ event is on ``evt_valid`` in the cycle after, at cycle 15.
 The verdict bound starts at the transfer of the chunk's last beat on the port
 that carries the chunk: ``up_valid`` and ``up_ready`` for step 1 and later,
 ``dma_valid`` and ``dma_ready`` for step 0. It holds whatever ``dn_ready``
-does. The 1.0 GHz block holds it from release 1.7 (sign-off level
-``kelvin_aru_eco3``). The products of releases 1.1 to 1.6, the 1.1 GHz grade
-and the compact derivative included, miss it under some back-pressure
-patterns: over 300 seeds of the back-pressure test 17 exceed it, by up to
-5 cycles (runs/latency-1.rst). The rest of this section describes release 1.7.
+does, on the 1.0 GHz block, the 1.1 GHz grade and the compact derivative
+alike.
 
 Acceptance of a chunk's last beat
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -466,15 +463,14 @@ The step-0 terms are those that the admission testbench measured
 cycle later at ``LANES`` 8 than the beats ahead alone would give, and a
 three-beat step-0 chunk whose last beat is taken while a replay waits is held
 until the cycle after that beat is staged. At ``LANES`` 8 such a chunk can
-therefore reach 25 cycles with a full event queue, one over the bound. Release
-1.7 keeps this miss at ``LANES`` 8. The top-level sweep at ``LANES`` 8 has not
+therefore reach 25 cycles with a full event queue, one over the bound. Every
+product keeps this miss at ``LANES`` 8. The top-level sweep at ``LANES`` 8 has not
 shown it (largest 20 cycles), and ``LANES`` 16 keeps 2 cycles of margin.
 
 ``dn_ready`` acts on the output buffer alone. A beat enters the lanes only
 with an output buffer entry reserved for it. Back pressure therefore lowers
 ``up_ready`` and ``dma_ready`` once the buffer is full, and no beat is lost.
-From release 1.7 it lowers them one beat earlier for a chunk's last beat, as
-described above.
+It lowers them one beat earlier for a chunk's last beat, as described above.
 The testbench reports the three figures as ``beats_per_kilocycle``,
 ``port_latency_cycles`` and ``verdict_latency_cycles``.
 
@@ -803,10 +799,8 @@ Halt cause
 ----------
 
 ``STATUS.HALT_FAILED`` and ``STATUS.HALT_PARITY`` tell you which event halted
-the unit. They exist only in revision 1.6 of the compact derivative, which is
-signed off as ``kelvin_aru_compact_eco``. On the 1.0 GHz block, the 1.1 GHz
-grade and every earlier release, the compact derivative of release 1.5
-included, bits 6:5 of ``STATUS`` are reserved and read 0.
+the unit. They exist only in the compact derivative. On the 1.0 GHz block and
+the 1.1 GHz grade, bits 6:5 of ``STATUS`` are reserved and read 0.
 
 Both fields are written only in the core cycle in which ``STATUS.HALTED``
 goes from 0 to 1. ``HALT_FAILED`` is set when a FAILED event (a flagged
@@ -1066,9 +1060,11 @@ APB reset alone
 
 While the synchronized APB reset is high, ``apb_pready`` stays 0, so the APB
 port accepts no transfer while its logic is in reset. The access in progress
-is abandoned on the APB side. A register write that the
-core side had already performed keeps its effect, and one that it had not
-started is not performed. A write takes a single core cycle and is never
+is abandoned on the APB side. An access that completes after ``presetn``
+falls but before the synchronized APB reset rises completes as it would
+without the reset, with its read data and ``apb_pslverr``. A register write
+that the core side had already performed keeps its effect, and one that it had
+not started is not performed. A write takes a single core cycle and is never
 done in part. Core registers, counters and traffic on the streams and the
 event port are not affected. The first access after the reset, even one that
 starts in the first ``pclk`` cycle after ``presetn`` rises, waits until both

@@ -1256,3 +1256,82 @@ M9 with ``layers``. ``make eco3-timing`` times every endpoint of the layout in
 both modes at SS and FF against release 1.3, prints the two ready registers
 before and after, and lists every endpoint that lost more than 1 ps.
 
+
+Products of release 1.8
+=======================
+
+Release 1.8 mends two faults on every product and lays each product out
+afresh. The 1.0 GHz block, the 1.1 GHz grade and the compact derivative are
+built from patched copies of the frozen RTL, as the ECO levels were, but
+each copy goes through the whole flow of release 1.1 on its own settings, so
+no routed database of an earlier release is needed. The frozen layout of
+release 1.1 is still built, since every product's ``[frozen]`` check starts
+from it.
+
+==================  ========================================================  ==============
+Product             Patches, in order                                         Build folder
+==================  ========================================================  ==============
+1.0 GHz block       counter clear, verdict latency, APB answer, latency        ``build/block``
+                    benches
+1.1 GHz grade       the block's copy                                          ``build/fast``
+Compact derivative  counter clear, halt cause, halt cause benches, verdict    ``build/compact``
+                    latency, APB answer, joined latency benches
+==================  ========================================================  ==============
+
+The copies are made by mk/sources.mk in ``build/source``. The ECO scripts of
+releases 1.2, 1.3, 1.6 and 1.7 (mk/eco.mk, mk/eco2.mk, mk/compact_eco.mk,
+mk/eco3.mk and the scripts in eco/ that only they call) are no longer part
+of the build.
+
+APB answer
+----------
+
+The bridge's reset is the APB reset synchronized into ``clk``, and it rises
+three ``clk`` cycles after ``presetn`` falls. The slave's reset is the same
+reset synchronized into ``pclk`` and rises up to three ``pclk`` cycles after
+it. In that gap the slave can still be waiting for an acknowledge that is
+already in its synchronizer, and it then completes the access with the
+bridge's answer. The released bridge cleared the answer on its reset, so such
+a read returned 0 and such a refused write completed without
+``apb_pslverr``. ``eco/apb_reset.patch`` leaves ``response_rdata`` and
+``response_error`` out of the reset. They are written only when an access is
+answered, in the cycle that ``acknowledge`` rises, so the answer the slave
+samples is always that of its own access, and the crossing entry of both
+registers holds without the reset.
+
+Verdict bound on every product
+------------------------------
+
+The grade and the derivative take the admission rule of the 1.0 GHz block
+(doc/interface.rst, Acceptance of a chunk's last beat) at RTL, through
+``eco/verdict_latency.patch``. On the derivative it follows the halt cause
+patch, whose sequencer hunks it meets with offsets only.
+``eco/compact_latency_bench.patch`` joins the latency benches to the halt
+cause benches. The run list keeps twelve runs, so the back-pressure test at
+seed 1 and the special test run chained behind the two halt cause tests.
+
+Layout
+------
+
+The block keeps release 1.1's floorplan, grid, flavour policy and clock
+tree, the grade and the derivative their own settings of releases 1.4 and
+1.5. The grade's netlist at 909 ps asks for 266 row pairs at 52%, three over
+the frozen outline, and starts at 52.8%. Every product repairs hold in a
+second round of the routed ECO to 10 ps, since the first round times its new
+cells before they are routed. The block then takes release 1.3's power
+recovery by threshold swap (doc/power_recovery.rst) with floors of 36.6 ps
+for setup and 11.6 ps for hold, its first sign-off figures with a guard of
+2 ps.
+
+Targets and sign-off
+--------------------
+
+``signoff/kelvin_aru_block.toml``, ``kelvin_aru_fast.toml`` and
+``kelvin_aru_compact.toml`` include the block's limits unchanged, with the
+grade's period and the derivative's outline, and add the largest verdict
+latency over all bench runs, at most 24 cycles, as a goal. Each ``[frozen]``
+table starts from release 1.1's layout. The block and the grade keep its
+ports, pins, pin order, outline and M8 to M9 grid, and the derivative its
+ports and pin order. The port-level benches ``eco/unit/apb_reset_tb.sv`` and
+``eco/unit/verdict_bound_tb.sv`` run on each copy and, with their failures
+listed, on the released copies (``make mend-tests``).

@@ -88,6 +88,20 @@ eco3-H     latency ECO     func   +2.4     0         n/a / +9.05    0         0 
 eco3-H     latency ECO     shift  +766.6   0         n/a / +9.05    0         0    n/a
 rel-13     latency ECO     func   +2.9     0         n/a / +9.0     0         0    n/a
 rel-13     latency ECO     shift  +766.6   0         n/a / +9.0     0         0    n/a
+block-1    ECO             func   +33.8    0         +26.8 / +9.1   0         0    16,574
+block-1    ECO             shift  +829.6   0         +26.8 / +9.1   0         0    16,574
+block-2    ECO             func   +33.8    0         +28.1 / +10.0  0         0    16,576
+block-2    ECO             shift  +829.6   0         +28.1 / +9.8   0         0    16,576
+block-3    recovery ECO    func   +33.1    0         n/a / +10.3    0         0    n/a
+block-3    recovery ECO    shift  +766.2   0         n/a / +10.0    0         0    n/a
+fast-3     ECO             func   +19.5    0         +25.0 / +8.9   0         0    16,691
+fast-3     ECO             shift  +746.7   0         +25.0 / +8.9   0         0    16,691
+fast-4     ECO             func   +19.0    0         +27.8 / +10.1  0         0    16,700
+fast-4     ECO             shift  +746.7   0         +27.8 / +10.1  0         0    16,700
+compact-4  ECO             func   +26.9    0         +29.7 / +8.5   0         0    16,698
+compact-4  ECO             shift  +819.7   0         +27.4 / +8.5   0         0    16,698
+compact-5  ECO             func   +26.9    0         +29.7 / +10.1  0         0    16,698
+compact-5  ECO             shift  +819.7   0         +27.7 / +10.1  0         0    16,698
 =========  ==============  =====  =======  ========  =============  ========  ===  ========
 
 The fast rows are the 1.1 GHz grade at a period of 909 ps, so their slacks are against 909 ps;
@@ -98,6 +112,10 @@ timed by ``make compact-eco-timing``, which times hold at FF alone.
 The eco3-H rows are run H of runs/eco3-1.rst, the latency patch on release 1.3's routed
 database, timed by ``make eco3-timing`` at SS and FF; the rel-13 rows are the same layout as
 sign-off timed it in signoff-58 (runs/release-9.rst). Neither stage writes a design area.
+The block, fast-3 to fast-4 and compact-4 to compact-5 rows are the three products of release
+1.8, each laid out afresh from its patched copy (runs/products-1.rst); their rows come from the
+flow's routed timing (``final-timing``). block-3 is block-2 after the power recovery, timed by the
+stage's own check, which times register and macro endpoints at SS for setup and at FF for hold.
 
 The placed rows come from ``make timing``. place-1 kept only its worst negative slack, so its
 functional setup slack is known to be non-negative but not its value. place-3 is the placement
@@ -237,3 +255,6 @@ netlist of a later state of the RTL, with no change to the layout scripts.
 - ``release-9.rst``: release 1.7.1, ``make signoff`` from a clean checkout (rel-13, every level),
   the latency level's failure there (signoff-57) traced to the RVT views that its synthesis took
   from the patch proof, its sign-off after the fix (signoff-58) and the release run.
+- ``products-1.rst``: the three products of release 1.8 laid out afresh, the hold that their
+  first layouts left under 9 ps at FF (signoff-59), the second hold round, the block's power
+  recovery and the development sign-off runs with ``--record`` (signoff-60 to signoff-63).
