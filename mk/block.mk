@@ -53,7 +53,9 @@ BLOCK_START_SLACKS := $(foreach session,$(BLOCK_SESSIONS),$(BLOCK_RECOVERY)/star
 
 .PHONY: block-recovery
 
-block-recovery: $(BLOCK_RECOVERY)/final.def $(BLOCK_RECOVERY)/final.gds
+# The extraction is made here too, since the block's checks and views read it from a make of the
+# block's own folder, which has no rule for it.
+block-recovery: $(BLOCK_RECOVERY)/final.def $(BLOCK_RECOVERY)/final.gds $(BLOCK_RECOVERY)/12_checked.spef
 
 define block_start_session
 $(BLOCK_RECOVERY)/start_$(1).tsv: $(BLOCK_LAYOUT)/9_eco.def $(BLOCK_LAYOUT)/9_eco.spef scripts/endpoint_slacks.tcl $(SDC_FUNC) $(SDC_SHIFT)
