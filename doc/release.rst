@@ -2,16 +2,86 @@
 Kelvin-ARU release notes
 ==========================
 
-Release 1.7.1 hands Kelvin-ARU to chip integration as a hard block,
+Release 1.8 hands Kelvin-ARU to chip integration as a hard block,
 ``kelvin_aru``, with 14 SRAM macros inside, in three products: the 1.0 GHz
-block, 219.51 by 146.34 um, with the verdict latency fix on release 1.3's
-layout, the 1.1 GHz grade of release 1.4 on the same outline with the
-function of release 1.2, and the compact derivative, 204.12 by 136.08 um at
-1.0 GHz, in the metal revision of release 1.6. Each is signed off in the
+block, 219.51 by 146.34 um, the 1.1 GHz grade on the same outline, and the
+compact derivative, 204.12 by 136.08 um at 1.0 GHz. Each is signed off in the
 functional mode at its core clock and in scan shift at 100 MHz, at the SS, TT
 and FF corners of the ASAP7 kit. The integration notes (doc/integration.rst)
 give the clock, port, reset, supply and margin rules that go with the views,
-how to choose a grade and what the derivative and its revision need.
+how to choose a grade and what the derivative needs.
+
+Release 1.8
+===========
+
+Release 1.8 mends two faults on every product, and lays each product out
+afresh from its patched copy (doc/plan.rst, Products of release 1.8).
+
+* APB reset alone. The core side of the APB bridge cleared its answer on the
+  APB reset, which reaches it three ``clk`` cycles after ``presetn`` falls,
+  while the APB side is reset up to three ``pclk`` cycles later and could still
+  complete the access in between. A read then returned 0 and a refused write
+  completed without ``apb_pslverr``. The answer is now left by the reset, so
+  an access in that window completes with its data and its error response,
+  or is abandoned (doc/interface.rst, APB reset alone). Every product of
+  earlier releases has the fault.
+* Verdict bound on the grade and the derivative. Their sequencer was that of
+  release 1.2, which accepted a chunk's last beat behind a held upstream chunk
+  or without output entries for it. With a link that holds an upstream chunk,
+  a step-0 chunk's verdict came 97 cycles after its last beat, and under back
+  pressure up to 118. Both products now have the admission rule that the
+  1.0 GHz block has had since release 1.7, and the 24-cycle bound holds on
+  every product.
+
+The block takes release 1.3's power recovery on its new layout, and every
+product repairs hold in a second round of the routed ECO, so that sign-off
+reads at least 9.7 ps at FF. The ECO scripts of releases 1.2, 1.3, 1.6 and
+1.7 stay in the tree outside the build and run at ``b84f502``, where
+``make signoff`` rebuilds those releases.
+
+Figures
+-------
+
+From the development sign-off runs with ``--record`` (runs/products-1.rst),
+which the release build repeats (runs/release-10.rst). Power, leakage and IR
+drop rest on the SRAM views and are estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Figure
+     - 1.0 GHz block (signoff-63)
+     - 1.1 GHz grade (signoff-61)
+     - Compact derivative (signoff-62)
+   * - Setup at SS, func and shift
+     - +36.6 ps, +766.2 ps
+     - +19.9 ps, +746.7 ps
+     - +27.7 ps, +819.8 ps
+   * - Hold at FF
+     - +9.7 ps
+     - +9.9 ps
+     - +10.1 ps
+   * - Workload power at SS; leakage
+     - 97.09 mW; 2.37 mW
+     - 104.86 mW; 3.24 mW
+     - 99.49 mW; 2.91 mW
+   * - Static drop at workload power
+     - 2.16%
+     - 2.32%
+     - 1.78%
+   * - Synthesized cells
+     - 59,845
+     - 61,650
+     - 59,436
+   * - Verdict latency, workload; largest over the bench runs
+     - 17; 17 cycles
+     - 17; 17 cycles
+     - 17; 17 cycles
+
+Against release 1.7.1 the block draws 0.45 mW less and keeps 33.7 ps more of
+setup, the grade 0.10 mW more (release 1.4: 104.76 mW) and the derivative
+0.08 mW less (release 1.6: 99.57 mW).
 
 Release 1.7.1
 =============
@@ -715,6 +785,18 @@ the 1.0 GHz block.
 
 Open items
 ==========
+
+Release 1.8 leaves these open or unchecked:
+
+- At ``LANES`` 8, which no product uses, the admission testbench keeps its two listed misses (a three-beat step-0 chunk taken while a replay waits enters the lanes 6 cycles after its last beat, 25 cycles by the sums with a full event queue), and the back-pressure sweep (``make block-sweep LANES=8``, ``compact-sweep LANES=8``) fails its ``stall_last`` test on the test's own watchdog of 60,000 cycles. That test was still making progress there (largest latency 19 cycles when it stopped), since at half the lane width its streams take twice as long; its other 300 seeds and tests pass, with a largest latency of 20 cycles.
+- The mutant ``up_single_one_short`` of the latency fix survives on the block's copy, as in release 1.7.1 (``make block-mutants``: 32 of 34 killed, ``taken_queued_chunk`` proved equivalent at both lane counts).
+- The port-level ``backpressure`` test reaches 17 cycles on the products' copies, under the worst-case sums of doc/interface.rst (22 cycles at ``LANES`` 16); those terms rest on the admission testbench and on the structure of the RTL, not on a proof.
+- The APB answer is exercised by ``eco/unit/apb_reset_tb.sv`` alone. The top-level benches, sign-off's bench and its gate-level runs do not reach the window between the fall of ``presetn`` and the APB side's own reset, so sign-off's mutants of the bridge do not see it either.
+- The derivative's bench runs twelve runs with the halt cause and latency tests joined: the back-pressure test at seed 1 and the special test run chained behind the two halt cause tests, and the special test there takes seed 1 in place of the released run's unseeded draw.
+- The admission testbench leaves the derivative's four halt cause ports of the sequencer unconnected, and the halt cause unit testbench leaves the latency fix's five new sequencer ports open. Neither set feeds the logic that the bench checks.
+- The power recovery's floors come from the block's first sign-off (signoff-60) with a guard of 2 ps. The check holds register and macro endpoints to them, and shift setup falls from +829.7 to +766.2 ps within the floor.
+- The grade starts at 52.8% utilization, three row pairs over what its netlist asks for at 52% on the frozen outline.
+- DRC is sampled, there are no antenna rules, ``rtl`` leaves some compare points on random cycles, and the SRAM figures, power and drop are estimates, as in every release.
 
 The verdict latency level of releases 1.7 and 1.7.1 leaves these open or unchecked:
 

@@ -364,3 +364,65 @@ seen to fail on a bad input: ``check_floors.py`` on the stage's output before
 the endpoint check existed, and the models' power read-back on a power run
 with 2 mW taken off (runs/power-1.rst).
 
+
+Release 1.8 products
+====================
+
+The three products of release 1.8 run the benches of the sections above on
+their own copies in ``build/source``: the 1.0 GHz block and the 1.1 GHz grade
+the block's copy, the compact derivative its own. ``make block-bench`` and
+``make compact-bench`` run each copy's unit testbenches, the admission
+testbench at both lane counts with its two listed misses at ``LANES`` 8, the
+port-level testbenches below, the twelve top-level runs in Verilator and the
+same runs in the four-state simulator. ``make block-mutants`` runs the
+verdict latency mutants on the block's copy and ``make compact-mutants`` the
+halt cause mutants on the derivative's. ``block-inject-sweep``,
+``block-special-sweep``, ``compact-inject-sweep`` and
+``compact-special-sweep`` run the seed sweeps with
+``eco/verdict_latency_seed_misses.tsv``, and ``block-sweep`` and
+``compact-sweep`` the back-pressure test at 300 seeds. The targets that the
+sections above name for releases 1.2 to 1.7 run at ``b84f502``.
+
+The derivative's copy joins the halt cause and latency benches in
+``eco/compact_latency_bench.patch``. Its run list keeps twelve runs, so the
+back-pressure test at seed 1 and the special test run chained behind the two
+halt cause tests (``+then``), and the special test there takes seed 1 in place
+of the released run's unseeded draw.
+
+Two port-level testbenches drive ``kelvin_aru`` through its ports alone, and
+``eco/unit/run_top.sh`` runs them on a copy. ``eco/unit/apb_reset_tb.sv``
+lets ``presetn`` fall at every 1 ns from 5 ns before to 74 ns after the setup
+phase of an access, for 45 ns, at four phases of ``clk`` against ``pclk``.
+The ``read`` test reads ``RING_SIZE`` (5). The ``refused_write`` test writes
+``CHUNK_SIZE`` with ``apb_pstrb`` 4'h5 and 4'h9, ``STATUS``, ``CHUNK_SIZE``
+= 0 and 0x4FC. A completed read must return 5 with ``apb_pslverr`` low, a
+completed refused write must have ``apb_pslverr`` high, and an abandoned
+access is allowed. Each kind must both complete and be abandoned somewhere in
+the sweep, and ``RING_SIZE`` must read 5 after every reset.
+``eco/unit/verdict_bound_tb.sv`` tracks every chunk by its id and checks its
+verdict within 24 cycles of its last beat's transfer on the port that carries
+it. ``held_link`` repeats a link that holds an upstream chunk for about 80
+cycles while a one-beat step-0 chunk of the next round is accepted, once with
+the DMA pausing before the held chunk and once without. ``backpressure``
+draws ``dn_ready``, ``up_valid`` and DMA gaps at random over 240 phases of
+ring and chunk sizes.
+
+``make mend-tests`` runs both on the released copies, where they fail as
+listed (``eco/unit/released_misses.tsv``, ``released_block_misses.tsv``), and
+fails if a listed test passes:
+
+==========================  ==========================  =====================  ====================
+Copy                        ``apb_reset``               ``held_link``          ``backpressure``
+==========================  ==========================  =====================  ====================
+Release 1.2 function        67 of 260 reads return 0,   97 cycles              408 of 4,073 chunks
+(grade of 1.4, derivative   335 of 1,300 refused                               over 24, worst 118
+of 1.5)                     writes without PSLVERR
+Derivative revision 1.6     the same                    97 cycles              the same
+1.0 GHz block, 1.7.1        the same                    16 cycles              worst 17
+Products of release 1.8     none                        16 cycles              worst 17
+==========================  ==========================  =====================  ====================
+
+The backpressure test's random draw reaches 17 cycles on the mended copies,
+under the worst-case sums of doc/interface.rst (22 at ``LANES`` 16), so it
+shows the bound kept in the cases it draws but does not reach the worst case.
+The admission testbench covers those terms.
