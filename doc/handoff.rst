@@ -2,23 +2,62 @@
 Hand-off views and project checks
 =================================
 
-Kelvin-ARU goes to chip integration as a hard block. From release 1.3 the block is the power
-recovery layout, and ``make handoff`` (``make eco2-handoff``) builds its views in
-``build/handoff/`` from ``build/eco2/layout/final.def`` and ``final.gds``, its extraction, and
-the IR data and workload activity that its whole sign-off run leaves in
-``build/signoff/kelvin_aru_eco2/``. ``make eco1-handoff`` builds the views of the 1.2 layout in
-``build/eco1/handoff/``, and ``make signoff`` writes those of the 1.1 layout into
-``build/frozen/handoff/``. Every view is rebuilt when the layout changes, and none of them is
-committed. ``make eco2-checks`` runs the project's checks below on the 1.3 layout, and ``make
-eco2-abstract`` fails unless its LEF and bump view equal the 1.1 ones.
+Kelvin-ARU goes to chip integration as a hard block in three products. Each
+has its own sign-off configuration, build folder and views. The views are
+built from the product's routed layout and its extraction, and from the IR
+data and workload activity that the product's whole sign-off run leaves in
+its folder under ``build/signoff/``.
 
-From release 1.4 the 1.1 GHz grade has views of its own: ``make fast-handoff`` builds them in
-``build/fast/handoff/`` from ``build/fast/layout/final.def``, its extraction and the grade's whole
-sign-off run in ``build/signoff/kelvin_aru_fast/``, with the constraints at the grade's period
-(``CLK_PERIOD_PS`` = 909), so that the SDCs state ``clk`` at 909 ps and the functional models carry
-the workload's energy per cycle at that period. ``make fast-checks`` runs the same checks on the
-grade, with its starting utilization reported as its netlist gives it, and ``make fast-abstract``
-fails unless its LEF and bump view equal the 1.1 ones.
+.. list-table::
+   :header-rows: 1
+   :widths: 16 30 30 24
+
+   * - Product
+     - Sign-off configuration and run folder
+     - Layout
+     - Views and make targets
+   * - 1.0 GHz block
+     - ``signoff/kelvin_aru_block.toml``, ``build/signoff/kelvin_aru_block/``
+     - ``build/block/recovery/final.def`` and ``final.gds``, after the power
+       recovery, with the extraction ``12_checked.spef``
+     - ``build/block/handoff/``, ``make block-handoff``, ``make block-checks``
+   * - 1.1 GHz grade
+     - ``signoff/kelvin_aru_fast.toml``, ``build/signoff/kelvin_aru_fast/``
+     - ``build/fast/layout/final.def`` and ``final.gds``, with the extraction
+       ``9_eco.spef``
+     - ``build/fast/handoff/``, ``make fast-handoff``, ``make fast-checks``,
+       ``make fast-abstract``
+   * - Compact derivative
+     - ``signoff/kelvin_aru_compact.toml``, ``build/signoff/kelvin_aru_compact/``
+     - ``build/compact/layout/final.def`` and ``final.gds``, with the
+       extraction ``9_eco.spef``
+     - ``build/compact/handoff/``, ``make compact-handoff``, ``make
+       compact-checks``
+
+A product's views need its layout and its whole sign-off run (``make
+block-signoff``, ``fast-signoff`` or ``compact-signoff``). ``make signoff``
+builds and signs off the three products and runs each product's checks and
+views beside the next sign-off. In the development build of release 1.8 the
+views come from signoff-63 on layout block-3, signoff-61 on fast-4 and
+signoff-62 on compact-5. Every view is rebuilt when its layout changes, and
+none of them is committed. ``make checks`` and ``make views`` are the generic
+targets that the product targets call with the product's folders and
+settings, so run them through the product targets.
+
+The products differ in a few settings of their checks and views:
+
+* The block's checks read the layout after the power recovery, whose RVT
+  cells the views take with the LVT and SLVT ones.
+* The grade's checks and views take the constraints at its period
+  (``CLK_PERIOD_PS`` = 909), so that the SDCs state ``clk`` at 909 ps and the
+  functional models carry the workload's energy per cycle at that period. Its
+  starting utilization is reported as its netlist gives it on the frozen
+  outline. ``make fast-abstract`` fails unless its LEF and bump view equal
+  the 1.0 GHz block's, so it needs the block's views first.
+* The derivative's checks take its own settings and bump table
+  (``flow/grades/compact_bumps.csv``), hold its starting utilization to at
+  least 60% and add the spare cell check, and its views add the spare cell
+  table.
 
 Views
 =====
@@ -33,7 +72,8 @@ Views
      - Copy of the final GDS. The SRAM macros are black boxes with their LEF pins.
    * - ``kelvin_aru.lef``
      - Abstract with the signal pins, the supply pins and every used layer blocked over the die,
-       except the RVT implants, so that the view stays that of release 1.1
+       except the RVT implants, so that the 1.0 GHz block, whose power recovery places RVT
+       cells, gives the same view as the grade
    * - ``kelvin_aru_ss.lib``, ``_tt.lib``, ``_ff.lib``
      - Functional timing models at SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C)
    * - ``kelvin_aru_shift_ss.lib``, ``_tt.lib``, ``_ff.lib``
@@ -49,6 +89,8 @@ Views
      - Bump view
    * - ``kelvin_aru_ir.png``, ``kelvin_aru_ir.csv``
      - Static IR drop map at 1.25 times the peak-workload power
+   * - ``kelvin_aru_spares.tsv``
+     - Spare cell table, compact derivative only
 
 Timing models
 -------------
@@ -95,8 +137,9 @@ form of holding ``scan_en`` high stops the writer.
 Bump view
 ---------
 
-``kelvin_aru.bumps`` is written by ``scripts/write_bump_view.py`` from ``flow/bumps.csv``, the
-same table that feeds the power grid and the IR sources. It is plain text with one record a line,
+``kelvin_aru.bumps`` is written by ``scripts/write_bump_view.py`` from the product's bump table
+(``flow/bumps.csv``, or ``flow/grades/compact_bumps.csv`` for the derivative), the same table that
+feeds the power grid and the IR sources. It is plain text with one record a line,
 lengths in um from the southwest corner of the die, and comments after ``#``.
 
 .. list-table::
@@ -140,9 +183,10 @@ The map is a view only. Sign-off judges the drop against its limit.
 Project checks
 ==============
 
-The checks below cover the targets that the sign-off command does not measure. ``make checks``
-runs all of them on the final layout and ends with a count of passed and failed checks, and each
-one also runs alone by its make target. Each prints its progress and ends with a PASS or FAIL line
+The checks below cover the targets that the sign-off command does not measure. ``make
+block-checks``, ``fast-checks`` and ``compact-checks`` run all of them on the product's final
+layout and end with a count of passed and failed checks. Each check also runs alone by its make
+target, given the product's folders as the product target gives them. Each prints its progress and ends with a PASS or FAIL line
 and the matching exit code. A check whose input is missing or cannot be read fails.
 
 .. list-table::
@@ -158,7 +202,7 @@ and the matching exit code. A check whose input is missing or cannot be read fai
      - ``check-slvt``
      - ``final.def``
    * - Starting and final utilization
-     - 52% at the start
+     - 52% at the start; the grade as its netlist gives it, the derivative at least 60%
      - ``check-utilization``
      - ``3_scan.def``, ``final.def``
    * - Clock insertion and skew of ``clk``
@@ -181,6 +225,10 @@ and the matching exit code. A check whose input is missing or cannot be read fai
      - one cell at every signal port, within 10 um of its pin
      - ``port-cells``
      - ``final.def``
+   * - Outline and pins
+     - 3:2 outline, every pin on its edge and layer, supply pins on the bumps
+     - ``outline-pins``
+     - ``final.def``, the bump table
    * - Hand-off constraints
      - no warning; port slacks within 1 ps
      - ``handoff-sdc``
@@ -203,10 +251,6 @@ and the matching exit code. A check whose input is missing or cannot be read fai
      - every group whole, placed and tied; every spare flop on a core chain on ``clk``'s tree
      - ``spare-table``
      - ``final.def``, ``scan_chains_ordered.txt``, ``flow/grades/spares.tcl``
-   * - Mask list, metal revision only
-     - every layer that differs from release 1.5's derivative is a routing metal or via
-     - ``mask-list``
-     - both GDS files, the kit's layer names
 
 SLVT share
    The share of SLVT cells (names ending in ``_SL``) among the standard cells. Taps and endcaps,
@@ -262,6 +306,11 @@ Port cells
    tree roots included. Ports that drive or read no cell are counted and left out. The same check
    runs in CI on the placed layout, where the clock ports have no tree yet and are not judged.
 
+Outline and pins
+   The same script with ``--only outline,pins,bumps`` holds the routed outline to 3:2 with its
+   long side east to west, every pin to the edge and layer of the floorplan's pin rules, and the
+   supply pins to the bumps of the product's bump table.
+
 Timing models
    ``scripts/model_top.py`` writes a top with one instance of the block, and
    ``scripts/time_model.tcl`` times each corner's model there with the hand-off SDC of its mode,
@@ -298,18 +347,10 @@ Spare cells
    views, one row a cell with its instance, cell, place in um, group and, for a flop, its chain
    and position on it.
 
-   For a revision, ``--used`` names the spare cells that it uses (``used_spares.tsv``, which the
-   ECO stage writes). A listed cell must be off its tie net, with its output driving a net, and
-   every other spare must stay tied as above. The table then gains a use column.
-
-Mask list
-   ``scripts/mask_list.py`` compares the revision's GDS with release 1.5's derivative cell by cell
-   and layer by layer: each cell's own shapes and texts, and the placements of other cells in it,
-   a placement that is in one file only counting for every layer that the placed cell holds. It
-   writes one row for each layer that differs (layer and datatype, the kit's name, the purpose
-   and whether it is a routing metal M1 to M9 or a via V1 to V8) into ``kelvin_aru_masks.tsv`` of
-   the views, and fails if any other layer differs. ``tests/test_mask_list.py`` fails it on a
-   moved cell and on a new base shape.
+   For a metal fix, ``SPARE_USED`` names a table of the spare cells that it uses, which the
+   script reads with ``--used``. A listed cell must be off its tie net, with its output driving a
+   net, and every other spare must stay tied as above. The table of the views then gains a use
+   column. The derivative of release 1.8 uses none.
 
 The cell models of the kit are RVT-named, so ``scripts/gate_models.py`` writes a wrapper for each
 LVT and SLVT cell name of the netlist into the build folder. The tests in ``tests/`` feed each
