@@ -795,6 +795,7 @@ Release 1.8 leaves these open or unchecked:
 - The derivative's bench runs twelve runs with the halt cause and latency tests joined: the back-pressure test at seed 1 and the special test run chained behind the two halt cause tests, and the special test there takes seed 1 in place of the released run's unseeded draw.
 - The admission testbench leaves the derivative's four halt cause ports of the sequencer unconnected, and the halt cause unit testbench leaves the latency fix's five new sequencer ports open. Neither set feeds the logic that the bench checks.
 - The power recovery's floors come from the block's first sign-off (signoff-60) with a guard of 2 ps. The check holds register and macro endpoints to them, and shift setup falls from +829.7 to +766.2 ps within the floor.
+- The block's timing models read setup up to 4.6 ps better than the flat block at SS on single ports (``up_ready``, ``dn_valid``) and 3.9 ps on the event group, and the derivative's shift model reads the hold of ``dn_valid`` 1.2 ps better. The model check judges port groups against its tolerance and passes; the integration notes tell you to time such paths flat.
 - The grade starts at 52.8% utilization, three row pairs over what its netlist asks for at 52% on the frozen outline.
 - DRC is sampled, there are no antenna rules, ``rtl`` leaves some compare points on random cycles, and the SRAM figures, power and drop are estimates, as in every release.
 
