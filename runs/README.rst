@@ -116,6 +116,8 @@ The block, fast-3 to fast-4 and compact-4 to compact-5 rows are the three produc
 1.8, each laid out afresh from its patched copy (runs/products-1.rst); their rows come from the
 flow's routed timing (``final-timing``). block-3 is block-2 after the power recovery, timed by the
 stage's own check, which times register and macro endpoints at SS for setup and at FF for hold.
+rel-14, the release build of release 1.8, rebuilt block-3, fast-4 and compact-5 byte for byte
+(runs/release-10.rst), so it has no rows of its own.
 
 The placed rows come from ``make timing``. place-1 kept only its worst negative slack, so its
 functional setup slack is known to be non-negative but not its value. place-3 is the placement
@@ -258,3 +260,5 @@ netlist of a later state of the RTL, with no change to the layout scripts.
 - ``products-1.rst``: the three products of release 1.8 laid out afresh, the hold that their
   first layouts left under 9 ps at FF (signoff-59), the second hold round, the block's power
   recovery and the development sign-off runs with ``--record`` (signoff-60 to signoff-63).
+- ``release-10.rst``: release 1.8, ``make signoff`` from a clean checkout (rel-14, the three
+  products), signoff-64 to signoff-66 and the release runs.
